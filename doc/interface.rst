@@ -1,0 +1,542 @@
+getafe-trc interface
+====================
+
+This note gives what is seen at the ports and registers of ``trc_top`` and
+``trc_lane``. The algorithm behind the values is in the specification
+(*getafe-trc specification*, section "Function"). Every number that a
+testbench needs is given here once.
+
+``NUM_LANES`` is the top's only parameter (5 to 8, 8 as built). Lane ``i``
+owns swath columns ``512*i`` to ``512*i + 511``.
+
+Top ports
+---------
+
+All core-domain ports are sampled or driven on the rising edge of ``clk``,
+and all AHB ports on the rising edge of ``hclk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 714 ps
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, low active, asserted and released at any time
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - AHB-Lite fabric clock, 2.0 ns, asynchronous to ``clk``
+   * - ``hresetn``
+     - in
+     - 1
+     - ``hclk``
+     - AHB reset, low active, released synchronously to ``hclk``
+   * - ``s_axis_tdata``
+     - in
+     - 256 x lanes
+     - ``clk``
+     - lane ``i`` takes bits ``256*i+255 : 256*i``
+   * - ``s_axis_tvalid``
+     - in
+     - lanes
+     - ``clk``
+     - beat valid, bit ``i`` for lane ``i``; there is no ``tready``
+   * - ``s_axis_tlast``
+     - in
+     - lanes
+     - ``clk``
+     - last beat of a line
+   * - ``s_axis_tuser``
+     - in
+     - 2 x lanes
+     - ``clk``
+     - bits ``2*i`` (first beat of a swath) and ``2*i+1`` (last beat of a swath)
+   * - ``m_axis_tdata``
+     - out
+     - 64
+     - ``clk``
+     - defect or trailer record
+   * - ``m_axis_tvalid``
+     - out
+     - 1
+     - ``clk``
+     - record valid
+   * - ``m_axis_tlast``
+     - out
+     - 1
+     - ``clk``
+     - set on the trailer record, once per swath
+   * - ``m_axis_tready``
+     - in
+     - 1
+     - ``clk``
+     - output backpressure
+   * - ``hsel``, ``haddr[15:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``, ``hburst[2:0]``, ``hprot[3:0]``, ``hwdata[31:0]``, ``hready``
+     - in
+     -
+     - ``hclk``
+     - AHB-Lite slave inputs; ``hburst`` and ``hprot`` are not used
+   * - ``hrdata[31:0]``, ``hreadyout``, ``hresp``
+     - out
+     -
+     - ``hclk``
+     - AHB-Lite slave outputs
+   * - ``irq``
+     - out
+     - 1
+     - ``hclk``
+     - level interrupt, ``STATUS & IRQ_ENABLE`` non-zero
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     -
+     - scan shift enable and test mode, 0 in functional mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4 x lanes + 2
+     - ``clk``, ``hclk``
+     - bits ``4*i`` to ``4*i+3`` are lane ``i``'s chains, the two top bits are the top's ``clk`` and ``hclk`` chains
+
+Stream input
+------------
+
+Each lane takes a 256-bit AXI4-Stream beat in every cycle in which its
+``tvalid`` is high. Every lane's stream must carry the same ``tvalid``,
+``tlast`` and ``tuser`` pattern in the same cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits of a lane's beat
+     - content
+   * - ``63:0``
+     - T test, pixels ``4w`` to ``4w+3``
+   * - ``127:64``
+     - T reference
+   * - ``191:128``
+     - R test
+   * - ``255:192``
+     - R reference
+
+Pixel ``k`` of a 64-bit word (``k`` = 0 to 3) is bits ``16k+15 : 16k`` and
+is column ``4w + k`` of the lane's band, where ``w`` is the beat's word index
+in its line. Pixels are 16-bit unsigned.
+
+A line is exactly 128 beats, the last one with ``tlast``. A swath is ``L``
+lines. Its first beat has ``tuser[0]`` and its last beat has ``tuser[1]`` and
+``tlast``. Any number of idle cycles may stand between beats, lines and
+swaths. Beats that arrive outside a swath (after a ``tuser[1]`` beat and
+before the next ``tuser[0]`` beat) are ignored.
+
+A line of other than 128 beats, or a ``tuser[0]`` beat during a swath, sets
+``STATUS.LINE_ERROR``. What the engine sends after it is unspecified until
+the next core reset.
+
+Defect output
+-------------
+
+``m_axis`` carries one 64-bit record per transfer, with the usual
+``tvalid``/``tready`` handshake. ``m_axis_tvalid`` never falls without a
+transfer, and ``m_axis_tdata`` is stable while ``tvalid`` is high and
+``tready`` low.
+
+.. list-table:: Defect record (``tdata[63] = 0``)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - ``63``
+     - 0
+   * - ``62:60``
+     - lane index
+   * - ``59:44``
+     - centre line number ``c`` within the swath
+   * - ``43:37``
+     - word index ``w`` (columns ``4w`` to ``4w+3`` of the lane)
+   * - ``36:29``
+     - flag mask: bit ``k`` is T pixel ``k``, bit ``4+k`` is R pixel ``k``
+   * - ``28:13``
+     - largest ``|e|`` among the flagged samples of the beat
+   * - ``12:0``
+     - 0
+
+.. list-table:: Trailer record (``tdata[63] = 1``, ``tlast = 1``)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - ``63``
+     - 1
+   * - ``62:32``
+     - defect records of the swath sent on ``m_axis``
+   * - ``31:0``
+     - records of the swath dropped in the lanes
+
+The records of one lane leave in the order in which that lane made them:
+line by line, and by word within a line. How the records of different lanes
+of one swath interleave is free. Every record of a swath leaves before that
+swath's trailer, and no record of the next swath leaves before it.
+
+Each lane queues at most 16 records. A record made while its lane's queue is
+full is dropped and counted in that swath's drop count and in
+``DROP_COUNT``. Records are never dropped anywhere else. With
+``m_axis_tready`` high, the engine takes every record without loss as long as
+the flagged beats of all lanes together average under one per cycle over a
+window of 32 cycles.
+
+Every swath ends with exactly one trailer, clean swaths included, unless it
+was skipped as below. A swath whose first beat arrives while two earlier
+swaths still wait for their trailers is skipped by every lane: its beats are
+taken into the line stores as usual, but it makes no records, no drop count
+and no trailer, and ``STATUS.SWATH_SKIPPED`` is set.
+
+Registers
+---------
+
+The AHB-Lite slave decodes ``haddr[15:0]`` whenever ``hsel``, ``hready`` and
+``htrans[1]`` are high. Every register is 32 bits, word-aligned and held in
+the core clock domain. Every access crosses to the core domain and back by a
+handshake, so every transfer takes wait states (at most 16 ``hclk`` cycles
+with the core out of reset).
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - reset
+     - fields
+   * - ``0x000``
+     - ``ID``
+     - R
+     - ``0x7472_6301``
+     - constant
+   * - ``0x004``
+     - ``CTRL``
+     - RW
+     - ``0x0000_0001``
+     - ``[0]`` LOOP_ENABLE, ``[1]`` IRQ_ENABLE
+   * - ``0x008``
+     - ``GAIN``
+     - RW
+     - ``0x0000_0002``
+     - ``[1:0]`` loop gain ``2^-(GAIN+1)``; a write of 3 stores 2
+   * - ``0x00C``
+     - ``INIT_SHIFT_T``
+     - RW
+     - 0
+     - ``[8:0]`` dx, ``[22:16]`` dy, two's complement in 1/64 pixel
+   * - ``0x010``
+     - ``INIT_SHIFT_R``
+     - RW
+     - 0
+     - as ``INIT_SHIFT_T``
+   * - ``0x014``
+     - ``QUANT``
+     - RW
+     - ``0x0000_0B0B``
+     - ``[3:0]`` T right shift, ``[11:8]`` R right shift
+   * - ``0x018``
+     - ``TOL_SCALE``
+     - RW
+     - 0
+     - ``[2:0]`` T tolerance shift, ``[10:8]`` R tolerance shift
+   * - ``0x01C``
+     - ``LANE_MASK``
+     - RW
+     - ``0x0000_00FF``
+     - ``[7:0]``: lanes that take table writes; bits at and above ``NUM_LANES`` read 0
+   * - ``0x020``
+     - ``MIN_ENERGY``
+     - RW
+     - ``0x0000_0400``
+     - an axis is updated only when its sum of squared gradients exceeds this
+   * - ``0x024``
+     - ``STATUS``
+     - R, W1C
+     - 0
+     - see below
+   * - ``0x028``
+     - ``DROP_COUNT``
+     - R, W clears
+     - 0
+     - records dropped, added at each trailer, saturating
+   * - ``0x02C``
+     - ``DEFECT_COUNT``
+     - R, W clears
+     - 0
+     - defect records sent on ``m_axis``, saturating
+   * - ``0x030``
+     - ``SHIFT_T``
+     - R
+     - 0
+     - shift that the lanes applied to the last measured line, as ``INIT_SHIFT_T``
+   * - ``0x034``
+     - ``SHIFT_R``
+     - R
+     - 0
+     - as ``SHIFT_T``
+   * - ``0x038``
+     - ``SWATH_COUNT``
+     - R, W clears
+     - 0
+     - trailers sent, saturating
+   * - ``0x800`` to ``0xFFC``
+     - ``TABLE``
+     - W
+     -
+     - tolerance table window, see below
+
+.. list-table:: ``STATUS``
+   :header-rows: 1
+
+   * - bit
+     - name
+     - meaning
+   * - 0
+     - TABLE_REFUSED
+     - sticky: a table write was refused (swath in progress, core reset, or order)
+   * - 1
+     - SYNC_ERROR
+     - sticky: a lane saw its neighbour's line start or line end differ from its own
+   * - 2
+     - LINE_ERROR
+     - sticky: a line of other than 128 beats
+   * - 3
+     - DROPPED
+     - sticky: a record was dropped
+   * - 4
+     - SWATH_SKIPPED
+     - sticky: a swath was skipped
+   * - 8
+     - BUSY
+     - live: a swath is in progress in lane 0 (read only)
+
+Sticky bits are set by the core and cleared by writing 1. All registers,
+counters included, are reset by ``hresetn`` alone. A core reset leaves them
+as they are.
+
+Unmapped offsets, reads of ``TABLE`` and any access other than a 32-bit one
+(``hsize`` not 2) return a two-cycle ERROR response and change nothing.
+Writes to read-only registers are ignored with OKAY.
+
+Tolerance table
+---------------
+
+The table has 1,024 16-bit entries. Entry ``i`` is the tolerance of cell
+``i = 32*qT + qR``. Bits ``[7:0]`` of an entry are the T tolerance and bits
+``[15:8]`` the R tolerance. Table word ``k`` (offset ``0x800 + 4k``, ``k`` =
+0 to 511) holds entry ``2k`` in ``[15:0]`` and entry ``2k+1`` in ``[31:16]``.
+
+Each lane holds four copies of the table in 256 x 64 macros. Macro word
+``m`` holds table words ``2m`` (low half) and ``2m+1`` (high half). Since the
+macro has no write mask, a load must write the low word of a macro word
+first:
+
+- a write of an even table word ``2m`` is staged and returns OKAY;
+- a write of the odd word ``2m+1`` right after the write of ``2m`` (no other
+  table write between them) writes all 64 bits into all four copies in every
+  lane selected by ``LANE_MASK``, and returns OKAY;
+- a write of an odd word ``2m+1`` whose staged word is not ``2m`` returns
+  ERROR, writes nothing and sets ``STATUS.TABLE_REFUSED``;
+- any table write during a swath (any lane from its ``tuser[0]`` beat until
+  its end-of-swath marker is queued) or during a core reset returns ERROR,
+  writes nothing, clears the staged word and sets ``STATUS.TABLE_REFUSED``.
+
+An odd write thus needs its even word immediately before it, and a
+descending load is refused word by word. A write that lands in the first 16
+cycles of a swath is complete before the lanes read the table.
+
+Resets
+------
+
+``rst_n`` is sampled by a two-flop synchronizer on ``clk``. The core reset
+reaches every lane and the top's core logic through the same number of
+registers. While it is asserted:
+
+- stream beats are ignored and not counted;
+- ``m_axis_tvalid`` is low;
+- every FIFO, queue, pending marker and swath state is emptied;
+- every AHB access returns ERROR, except that registers keep their values.
+
+The core reset passes two synchronizer flops, three distribution registers
+and the lane's own input register. With ``rst_n`` rising between ``clk``
+edges 0 and 1, the beat sampled at edge 7 is the first that can be taken,
+and the beat at edge 6 is ignored. All lanes take or ignore the same beat.
+
+``hresetn`` resets the AHB slave at once and the core-side registers through
+a two-flop synchronizer. A transfer whose address phase is the first
+``hclk`` cycle after ``hresetn`` rises is served with wait states until the
+core side has left its AHB reset. An AHB reset alone restores every register
+to its reset value, and the engine takes the new values from the next swath
+start. An AHB reset alone does not touch the stream or ``m_axis``.
+
+An access that a core reset interrupts returns ERROR. A write so interrupted
+may or may not have taken effect, but the engine always runs on the value
+that the register reads back.
+
+Shift and drift loop
+--------------------
+
+The shift of each channel is ``dx`` (9 bits) and ``dy`` (7 bits) in 1/64
+pixel, two's complement, ``-192 <= dx <= 191`` and ``-64 <= dy <= 63``. Each
+lane applies the initial shift from the first compared line of every swath.
+With LOOP_ENABLE set, the shift of every axis whose sum of squared gradients
+over a compared line exceeds ``MIN_ENERGY`` is updated from that line's sums
+and applied from the second line after it. The update, its rounding and its
+saturation are given in the specification, section "Drift loop". An axis
+whose sum does not exceed ``MIN_ENERGY`` (a zero sum included) keeps its
+shift.
+
+Lane ports
+----------
+
+``trc_lane`` is hardened once and placed ``NUM_LANES`` times. Every lane
+input and output is a register at the lane boundary, except ``clk``,
+``scan_en``, ``test_mode`` and the tied ``lane_index`` and ``lane_edge``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - edge
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     - north
+     - core clock
+   * - ``rst``
+     - in
+     - 1
+     - north
+     - synchronous reset, high active
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - north
+     - scan
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4
+     - south
+     - scan chains (``scan_out`` is 0 in the RTL)
+   * - ``lane_index``
+     - in
+     - 3
+     - north
+     - tied by the top
+   * - ``lane_edge``
+     - in
+     - 2
+     - north
+     - tied: ``[0]`` the lane is the swath's west end, ``[1]`` its east end
+   * - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast``, ``s_axis_tuser``
+     - in
+     - 256, 1, 1, 2
+     - south
+     - the lane's stream
+   * - ``west_out_data``, ``west_out_line``, ``west_out_valid``
+     - out
+     - 96, 16, 1
+     - west
+     - columns 0 to 2 of the reference of line ``n`` (T in ``[47:0]``, R in ``[95:48]``, column ``j`` at ``16j``), sent after its beat 0
+   * - ``east_out_data``, ``east_out_line``, ``east_out_valid``
+     - out
+     - 96, 16, 1
+     - east
+     - columns 509 to 511 of line ``n``, sent after its beat 127
+   * - ``west_in_*``, ``east_in_*``
+     - in
+     - 96, 16, 1
+     - west, east
+     - the neighbours' outputs of the facing side
+   * - ``shift_valid``, ``shift_data``
+     - in
+     - 4, 32
+     - north
+     - shift broadcast: ``[8:0]`` T dx, ``[15:9]`` T dy, ``[24:16]`` R dx, ``[31:25]`` R dy; ``shift_valid`` bit per axis in that order
+   * - ``grad_valid``, ``grad_data``
+     - out
+     - 1, 64
+     - north
+     - gradient message of one compared line, nine words in nine cycles
+   * - ``flag_valid``, ``flag_data``
+     - out
+     - 1, 48
+     - north
+     - lane record or end-of-swath marker
+   * - ``flag_ready``
+     - in
+     - 1
+     - north
+     - credit from the top: while high the lane may send one record a cycle
+   * - ``flag_release``
+     - in
+     - 1
+     - north
+     - one-cycle pulse: the trailer of the oldest pending swath is queued
+   * - ``lut_valid``, ``lut_addr``, ``lut_data``
+     - in
+     - 1, 8, 64
+     - north
+     - table write of macro word ``lut_addr`` into all four copies
+   * - ``cfg_init_shift``, ``cfg_quant``, ``cfg_scale``
+     - in
+     - 32, 8, 6
+     - north
+     - initial shift (as ``shift_data``), ``{R, T}`` quantizer shifts, ``{R, T}`` tolerance shifts
+   * - ``stat_busy``, ``stat_sync_error``, ``stat_line_error``, ``stat_skipped``
+     - out
+     - 1 each
+     - north
+     - swath in progress (level), and one-cycle event pulses
+
+The halo ports carry the line number ``n`` within the swath. A lane writes a
+neighbour's columns into the slot of their line and checks, when its window
+reads a slot, that the slot holds the line it needs; a mismatch on a side
+that has a neighbour raises ``stat_sync_error``. Lanes at the swath's ends
+see their outer halo inputs tied to 0 and make no check there.
+
+``grad_data`` words, in order: T ``sum(gx*e)``, T ``sum(gx*gx)``, T
+``sum(gy*e)``, T ``sum(gy*gy)``, then the same four for R, each a 48-bit two's
+complement value sign-extended to 64 bits, and last the shift that the lane
+applied to the line, as ``shift_data`` in ``[31:0]``.
+
+.. list-table:: ``flag_data``
+   :header-rows: 1
+
+   * - bits
+     - record (``[47] = 0``)
+     - marker (``[47] = 1``)
+   * - ``46:31``
+     - line ``c``
+     - 0
+   * - ``30:24``
+     - word ``w``
+     - 0
+   * - ``23:16``
+     - flag mask
+     - 0
+   * - ``15:0``
+     - largest flagged ``|e|``
+     - records dropped in the swath, saturating at 65,535
+
+``flag_ready`` is a credit: the top keeps room for every record that reaches
+it up to 4 cycles after ``flag_ready`` falls. After sending its end-of-swath
+marker, a lane sends nothing more until ``flag_release``.

@@ -1,0 +1,266 @@
+getafe-trc specification
+========================
+
+getafe-trc compares the transmitted (T) and reflected (R) swaths of a
+photomask die against the swath of the previous die. A swath is 4,096 pixels
+wide and arrives at a 10.9375 MHz line rate, so at the 1.4 GHz core clock a
+line takes exactly 128 cycles, with no idle cycle between lines. The engine
+has ``NUM_LANES`` identical lane partitions (``trc_lane``), each owning a
+512-pixel band, and a shared top (``trc_top``) with the drift loop, the
+defect record merge, the AHB-Lite registers, and the clock, reset and test
+distribution. It is built in ASAP7. Timing figures are at SS, 0.63 V, 100 C
+unless stated otherwise.
+
+Ports, registers, record formats and reset counts are in *getafe-trc
+interface*. This document gives the function behind them and the physical
+plan.
+
+Sizes and rates
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - core clock ``clk``
+     - 714 ps (1.4006 GHz)
+   * - fabric clock ``hclk``
+     - 2.0 ns, asynchronous to ``clk``
+   * - scan shift
+     - 10 ns on both clocks
+   * - lanes (``NUM_LANES``)
+     - 8 as built (5 to 8 accepted)
+   * - pixels
+     - 16-bit unsigned, 4 test and 4 reference per channel per lane per cycle
+   * - throughput
+     - 4 pixels per lane per clock per channel, 32 with 8 lanes
+   * - SRAMs
+     - 16 per lane: 12 ``fakeregfile_128x64``, 4 ``fakeram_256x64``
+
+The planned size was 36,000 cells per lane and 28,000 in the top. The sizes
+as synthesized, and the choice of ``NUM_LANES`` that follows from them, are
+recorded in the run records (``runs/``).
+
+Function
+--------
+
+This section is bit-exact. The reference model (``model/trc_model.py``)
+follows it line by line.
+
+Lines and compared lines
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Lines are numbered ``n = 0 .. L-1`` within a swath. When line ``n`` arrives,
+the lane compares the centre line ``c = n - 2`` for ``n >= 3``, so the
+compared lines are ``1`` to ``L-3``. Line 0 has no line above it, and lines
+``L-2`` and ``L-1`` would need lines that never come. A swath of fewer than
+four lines compares nothing, and still ends with its marker and trailer.
+
+For a compared line ``c``, ``Ref[r][x]`` and ``Test[r][x]`` are the
+reference and test pixels of line ``r`` at column ``x`` of the lane's band,
+per channel. Columns ``-3`` to ``-1`` are the west neighbour's columns 509 to
+511, and columns 512 to 514 the east neighbour's columns 0 to 2. A lane at a
+swath end reads 0 in place of the missing neighbour.
+
+Shift
+~~~~~
+
+Each channel has its own shift ``(dx, dy)`` in 1/64 pixel, with
+``-192 <= dx <= 191`` and ``-64 <= dy <= 63``. The shift used for line ``c``
+is fixed for the whole line. With
+
+- ``ix = dx >> 6`` (floor, -3 to 2) and ``fx = dx & 63``,
+- ``iy = dy >> 6`` (floor, -1 or 0) and ``fy = dy & 63``,
+
+each pixel ``x`` of line ``c`` reads rows ``r0 = c + iy`` and ``r1 = r0 + 1``
+and columns ``x0 = x + ix`` and ``x1 = x0 + 1``. The rows are always within
+``c-1`` to ``c+1`` and the columns within ``x-3`` to ``x+3``.
+
+Bilinear interpolation
+~~~~~~~~~~~~~~~~~~~~~~
+
+With ``lerp(a, b, f) = a + (((b - a) * f + 32) >> 6)``, where ``>>`` is an
+arithmetic shift (floor):
+
+- ``h0 = lerp(Ref[r0][x0], Ref[r0][x1], fx)``
+- ``h1 = lerp(Ref[r1][x0], Ref[r1][x1], fx)``
+- ``a = lerp(h0, h1, fy)``, the aligned reference
+
+Each result lies between its two inputs, so it stays a 16-bit unsigned
+value.
+
+Difference and gradients
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The error is ``e = Test[c][x] - a`` (17-bit signed). For pixel 0 of each
+beat (``x = 4w``), the gradient sample is
+
+- ``gx = a(x+1) - a(x)``, the aligned reference of pixel 1 less that of pixel 0,
+- ``gy = h1(x) - h0(x)``,
+
+and the lane accumulates, per channel over the line, ``sum(gx*e)``,
+``sum(gx*gx)``, ``sum(gy*e)`` and ``sum(gy*gy)`` as 48-bit two's complement
+values (they cannot overflow: 128 samples of at most ``2^34``).
+
+Edge mask
+~~~~~~~~~
+
+In the lane at the swath's west end, pixel ``x`` of a channel is masked when
+``x + ix < 0``. In the lane at the east end it is masked when
+``x + ix + 1 > 511``. A masked pixel is never flagged. A gradient sample is
+left out of the sums when pixel ``x`` or pixel ``x+1`` is masked. Other
+lanes mask nothing.
+
+Lookup
+~~~~~~
+
+Per pixel, both channels' aligned references are quantized with a right
+shift per channel, ``qT = min(aT >> QUANT.T, 31)`` and
+``qR = min(aR >> QUANT.R, 31)``. The cell index ``i = 32*qT + qR`` selects
+macro word ``i >> 2`` and 16-bit field ``i & 3`` of the table copy that
+belongs to the pixel's position ``k`` in the beat. The field's bits
+``[7:0]`` are the T tolerance and ``[15:8]`` the R tolerance.
+
+Compare and records
+~~~~~~~~~~~~~~~~~~~
+
+A sample of channel ``ch`` at pixel ``x`` is flagged when it is not masked and
+``|e| > (tol_ch << TOL_SCALE.ch)``. A beat with any flagged sample becomes one
+record: line ``c``, word ``w``, the 8-bit mask of flags, and the largest
+``|e|`` among the flagged samples. Records of a lane are made in line order
+and word order.
+
+After the lane has taken the ``tuser[1]`` beat and its pipe has drained, it
+queues an end-of-swath marker with the swath's drop count. The marker waits
+in its own queue of two, in order behind the swath's records, and is never
+dropped. A lane sends nothing after its marker until the top has queued the
+swath's trailer (``flag_release``). A lane counts the swaths whose marker it
+has queued and whose trailer it has not yet been told of. When a swath starts
+while that count is two, the lane skips the swath, as the interface states.
+The count is the same in every lane at every cycle, because the streams and
+the release pulses reach every lane alike.
+
+Drift loop
+~~~~~~~~~~
+
+Each lane sends the eight sums of every compared line and the shift that it
+applied to the line. The top adds the lanes' sums and, for each of the four
+axes (T dx from ``sum(gx*e)`` over ``sum(gx*gx)``, T dy from the ``gy`` sums,
+and the same for R), takes the numerator ``N`` and the denominator ``D``.
+
+When ``CTRL.LOOP_ENABLE`` is set and ``D > MIN_ENERGY``:
+
+- ``u = floor((64*|N| + D * 2^g) / (D * 2^(g+1)))``, saturated at 511,
+  where ``GAIN = g`` (the update ``g``-scaled and rounded half up),
+- the update is ``u`` with the sign of ``N``,
+- the new shift is the applied shift of the line plus the update, saturated
+  to the axis's range.
+
+The top broadcasts the new value of each updated axis. A lane takes a
+broadcast only from input line 4 of a swath on, since any earlier one belongs
+to the previous swath. A broadcast taken during input line ``m`` is applied
+from the compared line of input line ``m+1``, whatever the idle cycles. The
+broadcast of line ``c`` always arrives during input line ``c+3``, so the
+shift of line ``c`` for each axis is
+
+- the initial shift for ``c`` = 1 and 2,
+- ``clamp(shift(c-2) + update(c-2))`` if line ``c-2`` updated that axis,
+- else the shift of line ``c-1``.
+The update of line ``c`` is added to the shift with which line ``c`` was
+measured, not to the current one, because two lines pass before it takes
+effect. The residual of one axis thus falls by the factor ``1 - gain`` every
+two lines. The gain is at most 1/2: with edges at 45 degrees, where
+``gx = gy`` at every sample, each axis alone sees twice its own error, and a
+gain of 1 would ring.
+
+With a quantized shift, a residual below ``1/(2*gain)`` steps of 1/64 pixel
+gives no update. The loop thus settles within 1, 2 and 4 steps at gains 1/2,
+1/4 and 1/8.
+
+Lane pipeline
+-------------
+
+The lane never stalls. Every stage carries a valid bit, ring reads and
+writes happen on input beats, and a bubble on ``s_axis_tvalid`` travels down
+the pipe as an empty slot.
+
+1. **Input register.** The beat, its word index and its line number are
+   registered at the south edge.
+2. **Reference ring.** Per channel, four 128 x 64 line stores. Line ``n`` is
+   written to store ``n mod 4`` while the stores of lines ``n-1``, ``n-2`` and
+   ``n-3`` are read.
+3. **Test delay.** Per channel, two 128 x 64 line stores. Test line ``n`` is
+   written to store ``n mod 2``, from which test line ``n-2`` is read. Word
+   ``w`` is read on its beat and written one cycle later, so a read and a
+   write never meet on one address. The test words then wait in a short
+   queue for the window.
+4. **Window shifter.** The window runs a fixed number of words behind the
+   beats (six in the RTL), so that the west neighbour's columns of line
+   ``n-1``, which arrive a few cycles after that line's last beat, are in the
+   halo store before the window reaches the west band edge of line ``n``.
+   The last words of a line leave the window on the first beats of the next
+   line, or, after the swath's last beat, on cycles of their own. The window
+   holds three consecutive words of each of the three rows and selects the
+   four pixels' columns and rows.
+5. **Halo stores.** Five lines per side. The east neighbour's columns of
+   line ``n+1`` arrive while the window still reads line ``n-3`` at the east
+   edge, so four lines would not be enough.
+6. **Bilinear interpolator**, pipelined for 714 ps.
+7. **Difference stages** and gradient sums.
+8. **Lookup banks.** The address register drives the macro pins, and the
+   macro read, the 4:1 field select and the capture register form one cycle.
+9. **Compare** and **flag compactor**, with the 16-entry record queue and
+   the marker queue.
+
+Top
+---
+
+- **Gradient reduction.** Each lane's nine-word message is added hop by hop
+  along the north strip toward the centre, from both ends. Each hop adds its
+  own lane's words to the passing stream, one register per hop.
+- **Drift loop** at the centre, with four iterative dividers, and the shift
+  broadcast back along the strip with one register slice per hop.
+  Budget from the last lane's message at its port: 16 cycles of reduction,
+  at most 24 of division, 2 of update, 8 of broadcast, 50 of the 64 allowed.
+- **Defect merge.** Each hop holds a small skid queue and inserts its own
+  lane's records round-robin with the passing stream. At the centre a
+  32-entry queue feeds ``m_axis``. When every lane's marker has passed, the
+  centre queues the trailer and sends ``flag_release`` to every lane through
+  registers of equal depth.
+- **Registers.** The AHB-Lite slave on ``hclk`` forwards each access to the
+  register block in the core domain by a four-phase handshake with held
+  address and data. The registers sit beside the slave and are cleared only
+  by the AHB reset, so the engine always runs on the values that read back.
+- **Control distribution.** The control values, the table writes, the core
+  reset and ``flag_release`` reach every lane through the same number of
+  registers. Each lane takes its control values at its ``tuser[0]`` beat.
+
+Clocks, modes and test
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``clk``
+     - ``hclk``
+     - ``scan_en``
+     - ``test_mode``
+   * - ``func``
+     - 714 ps
+     - 2.0 ns
+     - 0
+     - 0
+   * - ``shift``
+     - 10 ns
+     - 10 ns
+     - 1
+     - 1
+
+The design has full scan. ASAP7's ``SDFHx1_ASAP7_75t_R`` has only QN, so
+chains invert, and it has no asynchronous reset, so every register resets
+synchronously. Each lane has four chains and the top two, one per clock
+domain. Clock gates are ``ICGx1_ASAP7_75t_R`` behind ``trc_clock_gate``, with
+SE driven by ``scan_en``. Synchronizers are behind ``trc_sync``, and no chain
+ends on a synchronizer's first stage.
