@@ -135,9 +135,10 @@ After the lane has taken the ``tuser[1]`` beat and its pipe has drained, it
 queues an end-of-swath marker with the swath's drop count. The marker waits
 in its own queue of two, in order behind the swath's records, and is never
 dropped. A lane sends nothing after its marker until the top has queued the
-swath's trailer (``flag_release``). A lane counts the swaths whose marker it
-has queued and whose trailer it has not yet been told of. When a swath starts
-while that count is two, the lane skips the swath, as the interface states.
+swath's trailer (``flag_release``). A lane counts the swaths that it has
+started, and not skipped, whose trailer it has not yet been told of. When a
+swath starts while that count is two, the lane skips the swath, as the
+interface states, so the marker queue of two never overflows.
 The count is the same in every lane at every cycle, because the streams and
 the release pulses reach every lane alike.
 

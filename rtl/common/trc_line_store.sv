@@ -23,7 +23,7 @@ module trc_line_store (
 
   // The macro's read data is undefined when both ports meet on one address
   same_address_read_write: assert property (
-    @(posedge clk) !(write_enable && read_enable && write_addr == read_addr)
+    @(posedge clk) (write_enable && read_enable) |-> (write_addr != read_addr)
   );
 
 endmodule
