@@ -1,0 +1,102 @@
+# STREAM BITS BEHIND A MACRO
+proc stream_bits {inst depth} {
+  set found {}
+  set frontier {}
+  foreach iterm [$inst getITerms] {
+    if {[string match wdata_in* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      lappend frontier [$iterm getNet]
+    }
+  }
+  set seen {}
+  for {set level 0} {$level < $depth && [llength $frontier]} {incr level} {
+    set next {}
+    foreach net $frontier {
+      if {[dict exists $seen [$net getName]]} continue
+      dict set seen [$net getName] 1
+      foreach bterm [$net getBTerms] {
+        if {[regexp {^s_axis_tdata\[(\d+)\]$} [$bterm getName] -> bit]} { lappend found $bit }
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        foreach input [[$iterm getInst] getITerms] {
+          if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+          if {[[$input getMTerm] getName] eq "CLK"} continue
+          lappend next [$input getNet]
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $found
+}
+
+# MACROS BY MASTER, IN NAME ORDER
+proc macros_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} { dict set found [$inst getName] $inst }
+  }
+  lmap name [lsort -dictionary [dict keys $found]] { dict get $found $name }
+}
+
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set core_right [expr {[$core xMax] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
+
+# LINE STORES BY CHANNEL
+# A store belongs to T when most stream bits behind its write data are 0 to
+# 127, else to R. The names are not trusted for this.
+set stores {T {} R {}}
+foreach inst [macros_of fakeregfile_128x64] {
+  set bits [stream_bits $inst 10]
+  if {[llength $bits]} {
+    set t_bits [llength [lmap bit $bits {expr {$bit < 128 ? $bit : [continue]}}]]
+    set channel [expr {2 * $t_bits > [llength $bits] ? "T" : "R"}]
+  } else {
+    set channel [expr {[llength [dict get $stores T]] <= [llength [dict get $stores R]] ? "T" : "R"}]
+  }
+  dict lappend stores $channel $inst
+}
+foreach channel {T R} {
+  puts "MACROS line stores $channel: [lmap inst [dict get $stores $channel] {$inst getName}]"
+}
+
+# FACING PAIRS
+# Each pair is a mirrored macro and a plain one with their pin edges 4 um
+# apart. Pairs are spread evenly over the width of their row.
+set channel_width 4.0
+proc place_pairs {insts row_bottom pair_count} {
+  global core_left core_right channel_width site_width dbu
+  set width [expr {[[[lindex $insts 0] getMaster] getWidth] / double($dbu)}]
+  set span [expr {$core_right - $core_left}]
+  for {set pair 0} {$pair < $pair_count} {incr pair} {
+    set centre [expr {$core_left + $span * (2 * $pair + 1) / (2.0 * $pair_count)}]
+    set left_x [expr {$site_width * floor(($centre - $channel_width / 2 - $width) / $site_width)}]
+    set right_x [expr {$site_width * ceil(($centre + $channel_width / 2) / $site_width)}]
+    place_macro -macro_name [[lindex $insts [expr {2 * $pair}]] getName] -location [list $left_x $row_bottom] -orientation MY
+    place_macro -macro_name [[lindex $insts [expr {2 * $pair + 1}]] getName] -location [list $right_x $row_bottom] -orientation R0
+  }
+}
+
+# SOUTH HALF
+# T row first above a 16-row band for the stream registers, R row above it.
+set stream_band [expr {16 * $row_height}]
+set store_height 33.6
+set t_bottom [expr {$core_bottom + $stream_band}]
+set r_bottom [expr {$row_height * ceil(($t_bottom + $store_height + 0.54) / $row_height)}]
+place_pairs [dict get $stores T] $t_bottom 3
+place_pairs [dict get $stores R] $r_bottom 3
+
+# NORTH HALF
+# Two facing pairs of lookup banks under a 16-row band for the north port registers.
+set banks [macros_of fakeram_256x64]
+set bank_height 42.0
+set bank_bottom [expr {$row_height * floor(($core_top - $stream_band - $bank_height) / $row_height)}]
+puts "MACROS lookup banks: [lmap inst $banks {$inst getName}]"
+place_pairs $banks $bank_bottom 2
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM }
+}
