@@ -308,7 +308,7 @@ with the core out of reset).
      - meaning
    * - 0
      - TABLE_REFUSED
-     - sticky: a table write was refused (swath in progress, core reset, or order)
+     - sticky: a table write was refused (swath in progress, or order)
    * - 1
      - SYNC_ERROR
      - sticky: a lane saw its neighbour's line start or line end differ from its own
@@ -353,8 +353,10 @@ first:
 - a write of an odd word ``2m+1`` whose staged word is not ``2m`` returns
   ERROR, writes nothing and sets ``STATUS.TABLE_REFUSED``;
 - any table write during a swath (any lane from its ``tuser[0]`` beat until
-  its end-of-swath marker is queued) or during a core reset returns ERROR,
-  writes nothing, clears the staged word and sets ``STATUS.TABLE_REFUSED``.
+  its end-of-swath marker is queued) returns ERROR, writes nothing, clears the
+  staged word and sets ``STATUS.TABLE_REFUSED``;
+- during a core reset every access returns ERROR and changes nothing, and
+  the core reset itself clears the staged word.
 
 An odd write thus needs its even word immediately before it, and a
 descending load is refused word by word. A write that lands in the first 16

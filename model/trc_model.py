@@ -449,7 +449,10 @@ class Engine:
         return self.regs[name], OKAY
 
     def _write_table(self, word, value):
-        if self.in_core_reset or self.swath_in_progress:
+        if self.in_core_reset:
+            return ERROR
+
+        if self.swath_in_progress:
             self.staged = None
             self.regs['STATUS'] |= TABLE_REFUSED
             return ERROR

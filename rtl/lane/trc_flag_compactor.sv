@@ -205,15 +205,15 @@ module trc_flag_compactor (
 
   // CHECKS
   marker_queue_overflow: assert property (
-    @(posedge clk) disable iff (rst) !(marker_in && !send_marker && marker_count == 2'(MARKER_DEPTH))
+    @(posedge clk) disable iff (rst !== 1'b0) !(marker_in && !send_marker && marker_count == 2'(MARKER_DEPTH))
   );
 
   release_without_marker: assert property (
-    @(posedge clk) disable iff (rst) !(flag_release && waiting == 0)
+    @(posedge clk) disable iff (rst !== 1'b0) !(flag_release && waiting == 0)
   );
 
   record_and_eos_in_one_slot: assert property (
-    @(posedge clk) disable iff (rst) !(rec_valid && rec_eos)
+    @(posedge clk) disable iff (rst !== 1'b0) !(rec_valid && rec_eos)
   );
 
 endmodule

@@ -140,7 +140,7 @@ module trc_halo_store (
   end
 
   halo_line_ready: assert property (
-    @(posedge clk) disable iff (rst) !read_error
+    @(posedge clk) disable iff (rst !== 1'b0) !read_error
   );
 
 endmodule

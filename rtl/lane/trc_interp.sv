@@ -115,18 +115,21 @@ module trc_interp (
 
   // FRACTIONS
   // Each is taken when word 0 enters the stage that uses it. The applied shift is then a few
-  // steps ahead and holds for 128 steps.
-  logic [5:0] fraction_x [2];
-  logic [5:0] fraction_y [2];
+  // steps ahead and holds for 128 steps. Every pixel has its own copy, because one register
+  // bit feeding the multipliers of all four pixels was the lane's slowest path.
+  logic [5:0] fraction_x [2][4];
+  logic [5:0] fraction_y [2][4];
 
-  always_ff @(posedge clk) begin
-    if (pair_valid & pair_first) begin
-      fraction_x[0] <= line_shift[5:0];
-      fraction_x[1] <= line_shift[21:16];
-    end
-    if (valid[1] & first[1]) begin
-      fraction_y[0] <= line_shift[14:9];
-      fraction_y[1] <= line_shift[30:25];
+  for (genvar k = 0; k < 4; k++) begin : g_fraction
+    always_ff @(posedge clk) begin
+      if (pair_valid & pair_first) begin
+        fraction_x[0][k] <= line_shift[5:0];
+        fraction_x[1][k] <= line_shift[21:16];
+      end
+      if (valid[1] & first[1]) begin
+        fraction_y[0][k] <= line_shift[14:9];
+        fraction_y[1][k] <= line_shift[30:25];
+      end
     end
   end
 
@@ -155,7 +158,7 @@ module trc_interp (
         .product_clk    (stage_clk[1]),
         .a              (a0[channel][16*k +: 16]),
         .b              (b0[channel][16*k +: 16]),
-        .f              (fraction_x[channel]),
+        .f              (fraction_x[channel][k]),
         .y              (h0[channel][16*k +: 16])
       );
 
@@ -164,7 +167,7 @@ module trc_interp (
         .product_clk    (stage_clk[1]),
         .a              (a1[channel][16*k +: 16]),
         .b              (b1[channel][16*k +: 16]),
-        .f              (fraction_x[channel]),
+        .f              (fraction_x[channel][k]),
         .y              (h1[channel][16*k +: 16])
       );
 
@@ -173,7 +176,7 @@ module trc_interp (
         .product_clk    (stage_clk[3]),
         .a              (h0[channel][16*k +: 16]),
         .b              (h1[channel][16*k +: 16]),
-        .f              (fraction_y[channel]),
+        .f              (fraction_y[channel][k]),
         .y              (aligned[channel][16*k +: 16])
       );
     end

@@ -306,11 +306,11 @@ module trc_lane (
 
   // CHECKS
   eos_slot_empty: assert property (
-    @(posedge clk) disable iff (rst_q) !(pix_valid && pix_eos)
+    @(posedge clk) disable iff (rst_q !== 1'b0) !(pix_valid && pix_eos)
   );
 
   table_write_spacing: assert property (
-    @(posedge clk) disable iff (rst_q) !(lut_valid && lut_valid_q)
+    @(posedge clk) disable iff (rst_q !== 1'b0) !(lut_valid && lut_valid_q)
   );
 
 endmodule

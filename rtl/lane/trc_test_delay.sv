@@ -158,11 +158,11 @@ module trc_test_delay #(
   end
 
   queue_overflow: assert property (
-    @(posedge clk) disable iff (rst) !(push && !pop && count == (POINTER_WIDTH + 1)'(DEPTH))
+    @(posedge clk) disable iff (rst !== 1'b0) !(push && !pop && count == (POINTER_WIDTH + 1)'(DEPTH))
   );
 
   queue_underflow: assert property (
-    @(posedge clk) disable iff (rst) !(pop && count == '0)
+    @(posedge clk) disable iff (rst !== 1'b0) !(pop && count == '0)
   );
 
 endmodule

@@ -451,7 +451,7 @@ def test_table_write_refused_during_swath_and_reset():
     assert engine.ahb_read(REGISTERS['ID']) == (0, 'ERROR')
     assert table_write(engine, 0, 1) == 'ERROR'
     engine.in_core_reset = False
-    assert read(engine, 'STATUS') & TABLE_REFUSED
+    assert not read(engine, 'STATUS') & TABLE_REFUSED
     assert not engine.tables.any()
 
 
