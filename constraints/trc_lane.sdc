@@ -34,7 +34,11 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeregfile_128x64 *
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeregfile_128x64 */fakeram_256x64}]
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The lane's timing models are written without the driving cell, which would
+# be counted into every arc of the model.
+if {![info exists ::timing_model]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # PORT BUDGETS

@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
-"""Hold the placed lane and the flow's settings to the floorplan and scan targets."""
+"""Hold the placed lane or top and the flow's settings to the floorplan and scan targets."""
 
 import argparse
 import glob
 import os
 import re
 import sys
+import tomllib
 from collections import defaultdict
 
 # TARGETS
@@ -26,6 +27,22 @@ SYNC_FIRST_STAGE = re.compile(r"\.stage1(\\?\[|\$|$)")
 SOUTH = re.compile(r"^(s_axis_|scan_in|scan_out)")
 WEST = re.compile(r"^west_")
 EAST = re.compile(r"^east_")
+
+# TOP TARGETS
+LANE = "trc_lane"
+LANE_INDEX = re.compile(r"u_lane_(\d+)$")
+CHANNEL_UM = (5.95, 10.0)          # plain channels between lanes, 6 um planned
+ASPECT_RANGE = (5.5, 6.5)
+STRIP_HEIGHT_UM = (11.9, 12.5)
+STRIP_UTILIZATION_RANGE = (30.0, 75.0)
+SLVT_SHARE = 28.0
+PIN_OFFSET_UM = 0.05               # a south port against the lane pin above it
+MIDDLE_SPAN_UM = 40.0              # defect stream and core reset around the clock pin
+TOP_LAYER_TOP = 7
+MESH_LAYERS = {"M8", "M9"}
+TOP_NORTH = re.compile(r"^(clk|rst_n|m_axis_|scan_en|test_mode)")
+TOP_WEST = re.compile(r"^(hclk|hresetn|hsel|haddr|htrans|hwrite|hsize|hburst|hprot|hwdata|hready|hrdata|hreadyout|hresp|irq)$")
+CLOCK_OUTPUT_INPUT = {"Y": "A", "GCLK": "CLK"}
 
 
 class Unreadable(Exception):
@@ -51,7 +68,7 @@ def read_lef_sizes(lef_dir):
 
 def sections(text):
     found = {}
-    for match in re.finditer(r"^(COMPONENTS|PINS|SPECIALNETS|NETS) \d+ ;(.*?)^END \1", text, re.M | re.S):
+    for match in re.finditer(r"^(COMPONENTS|PINS|SPECIALNETS|NETS|BLOCKAGES) \d+ ;(.*?)^END \1", text, re.M | re.S):
         found[match[1]] = match[2]
     return found
 
@@ -109,9 +126,50 @@ def read_def(path):
         members = re.findall(r"\( (\S+) (\S+) \)", match[2].split("+")[0])
         nets[match[1]] = members
     design["nets"] = nets
+    design["blockages"] = [[int(value) / scale for value in box] for box in re.findall(
+        r"- PLACEMENT RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", parts.get("BLOCKAGES", ""))]
+    straps = defaultdict(list)
+    for match in re.finditer(r"^\s*- (\S+) \( \* \S+ \)(.*?);", parts.get("SPECIALNETS", ""), re.M | re.S):
+        for layer, width, x1, y1, x2, y2 in re.findall(
+                r"(M\d+) (\d+) \+ SHAPE STRIPE \( (-?\d+) (-?\d+) \) \( (-?\d+|\*) (-?\d+|\*) \)", match[2]):
+            x2 = x1 if x2 == "*" else x2
+            y2 = y1 if y2 == "*" else y2
+            half = int(width) / scale / 2
+            straps[(match[1], layer)].append((min(int(x1), int(x2)) / scale - half, min(int(y1), int(y2)) / scale - half,
+                                              max(int(x1), int(x2)) / scale + half, max(int(y1), int(y2)) / scale + half))
+    design["straps"] = straps
     design["net_layers"] = set(re.findall(r"(?:ROUTED|NEW) (M\d+)", parts["NETS"]))
     design["supply_layers"] = set(re.findall(r"(?:ROUTED|NEW) (M\d+)", parts.get("SPECIALNETS", "")))
     return design
+
+
+def read_lane_lef(path):
+    try:
+        with open(path) as handle:
+            text = handle.read()
+    except OSError as error:
+        raise Unreadable(str(error))
+    size = re.search(r"^\s*SIZE (\S+) BY (\S+) ;", text, re.M)
+    pins = {}
+    for match in re.finditer(r"^\s*PIN (\S+)(.*?)^\s*END \1", text, re.M | re.S):
+        rect = re.search(r"RECT\s+(\S+) (\S+) (\S+) (\S+) ;", match[2])
+        if rect:
+            pins[match[1]] = [float(value) for value in rect.groups()]
+    if not size or "clk" not in pins:
+        raise Unreadable(f"{path} has no SIZE or no clk pin")
+    return {"size": (float(size[1]), float(size[2])), "pins": pins}
+
+
+def read_sources(path):
+    try:
+        with open(path, "rb") as handle:
+            power = tomllib.load(handle).get("power", {})
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        raise Unreadable(str(error))
+    sources = power.get("sources", {})
+    if not sources:
+        raise Unreadable(f"{path} has no [power] sources")
+    return sources
 
 
 def read_chains(path):
@@ -273,16 +331,17 @@ def check_pins(design, report):
            f"clk at x {clock['x']:.2f} um on the {side_of(clock, design['die'])} edge, middle {middle:.2f} um")
 
 
-def check_chains(design, chains, report):
+def check_chains(design, chains, report, numbers=None, even=True):
+    numbers = list(range(CHAIN_COUNT)) if numbers is None else numbers
     netlist = Netlist(design)
     components = design["components"]
     flops = {name for name, c in components.items() if FLOP.match(c["master"])}
     plain = sorted(name for name in flops if not components[name]["master"].startswith("SDFH"))
     report("scan_flops", not plain, f"{len(plain)} flops without scan {plain[:3]}")
 
-    lengths = [len(chains.get(number, [])) for number in range(CHAIN_COUNT)]
-    report("chain_count", len(chains) == CHAIN_COUNT and min(lengths) > 0 and max(lengths) - min(lengths) <= 1,
-           f"{len(chains)} chains of {lengths}")
+    lengths = [len(chains.get(number, [])) for number in numbers]
+    report("chain_count", sorted(chains) == sorted(numbers) and min(lengths) > 0
+           and (not even or max(lengths) - min(lengths) <= 1), f"{len(chains)} chains of {lengths} on bits {sorted(chains)}")
     listed = [name for names in chains.values() for name in names]
     scan = {name for name in flops if name not in plain}
     report("chain_cover", len(listed) == len(set(listed)) and set(listed) == scan,
@@ -317,7 +376,7 @@ def layer_number(name):
     return int(match[1]) if match else None
 
 
-def check_layers(design, flow_dir, report):
+def check_layers(design, flow_dir, report, top_layer=TOP_LAYER, supply_pins_layer=TOP_LAYER):
     settings = []
     for path in sorted(glob.glob(os.path.join(flow_dir, "*.tcl"))):
         with open(path) as handle:
@@ -327,13 +386,188 @@ def check_layers(design, flow_dir, report):
         report("routing_layers", False, f"no set_routing_layers in {flow_dir}")
     else:
         high = max(int(top) for _, _, top in settings)
-        report("routing_layers", high <= TOP_LAYER, f"flow routes up to M{high}")
+        report("routing_layers", high <= top_layer, f"flow routes up to M{high}")
     pin_layers = {layer for pin in design["pins"].values() for layer in pin["layers"]}
+    if supply_pins_layer is None:
+        used = pin_layers | design["net_layers"]
+        above = sorted(layer for layer in used if (layer_number(layer) or 0) > top_layer)
+        report("layout_layers", not above, f"signal shapes on {above}" if above else f"signal pins and wires within M1 to M{top_layer}")
+        return
     used = pin_layers | design["net_layers"] | design["supply_layers"]
-    above = sorted(layer for layer in used if (layer_number(layer) or 0) > TOP_LAYER)
-    report("layout_layers", not above, f"shapes on {above}" if above else f"pins, wires and grid within M1 to M{TOP_LAYER}")
+    above = sorted(layer for layer in used if (layer_number(layer) or 0) > top_layer)
+    report("layout_layers", not above, f"shapes on {above}" if above else f"pins, wires and grid within M1 to M{top_layer}")
     supply_pins = {layer for pin in design["pins"].values() if pin["use"] in ("POWER", "GROUND") for layer in pin["layers"]}
-    report("supply_pins", supply_pins == {f"M{TOP_LAYER}"}, f"supply pins on {sorted(supply_pins)}")
+    report("supply_pins", supply_pins == {f"M{supply_pins_layer}"}, f"supply pins on {sorted(supply_pins)}")
+
+
+# TOP CHECKS
+def lane_boxes(design, lane, report, count):
+    lanes = {}
+    for name, component in design["components"].items():
+        if component["master"] == LANE:
+            match = LANE_INDEX.search(name)
+            lanes[int(match[1]) if match else -1] = (name, component)
+    width, height = lane["size"]
+    report("lane_count", sorted(lanes) == list(range(count)), f"lanes {sorted(lanes)} for {count}")
+    if sorted(lanes) != list(range(count)) or any(not c["placed"] for _, c in lanes.values()):
+        return None
+    boxes = [(c["x"], c["y"], c["x"] + width, c["y"] + height) for _, c in (lanes[i] for i in range(count))]
+    orients = {c["orient"] for _, c in lanes.values()}
+    bottoms = {round(box[1], 3) for box in boxes}
+    ordered = all(boxes[i][2] <= boxes[i + 1][0] for i in range(count - 1))
+    die = design["die"]
+    report("lane_row", orients == {"N"} and len(bottoms) == 1 and ordered and min(bottoms) - die[1] <= 3.0,
+           f"orientations {sorted(orients)}, bottoms {sorted(bottoms)} um, west to east by index: {ordered}")
+    gaps = [boxes[i + 1][0] - boxes[i][2] for i in range(count - 1)]
+    report("lane_channels", all(CHANNEL_UM[0] <= gap <= CHANNEL_UM[1] for gap in gaps),
+           f"channels of {min(gaps):.3f} to {max(gaps):.3f} um ({CHANNEL_UM[0]:g} to {CHANNEL_UM[1]:g})")
+    return {index: (lanes[index][0], boxes[index]) for index in range(count)}
+
+
+def covered(region, rectangles):
+    """Whether the rectangles that span the region's height cover its whole width."""
+    left, bottom, right, top = region
+    spans = sorted((box[0], box[2]) for box in rectangles if box[1] <= bottom + 1e-3 and box[3] >= top - 1e-3)
+    reach = left
+    for start, end in spans:
+        if start > reach + 1e-3:
+            break
+        reach = max(reach, end)
+    return reach >= right - 1e-3
+
+
+def check_strip(design, sizes, boxes, report):
+    die = design["die"]
+    aspect = (die[2] - die[0]) / (die[3] - die[1])
+    report("aspect", ASPECT_RANGE[0] <= aspect <= ASPECT_RANGE[1],
+           f"die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, {aspect:.2f} to 1 ({ASPECT_RANGE[0]:g} to {ASPECT_RANGE[1]:g})")
+    left, bottom, right, top = design["core"]
+    lane_top = max(box[3] for _, box in boxes.values())
+    report("strip", STRIP_HEIGHT_UM[0] <= top - bottom <= STRIP_HEIGHT_UM[1] and bottom >= lane_top,
+           f"rows from {bottom:.2f} to {top:.2f} um above lanes ending at {lane_top:.2f} um")
+
+    outside, used = [], 0.0
+    for name, cell in design["components"].items():
+        if cell["master"] == LANE or cell["master"].startswith(("FILLER", "DECAP")):
+            continue
+        if cell["master"] not in sizes:
+            outside.append(f"{name} has no LEF size")
+            continue
+        used += um_area(sizes[cell["master"]])
+        if not cell["placed"] or cell["y"] < bottom - 1e-3 or cell["y"] + sizes[cell["master"]][1] > top + 1e-3:
+            outside.append(name)
+    report("cells_in_strip", not outside, f"{len(outside)} cells outside the strip {outside[:3]}")
+    percent = 100.0 * used / ((right - left) * (top - bottom))
+    low, high = STRIP_UTILIZATION_RANGE
+    report("strip_utilization", low <= percent <= high, f"{percent:.1f}% of the strip's rows ({low:g} to {high:g})")
+
+    regions = []
+    edges = [die[0]] + [coordinate for _, box in sorted(boxes.values(), key=lambda item: item[1][0]) for coordinate in (box[0], box[2])] + [die[2]]
+    lane_bottom = min(box[1] for _, box in boxes.values())
+    for start, end in zip(edges[:-1], edges[1:]):
+        if end - start > 1e-3:
+            regions.append((start, lane_bottom, end, lane_top))
+    open_regions = [f"{region[0]:.2f} to {region[2]:.2f} um" for region in regions if not covered(region, design["blockages"])]
+    report("blockages", not open_regions, f"{len(open_regions)} of {len(regions)} lane and channel spans open to cells {open_regions[:3]}")
+
+
+def check_top_pins(design, lane, boxes, count, report):
+    netlist = Netlist(design)
+    die = design["die"]
+    middle = (die[0] + die[2]) / 2
+    lane_of = {name: (index, box) for index, (name, box) in boxes.items()}
+    top_bits = {f"scan_in[{4 * count}]", f"scan_in[{4 * count + 1}]", f"scan_out[{4 * count}]", f"scan_out[{4 * count + 1}]"}
+    wrong, off, unplaced, checked = [], [], [], 0
+    for name, pin in design["pins"].items():
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        if pin["x"] is None:
+            unplaced.append(name)
+            continue
+        base = name.split("[")[0]
+        side = side_of(pin, die)
+        if SOUTH.match(base) and name not in top_bits:
+            net = netlist.net_of.get(("PIN", name))
+            targets = [(owner, lane_pin) for owner, lane_pin in netlist.loads.get(net, []) if owner in lane_of]
+            if side != "south" or len(targets) != 1 or targets[0][1] not in lane["pins"]:
+                wrong.append(f"{name} on {side}, to {targets[:1]}")
+                continue
+            index, box = lane_of[targets[0][0]]
+            rect = lane["pins"][targets[0][1]]
+            if abs(pin["x"] - (box[0] + (rect[0] + rect[2]) / 2)) > PIN_OFFSET_UM:
+                off.append(f"{name} at {pin['x']:.3f} um")
+            checked += 1
+        else:
+            wanted = "west" if TOP_WEST.match(base) else "north"
+            if side != wanted or (base in ("m_axis_tdata", "m_axis_tvalid", "m_axis_tlast", "m_axis_tready", "rst_n")
+                                  and abs(pin["x"] - middle) > MIDDLE_SPAN_UM):
+                wrong.append(f"{name} on {side} at {pin['x']:.2f} um")
+    report("pin_sides", not wrong and not unplaced, f"{len(wrong)} pins on the wrong edge or far from the middle {wrong[:3]}, {len(unplaced)} unplaced")
+    report("south_pins", not off and checked > 0, f"{checked} ports under their lane pins, {len(off)} off by over {PIN_OFFSET_UM} um {off[:3]}")
+    clock = design["pins"].get("clk")
+    if clock is None or clock["x"] is None:
+        report("clock_pin", False, "clk is missing or unplaced")
+        return
+    report("clock_pin", side_of(clock, die) == "north" and abs(clock["x"] - middle) <= CLOCK_OFFSET_UM,
+           f"clk at x {clock['x']:.2f} um on the {side_of(clock, die)} edge, middle {middle:.2f} um")
+
+
+def clock_source(netlist, components, net):
+    """The port that a clock net comes from, through buffers, inverters and clock gates."""
+    seen = set()
+    while net and net not in seen:
+        seen.add(net)
+        driver = None
+        for owner, pin in netlist.loads.get(net, []):
+            if owner == "PIN":
+                return pin
+            if pin in CLOCK_OUTPUT_INPUT and owner in components:
+                driver = (owner, CLOCK_OUTPUT_INPUT[pin])
+        if driver is None:
+            return None
+        net = netlist.net_of.get(driver)
+    return None
+
+
+def check_domains(design, chains, count, report):
+    netlist = Netlist(design)
+    components = design["components"]
+    wanted = {4 * count: "clk", 4 * count + 1: "hclk"}
+    mixed = []
+    for number, names in chains.items():
+        for name in names:
+            source = clock_source(netlist, components, netlist.net_of.get((name, "CLK")))
+            if source != wanted.get(number):
+                mixed.append(f"{name} on {source} in chain {number}")
+    report("chain_domains", not mixed, f"{len(mixed)} flops in the chain of another clock {mixed[:3]}")
+
+
+def check_mesh(design, sources, report):
+    die = design["die"]
+    layers = {layer for (_, layer) in design["straps"]}
+    report("mesh", MESH_LAYERS <= layers, f"supply straps on {sorted(layers)}")
+    faults = []
+    for net, points in sorted(sources.items()):
+        straps = design["straps"].get((net, "M9"), [])
+        xs = []
+        for point in points:
+            if len(point) != 3 or point[0] != "M9":
+                faults.append(f"{net} point {point} is not on M9")
+                continue
+            _, x, y = point
+            xs.append(x)
+            if not any(box[0] <= x <= box[2] and box[1] <= y <= box[3] for box in straps):
+                faults.append(f"{net} point ({x}, {y}) is off its M9 straps")
+        if xs and max(xs) - min(xs) < 0.9 * (die[2] - die[0]) - 80:
+            faults.append(f"{net} points span only {min(xs):.1f} to {max(xs):.1f} um")
+    report("power_sources", not faults and set(sources) == {"VDD", "VSS"},
+           "; ".join(faults[:4]) or f"{sum(len(points) for points in sources.values())} feed points on M9 straps of their nets")
+
+
+def check_threshold_share(design, report):
+    flavours = [c["master"].rsplit("_", 1)[-1] for c in design["components"].values() if "_ASAP7_75t_" in c["master"]]
+    share = 100.0 * flavours.count("SL") / max(1, len(flavours))
+    report("slvt_share", share <= SLVT_SHARE and flavours, f"{share:.1f}% SLVT of {len(flavours)} cells (at most {SLVT_SHARE:g})")
 
 
 def main():
@@ -342,7 +576,13 @@ def main():
     parser.add_argument("--chains", required=True)
     parser.add_argument("--flow", required=True)
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef"))
+    parser.add_argument("--top", action="store_true", help="check the top with its lanes instead of a lane")
+    parser.add_argument("--lanes", type=int, help="lane count of the top")
+    parser.add_argument("--lane-lef", help="the lane abstract that the top was laid out with")
+    parser.add_argument("--power", help="sign-off configuration with the top's [power] sources")
     arguments = parser.parse_args()
+    if arguments.top and not (arguments.lanes and arguments.lane_lef and arguments.power):
+        parser.error("--top needs --lanes, --lane-lef and --power")
 
     failures = []
 
@@ -357,9 +597,26 @@ def main():
         chains = read_chains(arguments.chains)
         if not os.path.isdir(arguments.flow):
             raise Unreadable(f"no flow folder {arguments.flow}")
+        if arguments.top:
+            lane = read_lane_lef(arguments.lane_lef)
+            sources = read_sources(arguments.power)
     except Unreadable as error:
         print(f"FAIL unreadable: {error}")
         return 2
+
+    if arguments.top:
+        boxes = lane_boxes(design, lane, report, arguments.lanes)
+        if boxes:
+            check_strip(design, sizes, boxes, report)
+            check_top_pins(design, lane, boxes, arguments.lanes, report)
+        bits = [4 * arguments.lanes, 4 * arguments.lanes + 1]
+        check_chains(design, chains, report, numbers=bits, even=False)
+        check_domains(design, chains, arguments.lanes, report)
+        check_layers(design, arguments.flow, report, top_layer=TOP_LAYER_TOP, supply_pins_layer=None)
+        check_mesh(design, sources, report)
+        check_threshold_share(design, report)
+        print(f"{len(failures)} failed: {' '.join(failures)}" if failures else "floorplan and scan targets met")
+        return 1 if failures else 0
 
     check_utilization(design, sizes, report)
     check_keepouts(design, sizes, report)

@@ -65,14 +65,21 @@ foreach channel {T R} {
 
 # FACING PAIRS
 # Each pair is a mirrored macro and a plain one with their pin edges 4 um
-# apart. Pairs are spread evenly over the width of their row.
+# apart. Pairs are spread evenly over the width of their row. Each pin channel
+# is then centred between two M5 strap pairs of the grid (0.312 um wide, 5.4 um
+# pitch from 0.3 um inside the core), because a strap over a pin edge leaves
+# the M4 pins no way up.
 set channel_width 4.0
+set strap_pitch 5.4
+set strap_offset [expr {$core_left + 0.3 + 0.312 / 2}]
 proc place_pairs {insts row_bottom pair_count} {
-  global core_left core_right channel_width site_width dbu
+  global core_left core_right channel_width site_width dbu strap_pitch strap_offset
   set width [expr {[[[lindex $insts 0] getMaster] getWidth] / double($dbu)}]
   set span [expr {$core_right - $core_left}]
   for {set pair 0} {$pair < $pair_count} {incr pair} {
     set centre [expr {$core_left + $span * (2 * $pair + 1) / (2.0 * $pair_count)}]
+    set between [expr {$strap_offset + $strap_pitch / 2}]
+    set centre [expr {$between + $strap_pitch * round(($centre - $between) / $strap_pitch)}]
     set left_x [expr {$site_width * floor(($centre - $channel_width / 2 - $width) / $site_width)}]
     set right_x [expr {$site_width * ceil(($centre + $channel_width / 2) / $site_width)}]
     place_macro -macro_name [[lindex $insts [expr {2 * $pair}]] getName] -location [list $left_x $row_bottom] -orientation MY
@@ -82,10 +89,14 @@ proc place_pairs {insts row_bottom pair_count} {
 
 # SOUTH HALF
 # T row first above a 16-row band for the stream registers, R row above it.
+# The write data of a ring reaches four stores in two pin channels, so it
+# crosses two macros. A 4 um channel between the rows gives those wires M2
+# and M4; over the macros they have M6 alone.
 set stream_band [expr {16 * $row_height}]
 set store_height 33.6
+set row_gap 4.0
 set t_bottom [expr {$core_bottom + $stream_band}]
-set r_bottom [expr {$row_height * ceil(($t_bottom + $store_height + 0.54) / $row_height)}]
+set r_bottom [expr {$row_height * ceil(($t_bottom + $store_height + $row_gap) / $row_height)}]
 place_pairs [dict get $stores T] $t_bottom 3
 place_pairs [dict get $stores R] $r_bottom 3
 

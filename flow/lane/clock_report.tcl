@@ -1,0 +1,25 @@
+# CLOCK ARRIVALS
+# Late arrival at the slow corner, derates included, of every register and
+# macro clock pin. Clock gates are no sinks and are left out.
+proc report_clock_arrivals {stage} {
+  set registers {}
+  set macros {}
+  foreach pin [all_registers -clock_pins] {
+    set cell [$pin instance]
+    if {[string match fake* [get_property $cell ref_name]] || [string match ICG* [get_property $cell ref_name]]} continue
+    lappend registers [get_property $pin arrival_max_rise]
+  }
+  foreach cell [get_cells -filter "ref_name =~ fake*" *] {
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+      if {[get_property $pin name] in {clk wclk rclk}} { lappend macros [get_property $pin arrival_max_rise] }
+    }
+  }
+  set register_mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
+  set macro_mean [expr {[tcl::mathop::+ {*}$macros] / [llength $macros]}]
+  puts [format "CLOCK %s registers %d: %.1f to %.1f ps, mean %.1f ps" $stage [llength $registers] \
+    [tcl::mathfunc::min {*}$registers] [tcl::mathfunc::max {*}$registers] $register_mean]
+  puts [format "CLOCK %s macro pins %d: %.1f to %.1f ps, mean %.1f ps, %.1f ps ahead of the registers" $stage \
+    [llength $macros] [tcl::mathfunc::min {*}$macros] [tcl::mathfunc::max {*}$macros] $macro_mean \
+    [expr {$register_mean - $macro_mean}]]
+  return $register_mean
+}

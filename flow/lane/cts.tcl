@@ -1,0 +1,189 @@
+set lane_dir $::env(LANE_DIR)
+source flow/lane/corners.tcl
+source flow/lane/clock_report.tcl
+read_db $lane_dir/4_place.odb
+read_sdc constraints/trc_lane.sdc
+source $platform/setRC.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDF* ICG*}
+set_opt_config -keep_sizing_vt 1
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# CLOCK WIRES
+# The platform prices clock wires at 51 ohm/um. They are routed on M4 to M6,
+# so the estimate takes M5 (19 ohm/um).
+set_wire_rc -clock -layer M5
+
+# CLOCK GATES
+# Each gate drives a tree of its own, and the RTL's x1 RVT gate added 40 ps to
+# every gated branch, which the rest of the tree was then padded to match.
+set gate_master [$db findMaster ICGx4_ASAP7_75t_SL]
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
+    lappend gates $inst
+  }
+}
+puts "CTS [llength $gates] clock gates as [$gate_master getName]"
+
+# MACRO CLOCK BUFFERS
+# A clock pin of either macro loads 25 fF, as much as 40 register pins, so
+# each macro gets a buffer of its own beside its pins. The tree builder then
+# balances the macro pins behind these buffers against the registers, instead
+# of giving the macros a tree of their own.
+set buffer_master [$db findMaster BUFx12f_ASAP7_75t_SL]
+set clock_net [[$block findBTerm clk] getNet]
+set macro_buffers {}
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} continue
+  set iterms {}
+  foreach iterm [$macro getITerms] {
+    if {[[$iterm getMTerm] getName] in {clk wclk rclk}} { lappend iterms $iterm }
+  }
+  set name [regsub {u_macro$} [$macro getName] clock_buffer]
+  set buffer [odb::dbInst_create $block $buffer_master $name]
+  set net [odb::dbNet_create $block $name]
+  [$buffer findITerm Y] connect $net
+  [$buffer findITerm A] connect $clock_net
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  set box [[lindex $iterms 0] getBBox]
+  set x [expr {[$macro getOrient] eq "MY" ? [$box xMax] + $dbu : [$box xMin] - $dbu - [$buffer_master getWidth]}]
+  $buffer setLocation $x [$box yMin]
+  $buffer setPlacementStatus PLACED
+  lappend macro_buffers $buffer
+}
+global_connect
+
+# TREE
+clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_SL \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
+  -max_skew 30 -sink_clustering_max_diameter 50 -apply_ndr none
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_arrivals tree
+
+# MACROS AHEAD
+# Each macro buffer moves up the tree to the ancestor net whose driver
+# switches closest to 25 ps before the net that it hangs on now, so the macro
+# is clocked about 25 ps before the registers around it. The earlier clock
+# covers most of the macros' 50 ps input hold, which would otherwise take
+# buffers.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+
+foreach buffer $macro_buffers {
+  set input [$buffer findITerm A]
+  set net [$input getNet]
+  set driver [net_driver $net]
+  set aim [expr {[get_property [get_pins [$driver getName]/Y] arrival_max_rise] - 25.0}]
+  set best $net
+  set best_error 25.0
+  while {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+    set net [[$driver findITerm A] getNet]
+    set driver [net_driver $net]
+    if {$driver eq ""} break
+    set error [expr {abs([get_property [get_pins [$driver getName]/Y] arrival_max_rise] - $aim)}]
+    if {$error < $best_error} {
+      set best $net
+      set best_error $error
+    }
+  }
+  $input disconnect
+  $input connect $best
+}
+estimate_parasitics -placement
+report_clock_arrivals macros
+
+# TRUNK RULE
+# Nets above the leaves get double spacing. The kit's width tables allow
+# only 1x and 5x wires on M4 to M6, so a double width cannot be drawn and the
+# router would drop the rule. Leaf nets keep the default rule to spare tracks.
+create_ndr -name clock_trunk -spacing *2
+set trunk 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set leaf 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+      set leaf 1
+      break
+    }
+  }
+  if {!$leaf} {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    incr trunk
+  }
+}
+puts "CTS $trunk trunk nets with double spacing"
+
+# GATED BRANCHES
+set bare {}
+foreach gate $gates {
+  set loads 0
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} { incr loads }
+  }
+  if {$loads > 4} { lappend bare "[$gate getName] ($loads)" }
+}
+if {[llength $bare]} { error "clock gates without a tree: $bare" }
+puts "CTS every clock gate drives a tree"
+
+# REPAIR
+# The constraints are read again with the tree in place, so that the port
+# budgets count from the mean register arrival.
+set ::clock_tree_built 1
+read_sdc constraints/trc_lane.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -skip_vt_swap
+detailed_placement
+
+# HOLD
+# Hold is repaired at both corners with 10 ps in hand, for what extraction and
+# the detailed routes add at FF.
+set before {}
+foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
+estimate_parasitics -placement
+repair_timing -hold -hold_margin 10 -skip_vt_swap
+detailed_placement
+check_placement
+
+set hold_area 0.0
+set hold_count 0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} continue
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  set cell_area [expr {$cell_area + $area}]
+  if {![dict exists $before [$inst getName]]} {
+    set hold_area [expr {$hold_area + $area}]
+    incr hold_count
+  }
+}
+puts [format "HOLD %d buffers, %.1f um2 of %.1f um2 of cells (%.2f%%)" $hold_count $hold_area $cell_area \
+  [expr {100 * $hold_area / $cell_area}]]
+
+# REPORTS
+estimate_parasitics -placement
+report_clock_arrivals repaired
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {capacitance slew fanout} > $lane_dir/5_cts.paths
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -fields {capacitance slew fanout} > $lane_dir/5_cts.hold
+report_design_area
+
+write_db $lane_dir/5_cts.odb
+write_def $lane_dir/5_cts.def

@@ -1,0 +1,56 @@
+set lane_dir $::env(LANE_DIR)
+set views $::env(LANE_VIEWS)
+set corner $::env(CORNER)
+set stage $::env(LANE_STAGE)
+set suffix [string tolower $corner]
+file mkdir $views
+
+# LIBRARIES
+# The macros have a typical view only, which stands for every corner.
+source flow/top/libraries.tcl
+read_liberty $lib_dir/fakeregfile_128x64.lib
+read_liberty $lib_dir/fakeram_256x64.lib
+read_db $lane_dir/$stage.odb
+
+# CONSTRAINTS
+# The model would count the port's driving cell into every arc, so the views
+# are written from a copy of the lane constraints without set_driving_cell.
+set source [open constraints/trc_lane.sdc]
+set copy [open $views/trc_lane_$suffix.sdc w]
+foreach line [split [read $source] \n] {
+  if {![string match *set_driving_cell* $line]} { puts $copy $line }
+}
+close $source
+close $copy
+read_sdc $views/trc_lane_$suffix.sdc
+source $platform/setRC.tcl
+# A lane with its clock tree is timed with propagated clocks, so the model
+# carries the lane's own insertion delay and its clock pin sees one buffer.
+set tree_built [expr {$stage ne "4_place"}]
+if {$tree_built} { set_propagated_clock [all_clocks] }
+estimate_parasitics -placement
+
+# TIMING MODEL
+write_timing_model -library_name trc_lane_$suffix -cell_name trc_lane $views/trc_lane_$suffix.lib
+
+# ABSTRACT
+# Every layer that the lane uses is blocked over its whole outline, so the top
+# routes over it on M7 alone and reaches it only at its pins.
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $views/trc_lane.lef
+}
+# MEAN REGISTER LATENCY
+if {$tree_built && $corner eq "SS"} {
+  set pins [all_registers -clock clk -clock_pins]
+  set total 0.0
+  foreach pin $pins { set total [expr {$total + [get_property $pin arrival_max_rise]}] }
+  set listing [open $views/trc_lane_latency.txt w]
+  puts $listing [format "%.1f" [expr {$total / [llength $pins]}]]
+  close $listing
+  puts [format "VIEWS mean register latency %.1f ps over %d registers" [expr {$total / [llength $pins]}] [llength $pins]]
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+puts [format "VIEWS lane %.3f x %.3f um, corner %s" \
+  [expr {[[$block getDieArea] dx] / double($dbu)}] [expr {[[$block getDieArea] dy] / double($dbu)}] $corner]
