@@ -6,7 +6,7 @@ This note gives what is seen at the ports and registers of ``trc_top`` and
 (*getafe-trc specification*, section "Function"). Every number that a
 testbench needs is given here once.
 
-``NUM_LANES`` is the top's only parameter (5 to 8, 8 as built). Lane ``i``
+``NUM_LANES`` is the top's only parameter (5 to 8, 6 as built). Lane ``i``
 owns swath columns ``512*i`` to ``512*i + 511``.
 
 Top ports

@@ -30,11 +30,11 @@ Sizes and rates
    * - scan shift
      - 10 ns on both clocks
    * - lanes (``NUM_LANES``)
-     - 8 as built (5 to 8 accepted)
+     - 6 as built (5 to 8 accepted)
    * - pixels
      - 16-bit unsigned, 4 test and 4 reference per channel per lane per cycle
    * - throughput
-     - 4 pixels per lane per clock per channel, 32 with 8 lanes
+     - 4 pixels per lane per clock per channel, 24 with 6 lanes
    * - SRAMs
      - 16 per lane: 12 ``fakeregfile_128x64``, 4 ``fakeram_256x64``
 

@@ -1,0 +1,1027 @@
+#!/usr/bin/env python3
+import copy
+import math
+import pathlib
+import random
+import sys
+
+import numpy as np
+
+ROOT = pathlib.Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(ROOT))
+
+from model.trc_model import Engine, encode_shift_register  # noqa: E402
+
+CASES = ROOT / 'tests' / 'cases'
+HEADER = '// Written by tests/gen/make_cases.py from the reference model.'
+
+LANES = 6
+COLUMNS = 512 * LANES
+BEATS = 128
+CACHE_OFFSET = 8
+M32 = 0xFFFF_FFFF
+
+# bench codes
+OKAY, ERROR = 0, 1
+EXACT, TOLERANT, INTERRUPTED = 0, 1, 2
+RAMPS, LINECODE, CELLS, EDGE, BLANK, DIAGONAL = range(6)
+
+# registers
+ID = 0x000
+CTRL = 0x004
+GAIN = 0x008
+INIT_SHIFT_T = 0x00C
+INIT_SHIFT_R = 0x010
+QUANT = 0x014
+TOL_SCALE = 0x018
+LANE_MASK = 0x01C
+MIN_ENERGY = 0x020
+STATUS = 0x024
+DROP_COUNT = 0x028
+DEFECT_COUNT = 0x02C
+SHIFT_T = 0x030
+SHIFT_R = 0x034
+SWATH_COUNT = 0x038
+TABLE = 0x800
+CONTROL_REGISTERS = (ID, CTRL, GAIN, INIT_SHIFT_T, INIT_SHIFT_R, QUANT, TOL_SCALE, LANE_MASK, MIN_ENERGY)
+
+TABLE_REFUSED = 0x01
+DROPPED = 0x08
+SWATH_SKIPPED = 0x10
+
+
+# IMAGE
+
+def mix32(value):
+    value = value.astype(np.uint64) & np.uint64(M32)
+    value ^= value >> np.uint64(16)
+    value = (value * np.uint64(0x7FEB352D)) & np.uint64(M32)
+    value ^= value >> np.uint64(15)
+    value = (value * np.uint64(0x846CA68B)) & np.uint64(M32)
+    value ^= value >> np.uint64(16)
+    return value
+
+
+def pixel_hash(line, columns, channel, salt):
+    key = (((line + 256) << 16) ^ (columns + 256) ^ (channel << 30) ^ ((salt * 0x9E3779B9) & M32)) & M32
+    return mix32(np.asarray(key, dtype=np.int64))
+
+
+def noise(amplitude, hashes):
+    if amplitude == 0:
+        return np.zeros(hashes.shape, dtype=np.int64)
+    return (hashes % np.uint64(2 * amplitude + 1)).astype(np.int64) - amplitude
+
+
+def triangle(value, period):
+    phase = value % period
+    return np.where(phase < period // 2, phase, period - phase)
+
+
+def lerp(a, b, fraction):
+    return a + (((b - a) * fraction + 32) >> 6)
+
+
+def cell_of(columns):
+    return ((columns >> 2) ^ ((columns % 4) * 341)) & 1023
+
+
+class Image:
+    """Procedural swath, computed exactly as the bench computes it."""
+
+    def __init__(self, kind, params, truth=(0, 0, 0, 0), ref_noise=0, test_noise=0, salt=0, defects=(),
+                 probe=None):
+        self.kind = kind
+        self.params = list(params) + [0] * (12 - len(params))
+        self.truth = tuple(truth)
+        self.ref_noise = ref_noise
+        self.test_noise = test_noise
+        self.salt = salt
+        self.defects = list(defects)
+        self.probe = probe
+        if kind == EDGE:
+            assert self.params[0] >= self.params[1] and self.params[3] > 0
+
+    def ref_row(self, channel, line, columns):
+        p = self.params
+        if self.kind == RAMPS:
+            value = (p[0] + p[1 + channel] * triangle(columns + channel * p[3], p[4])
+                     + p[5 + channel] * int(triangle(line + channel * p[7], p[8])))
+        elif self.kind == LINECODE:
+            value = p[0] + p[1] * line + p[2] * (columns % 512) + p[3] * (columns >> 9) + channel * p[4]
+        elif self.kind == CELLS:
+            cell = cell_of(columns)
+            value = ((cell >> 5) << 11) + 1024 if channel == 0 else ((cell & 31) << 11) + 1024
+        elif self.kind == EDGE:
+            start, width = p[2], p[3]
+            middle = p[0] - ((p[0] - p[1]) * (columns - start)) // width
+            value = np.where(columns < start, p[0], np.where(columns >= start + width, p[1], middle))
+        elif self.kind == BLANK:
+            value = np.full(columns.shape, p[0], dtype=np.int64)
+        elif self.kind == DIAGONAL:
+            value = p[0] + p[1] * triangle(columns + line * p[2] + channel * p[3], p[4])
+        else:
+            raise ValueError(self.kind)
+        value = np.asarray(value, dtype=np.int64)
+        if self.kind != CELLS:
+            value = value + noise(self.ref_noise, pixel_hash(line, columns, channel, self.salt))
+        return np.clip(value, 0, 65535)
+
+    def lines(self, count):
+        columns = np.arange(COLUMNS, dtype=np.int64)
+        wide = np.arange(-CACHE_OFFSET, COLUMNS + CACHE_OFFSET, dtype=np.int64)
+        refs = {(channel, line): self.ref_row(channel, line, wide)
+                for channel in (0, 1) for line in range(-1, count + 1)}
+        result = []
+        for line in range(count):
+            raw = []
+            for channel in (0, 1):
+                if self.kind == CELLS:
+                    cell = cell_of(columns)
+                    entry = np.asarray(self.probe, dtype=np.int64)[cell]
+                    tolerance = (entry & 255) if channel == 0 else ((entry >> 8) & 255)
+                    error = tolerance << self.params[channel]
+                    word = (columns % 512) >> 2
+                    error = error + ((word - (line - 1)) % self.params[2] == 0)
+                    sign = (pixel_hash(line, columns, channel, self.salt) >> np.uint64(7)) & np.uint64(1)
+                    error = np.where(sign == 1, -error, error)
+                    raw.append(refs[(channel, line)][CACHE_OFFSET:CACHE_OFFSET + COLUMNS] + error)
+                    continue
+                dx, dy = self.truth[2 * channel], self.truth[2 * channel + 1]
+                row = line + (dy >> 6)
+                left = columns + (dx >> 6) + CACHE_OFFSET
+                upper, lower = refs[(channel, row)], refs[(channel, row + 1)]
+                h0 = lerp(upper[left], upper[left + 1], dx & 63)
+                h1 = lerp(lower[left], lower[left + 1], dx & 63)
+                value = lerp(h0, h1, dy & 63)
+                value = value + noise(self.test_noise, pixel_hash(line, columns, channel, self.salt + 1))
+                raw.append(value)
+            for defect_line, column, channel, delta in self.defects:
+                if defect_line == line:
+                    raw[channel][column] += delta
+            result.append({
+                't_test': np.clip(raw[0], 0, 65535),
+                't_ref': refs[(0, line)][CACHE_OFFSET:CACHE_OFFSET + COLUMNS],
+                'r_test': np.clip(raw[1], 0, 65535),
+                'r_ref': refs[(1, line)][CACHE_OFFSET:CACHE_OFFSET + COLUMNS],
+            })
+        return result
+
+    def steps(self):
+        text = ['image ' + ' '.join(str(value) for value in [self.kind] + self.params),
+                'truth ' + ' '.join(str(value) for value in self.truth),
+                f'noise {self.ref_noise} {self.test_noise} {self.salt}',
+                'defects']
+        text += [f'defect {line} {column} {channel} {delta}' for line, column, channel, delta in self.defects]
+        if self.probe is not None:
+            text += [f'probe {cell} {entry:x}' for cell, entry in enumerate(self.probe)]
+        return text
+
+
+def cells_used(lines, quant):
+    """Table cells that any pixel can address.
+
+    The aligned reference stays within the range of the swath's reference,
+    except at masked pixels of the end lanes, which blend in the tied zero
+    halo, so every cell from zero up is loaded.
+    """
+    high_t = max(int(line['t_ref'].max()) for line in lines)
+    high_r = max(int(line['r_ref'].max()) for line in lines)
+    shift_t, shift_r = quant & 0xF, (quant >> 8) & 0xF
+    rows = range(min(high_t >> shift_t, 31) + 1)
+    cols = range(min(high_r >> shift_r, 31) + 1)
+    return {32 * q_t + q_r for q_t in rows for q_r in cols}
+
+
+def random_table(seed, low, high):
+    generator = random.Random(seed)
+    return [generator.randint(low, high) | generator.randint(low, high) << 8 for _ in range(1024)]
+
+
+def defect_list(seed, lines, per_line, magnitude, first=1, last=None, columns=None, channels=(0, 1),
+                pixels=(0, 1, 2, 3)):
+    """Defects on compared lines, at most one per beat and lane, spread along the line."""
+    generator = random.Random(seed)
+    last = lines - 3 if last is None else last
+    result = []
+    for line in range(first, last + 1):
+        for lane in range(LANES):
+            words = sorted(generator.sample(range(BEATS), per_line)) if columns is None else columns
+            for word in words:
+                column = 512 * lane + 4 * word + generator.choice(pixels) if columns is None else 512 * lane + word
+                sign = generator.choice((-1, 1))
+                result.append((line, column, generator.choice(channels),
+                               sign * generator.randint(magnitude[0], magnitude[1])))
+    return result
+
+
+def shift_word(shift):
+    return encode_shift_register(*shift)
+
+
+# CASE WRITER
+
+class Case:
+    def __init__(self, name, watchdog):
+        self.name = name
+        self.steps = []
+        self.notes = []
+        self.eng = Engine(num_lanes=LANES)
+        self.streaming = False
+        self.step(f'watchdog {watchdog}')
+
+    def step(self, text):
+        self.steps.append(text)
+
+    def note(self, text):
+        self.notes.append('// ' + text)
+
+    def join(self):
+        if self.streaming:
+            self.step('join')
+            self.streaming = False
+
+    # registers
+
+    def write(self, offset, value, size=2, expect=None):
+        answer = OKAY if self.eng.ahb_write(offset, value, size) == 'OKAY' else ERROR
+        if expect is not None:
+            assert answer == expect, f'{self.name}: model answers {answer} to write {value:#x} at {offset:#x}'
+        self.step(f'write {offset:x} {value:x} {size} {answer}')
+        return answer
+
+    def read(self, offset, mask=M32, value=None):
+        model_value, response = self.eng.ahb_read(offset)
+        answer = OKAY if response == 'OKAY' else ERROR
+        value = model_value if value is None else value
+        self.step(f'read {offset:x} {value:x} {mask:x} {answer}')
+        return model_value
+
+    def read_all(self):
+        for offset in CONTROL_REGISTERS:
+            self.read(offset)
+
+    def size_access(self, offset, size, write):
+        if write:
+            answer = OKAY if self.eng.ahb_write(offset, 0, size) == 'OKAY' else ERROR
+        else:
+            answer = OKAY if self.eng.ahb_read(offset, size)[1] == 'OKAY' else ERROR
+        assert answer == ERROR
+        self.step(f'size {offset:x} {size} {int(write)} {answer}')
+
+    def load_table(self, entries, cells=None, descending=False):
+        """Table words of the macro words that hold the given cells, low word first."""
+        macro_words = sorted({cell >> 2 for cell in (cells if cells is not None else range(1024))})
+        words = [word for macro in macro_words for word in (2 * macro, 2 * macro + 1)]
+        if descending:
+            words.reverse()
+        for word in words:
+            value = entries[2 * word] | entries[2 * word + 1] << 16
+            self.write(TABLE + 4 * word, value)
+        return len(words)
+
+    # swaths
+
+    def expect(self, result, lines, mode=EXACT, alternative=-1, settle=(), before=None):
+        self.step(f'expect {alternative} {mode} {max(lines - 3, 0)}')
+        for lane in range(LANES):
+            for record in result.records[lane]:
+                self.step(f'rec {lane} {record:016x}')
+        self.step(f'trailer {result.trailer:016x}')
+        if before is not None:
+            self.step(f'shift 0 {before[0]:x} {before[1]:x}')
+            for line in result.compared_lines:
+                shift = result.shifts[line]
+                self.step(f'shift {line} {shift_word(shift["T"]):x} {shift_word(shift["R"]):x}')
+        for axis, target, tolerance, first in settle:
+            channel = 'T' if axis < 2 else 'R'
+            for line in result.compared_lines:
+                if line >= first:
+                    value = result.shifts[line][channel][axis % 2]
+                    assert abs(value - target) <= tolerance, \
+                        f'{self.name}: model axis {axis} at {value} on line {line}, outside {target} +- {tolerance}'
+            self.step(f'settle {axis} {target} {tolerance} {first}')
+        self.step('end')
+
+    def run(self, image, lines, engine=None):
+        engine = engine or self.eng
+        before = (engine.ahb_read(SHIFT_T)[0], engine.ahb_read(SHIFT_R)[0])
+        result = engine.run_swath(image.lines(lines))
+        return result, before
+
+    def image(self, image):
+        self.join()
+        for text in image.steps():
+            self.step(text)
+
+    def stream(self, lines, bubbles=0, seed=1, gap=0, long_gap_line=-1, long_gap=0, chain=False, poll=False,
+               measure=False, reset_edge=-1, reset_low=0):
+        self.step(f'swath {lines} {bubbles} {seed} {gap} {long_gap_line} {long_gap} {int(chain)} {int(poll)} '
+                  f'{int(measure)} {reset_edge} {reset_low}')
+        self.streaming = True
+
+    def swath(self, image, lines, mode=EXACT, poll=False, settle=(), stream=None):
+        """Image, expectation and stream of one swath checked against the model."""
+        self.image(image)
+        result, before = self.run(image, lines)
+        if mode == EXACT:
+            assert_lossless(self.name, result)
+        self.expect(result, lines, mode, settle=settle, before=before if poll else None)
+        self.stream(lines, poll=poll, **(stream or {}))
+        return result
+
+    def save(self):
+        self.join()
+        path = CASES / f'{self.name}.txt'
+        path.write_text('\n'.join([HEADER] + self.notes + self.steps) + '\n')
+        return path
+
+
+def assert_lossless(name, result):
+    """At full rate, flagged beats of all lanes stay under one per cycle in every 32-cycle window."""
+    counts = {}
+    for lane_records in result.records:
+        for record in lane_records:
+            line = (record >> 44) & 0xFFFF
+            word = (record >> 37) & 0x7F
+            cycle = line * BEATS + word
+            counts[cycle] = counts.get(cycle, 0) + 1
+    if not counts:
+        return
+    timeline = np.zeros(max(counts) + 33, dtype=np.int64)
+    for cycle, count in counts.items():
+        timeline[cycle] += count
+    window = np.convolve(timeline, np.ones(32, dtype=np.int64), mode='valid')
+    assert window.max() < 32, f'{name}: {window.max()} flagged beats in 32 cycles'
+
+
+def total_records(result):
+    return sum(len(records) for records in result.records)
+
+
+def residuals(result, axis, truth):
+    channel = 'T' if axis < 2 else 'R'
+    return [result.shifts[line][channel][axis % 2] - truth for line in result.compared_lines]
+
+
+def program(case, quant=0x0B0B, scale=0, ctrl=0, gain=2, init_t=(0, 0), init_r=(0, 0), energy=0x400):
+    case.write(CTRL, ctrl, expect=OKAY)
+    case.write(GAIN, gain, expect=OKAY)
+    case.write(QUANT, quant, expect=OKAY)
+    case.write(TOL_SCALE, scale, expect=OKAY)
+    case.write(INIT_SHIFT_T, shift_word(init_t), expect=OKAY)
+    case.write(INIT_SHIFT_R, shift_word(init_r), expect=OKAY)
+    case.write(MIN_ENERGY, energy, expect=OKAY)
+
+
+def ramps(truth=(0, 0, 0, 0), ref_noise=2, test_noise=2, salt=1, defects=()):
+    return Image(RAMPS, [12000, 120, 90, 17, 64, 400, 300, 3, 12], truth, ref_noise, test_noise, salt, defects)
+
+
+# RUNS
+
+def case_workload():
+    case = Case('workload', 20000)
+    table = random_table(11, 40, 70)
+    images = [ramps((6, -4, -5, 3), 3, 3, salt, defect_list(100 + salt, 16, 1, (900, 2000))[::2])
+              for salt in (1, 2, 3)]
+    cells = set()
+    for image in images:
+        cells |= cells_used(image.lines(16), 0x0B0B)
+    case.load_table(table, cells)
+    program(case, quant=0x0B0B, scale=0x0202, ctrl=1, gain=1)
+    for index, image in enumerate(images):
+        case.image(image)
+        result, before = case.run(image, 16)
+        assert_lossless(case.name, result)
+        case.expect(result, 16)
+        case.stream(16, chain=index < len(images) - 1, measure=True)
+    case.step('drain 2000')
+    case.step('figure')
+    case.read(SHIFT_T)
+    case.read(SHIFT_R)
+    case.read(STATUS)
+    case.step('counters 7')
+    return case
+
+
+def case_bubbles():
+    case = Case('bubbles', 20000)
+    table = random_table(12, 40, 70)
+    first = ramps((40, -20, -30, 24), 2, 2, 4, defect_list(200, 14, 2, (1200, 2500)))
+    second = ramps((-36, 18, 28, -22), 2, 2, 5, defect_list(201, 14, 2, (1200, 2500)))
+    cells = cells_used(first.lines(14), 0x0B0B) | cells_used(second.lines(14), 0x0B0B)
+    case.load_table(table, cells)
+    program(case, quant=0x0B0B, scale=0x0303, ctrl=1, gain=0)
+    case.swath(first, 14, poll=True, stream=dict(bubbles=25, seed=7, gap=12, long_gap_line=7, long_gap=300))
+    case.join()
+    case.step('idle 90')
+    case.swath(second, 14, poll=True, stream=dict(bubbles=40, seed=9, gap=30, long_gap_line=5, long_gap=200))
+    case.step('drain 3000')
+    case.read(SHIFT_T)
+    case.read(SHIFT_R)
+    case.read(STATUS)
+    case.step('counters 7')
+    return case
+
+
+def held_backlog(salt, backlog_lanes, burst_lane, per_lane, spacing, burst=30):
+    """Records of outer lanes on line 1 and a run of flagged beats of an inner lane on line 3."""
+    defects = [(1, 512 * lane + 4 * spacing * index + 1 + lane % 3, lane % 2, 1800)
+               for lane in backlog_lanes for index in range(per_lane)]
+    defects += [(3, 512 * burst_lane + 4 * word + 2, word % 2, 1900) for word in range(burst)]
+    return ramps((0, 0, 0, 0), 2, 0, salt, defects)
+
+
+def case_stalls():
+    case = Case('stalls', 20000)
+    table = random_table(13, 40, 70)
+    images = [ramps((10, -6, 8, 4), 2, 2, salt, defect_list(300 + salt, 10, 12, (1000, 2400))) for salt in (6, 7, 8)]
+    west = LANES // 2
+    backlogs = [held_backlog(91, range(west - 1), west - 1, 40, 3),
+                held_backlog(92, range(west + 1, LANES), west, 40, 3),
+                held_backlog(93, range(west, LANES), west - 1, 30, 4),
+                held_backlog(94, range(west), west, 30, 4)]
+    cells = set()
+    for image in images:
+        cells |= cells_used(image.lines(10), 0x0B0B)
+    for image in backlogs:
+        cells |= cells_used(image.lines(8), 0x0B0B)
+    case.load_table(table, cells)
+    program(case, quant=0x0B0B, scale=0x0303, ctrl=1, gain=1)
+    case.step('ready_random 75 12345 64')
+    for index, image in enumerate(images):
+        case.swath(image, 10, mode=TOLERANT, stream=dict(gap=20 * index))
+        case.join()
+        case.step(f'idle {40 + 200 * index}')
+    case.step('drain 20000')
+    case.step('ready 1')
+    case.step('idle 20')
+    case.step('dropped 1')
+    case.read(STATUS, mask=0x117 & ~DROPPED)
+
+    # Output held while outer lanes queue records, released as an inner lane
+    # flags 30 beats in a row. Round-robin at the hops and the centre drains
+    # the inner lane at half rate, so nothing is lost; a hop that served its
+    # passing stream first would overflow the inner lane's queue.
+    for image in backlogs:
+        case.step('ready 0')
+        case.swath(image, 8)
+        case.step('wait 5 0')
+        case.step('ready 1')
+        case.step('drain 3000')
+    case.step('counters 7')
+    return case
+
+
+def case_table():
+    case = Case('table', 60000)
+    generator = random.Random(21)
+    entries = generator.sample(range(1, 1 << 16), 1024)
+    probe = entries
+    other = [(entry ^ 0x2525) or 1 for entry in entries]
+
+    # register map and reset values
+    case.read_all()
+    for offset in (STATUS, DROP_COUNT, DEFECT_COUNT, SHIFT_T, SHIFT_R, SWATH_COUNT):
+        case.read(offset)
+    case.write(ID, 0x12345678, expect=OKAY)
+    case.write(SHIFT_T, 0x00000011, expect=OKAY)
+    case.read(ID)
+    case.read(SHIFT_T)
+    case.read(0x03C)
+    case.read(0x7FC)
+    case.read(TABLE)
+    case.read(TABLE + 0x7FC)
+    case.size_access(CTRL, 1, True)
+    case.size_access(CTRL, 0, False)
+    case.size_access(TABLE, 1, True)
+    case.write(GAIN, 3, expect=OKAY)
+    case.read(GAIN)
+    case.write(LANE_MASK, 0xFFFFFFFF, expect=OKAY)
+    case.read(LANE_MASK)
+    case.read(STATUS)
+
+    # ascending load of 1,024 distinct entries
+    case.load_table(entries)
+    case.read(STATUS)
+    program(case, quant=0x0B0B, scale=0, ctrl=0)
+    probe_image = Image(CELLS, [0, 0, 12], salt=3, probe=probe)
+    first = case.swath(probe_image, 15)
+    case.note(f'probe swath: {total_records(first)} records over 12 compared lines')
+    case.step('drain 3000')
+
+    # descending load, refused word by word
+    case.load_table(other, descending=True)
+    case.read(STATUS)
+    case.write(STATUS, TABLE_REFUSED, expect=OKAY)
+    case.read(STATUS)
+    second = case.swath(probe_image, 15)
+    assert second.records == first.records
+    case.step('drain 3000')
+
+    # write during a swath, staged word lost
+    case.write(TABLE + 8, other[4] | other[5] << 16, expect=OKAY)
+    case.image(probe_image)
+    result, _ = case.run(probe_image, 6)
+    case.expect(result, 6)
+    case.stream(6)
+    case.step('wait 2 10')
+    case.eng.swath_in_progress = True
+    case.write(TABLE + 12, other[6] | other[7] << 16, expect=ERROR)
+    case.eng.swath_in_progress = False
+    case.step('drain 3000')
+    case.read(STATUS)
+    case.write(TABLE + 12, other[6] | other[7] << 16, expect=ERROR)
+    case.write(CTRL, 2, expect=OKAY)
+    case.step('irq 1')
+    case.write(STATUS, TABLE_REFUSED, expect=OKAY)
+    case.step('irq 0')
+    case.write(CTRL, 0, expect=OKAY)
+    case.write(STATUS, TABLE_REFUSED, expect=OKAY)
+    case.step('irq 0')
+
+    # pairs accepted in the gap, into the even lanes only
+    case.write(LANE_MASK, 0x55, expect=OKAY)
+    trial = copy.deepcopy(case.eng)
+    changed = []
+    for lane in range(LANES):
+        column = 512 * lane + 4 * 12
+        cell = int(cell_of(np.array([column]))[0])
+        macro = cell >> 2
+        if macro in changed:
+            continue
+        changed.append(macro)
+        raised = list(entries)
+        raised[cell] = min(entries[cell] & 0xFF, 0xFC) + 3 | min(entries[cell] >> 8, 0xFC) + 3 << 8
+        for word in (2 * macro, 2 * macro + 1):
+            case.write(TABLE + 4 * word, raised[2 * word] | raised[2 * word + 1] << 16, expect=OKAY)
+    case.write(LANE_MASK, 0xFF, expect=OKAY)
+    last = case.swath(probe_image, 5)
+    unchanged = trial.run_swath(probe_image.lines(5))
+    assert last.records != unchanged.records, 'table writes in the gap change no record'
+    case.step('drain 3000')
+    case.read(STATUS)
+    case.step('counters 7')
+    return case
+
+
+def case_halo():
+    case = Case('halo', 12000)
+    table = random_table(14, 40, 60)
+    defects = []
+    generator = random.Random(31)
+    for line in range(1, 10):
+        for lane in range(LANES):
+            for channel in (0, 1):
+                for column in (509 + (line + channel) % 3, (line + 2 * channel) % 3):
+                    defects.append((line, 512 * lane + column, channel,
+                                    generator.choice((-1, 1)) * generator.randint(150, 400)))
+    image = Image(LINECODE, [1000, 1800, 3, 97, 500], (160, -32, -160, -32), 0, 0, 5, defects)
+    case.load_table(table, cells_used(image.lines(12), 0x0C0C))
+    program(case, quant=0x0C0C, scale=0, ctrl=0, init_t=(160, -32), init_r=(-160, -32))
+    case.swath(image, 12)
+    case.step('drain 2000')
+    case.swath(image, 12, stream=dict(bubbles=30, seed=3, gap=9))
+    case.step('drain 2000')
+    case.read(SHIFT_T)
+    case.read(SHIFT_R)
+    case.read(STATUS)
+    case.step('counters 7')
+    return case
+
+
+def case_swaths():
+    case = Case('swaths', 20000)
+    table = random_table(15, 40, 70)
+    quant = 0x0B0B
+    first = ramps((0, 0, 0, 0), 2, 0, 11, defect_list(500, 8, 2, (1000, 2000)))
+    last_word = [(5, 512 * lane + 508 + lane % 4, lane % 2, 1700) for lane in range(LANES)]
+    clean = ramps((0, 0, 0, 0), 2, 0, 12)
+    probe = (2, 777, 0, 300)
+    third = ramps((0, 0, 0, 0), 2, 0, 13, [probe] + defect_list(501, 8, 2, (1000, 2000)) + last_word)
+    fourth = ramps((0, 0, 0, 0), 2, 0, 14, defect_list(502, 8, 3, (1000, 2000), first=4))
+    fifth = ramps((0, 0, 0, 0), 2, 0, 15, defect_list(503, 8, 3, (1000, 2000), first=1, last=2))
+    cells = set()
+    for image in (first, clean, third, fourth, fifth):
+        cells |= cells_used(image.lines(8), quant)
+    case.load_table(table, cells)
+    program(case, quant=quant, scale=0x0202, ctrl=0)
+
+    # idle gaps, lines outside a swath, a clean swath
+    case.swath(first, 8)
+    case.join()
+    case.step('idle 40')
+    case.step('junk 2')
+    case.streaming = True
+    case.join()
+    case.step('idle 30')
+    result = case.swath(clean, 6)
+    assert total_records(result) == 0
+    case.step('drain 2000')
+
+    # table pair accepted between swaths, and used
+    trial = copy.deepcopy(case.eng)
+    line, column, channel, delta = probe
+    lines = third.lines(8)
+    cell = 32 * min(int(lines[line]['t_ref'][column]) >> 11, 31) + min(int(lines[line]['r_ref'][column]) >> 11, 31)
+    macro = cell >> 2
+    raised = list(table)
+    for index in range(4 * macro, 4 * macro + 4):
+        raised[index] = 0xFFFF
+    case.write(TABLE + 8 * macro, raised[4 * macro] | raised[4 * macro + 1] << 16, expect=OKAY)
+    case.write(TABLE + 8 * macro + 4, raised[4 * macro + 2] | raised[4 * macro + 3] << 16, expect=OKAY)
+
+    # output held over the last line
+    case.image(third)
+    result, _ = case.run(third, 8)
+    assert result.records != trial.run_swath(third.lines(8)).records, 'table pair changes no record'
+    case.expect(result, 8, TOLERANT)
+    case.stream(8)
+    case.step('wait 7 0')
+    case.step('ready 0')
+    case.join()
+    case.step('idle 300')
+    case.step('ready 1')
+    case.step('drain 3000')
+    case.write(TABLE + 8 * macro, table[4 * macro] | table[4 * macro + 1] << 16, expect=OKAY)
+    case.write(TABLE + 8 * macro + 4, table[4 * macro + 2] | table[4 * macro + 3] << 16, expect=OKAY)
+
+    # output held from the end of one swath into the next, back to back
+    case.image(fourth)
+    result, _ = case.run(fourth, 8)
+    case.expect(result, 8, TOLERANT)
+    case.stream(8, chain=True)
+    case.step('wait 6 0')
+    case.step('ready 0')
+    case.image(fifth)
+    result, _ = case.run(fifth, 8)
+    case.expect(result, 8, TOLERANT)
+    case.stream(8)
+    case.step('wait 3 0')
+    case.step('ready 1')
+    case.step('drain 4000')
+    case.read(STATUS, mask=0x117)
+    case.step('counters 7')
+    return case
+
+
+def case_skip():
+    case = Case('skip', 16000)
+    table = random_table(16, 40, 70)
+    quant = 0x0B0B
+    heavy = ramps((0, 0, 0, 0), 2, 0, 21, defect_list(600, 6, 24, (1000, 2000), first=1, last=3))
+    short = ramps((0, 0, 0, 0), 2, 0, 22, defect_list(601, 4, 2, (1000, 2000), first=1, last=1))
+    skipped = ramps((0, 0, 0, 0), 2, 0, 23, defect_list(602, 6, 3, (1000, 2000)))
+    after = ramps((0, 0, 0, 0), 2, 0, 24, defect_list(603, 6, 3, (1000, 2000)))
+    cells = set()
+    for image in (heavy, short, skipped, after):
+        cells |= cells_used(image.lines(6), quant)
+    case.load_table(table, cells)
+    program(case, quant=quant, scale=0x0202, ctrl=0)
+
+    case.step('ready 0')
+    case.swath(heavy, 6, mode=TOLERANT)
+    case.join()
+    case.step('idle 60')
+    case.swath(short, 4, mode=TOLERANT)
+    case.join()
+    case.step('idle 150')
+
+    # third swath while two wait for their trailers: no expectation
+    case.image(skipped)
+    case.stream(6)
+    case.join()
+    case.step('idle 100')
+    case.read(STATUS, mask=SWATH_SKIPPED, value=SWATH_SKIPPED)
+    case.step('ready 1')
+    case.step('drain 6000')
+    case.step('idle 200')
+    case.swath(after, 6)
+    case.step('drain 2000')
+    case.read(STATUS, mask=0x117 & ~DROPPED, value=SWATH_SKIPPED)
+    case.step('counters 7')
+    return case
+
+
+def case_core_reset():
+    case = Case('core_reset', 30000)
+    table = random_table(17, 20, 120)
+    quants = (0x0A0A, 0x0B0B)
+    images = [ramps((20, -4, -16, 8), 2, 2, salt, defect_list(700 + salt, 10, 2, (60, 500))) for salt in (31, 32)]
+    cells = set()
+    for image in images:
+        for quant in quants:
+            cells |= cells_used(image.lines(12), quant)
+    case.load_table(table, cells)
+    program(case, quant=0x0A0A, scale=0x0101, ctrl=1, gain=1, init_t=(12, -8), init_r=(-10, 6), energy=0x800)
+
+    # core reset alone in mid-swath, next swath on the read-back settings
+    case.swath(images[0], 10)
+    case.step('drain 3000')
+    case.image(images[1])
+    result, _ = case.run(images[1], 12, engine=copy.deepcopy(case.eng))
+    case.expect(result, 12, INTERRUPTED)
+    case.stream(12)
+    case.step('wait 5 40')
+    case.step('rst 0')
+    case.step('idle 6')
+    case.step('rst 1')
+    case.eng.core_reset()
+    case.join()
+    case.step('idle 30')
+    case.read_all()
+    case.swath(images[0], 10)
+    case.step('drain 3000')
+
+    # accesses during a core reset
+    case.step('rst 0')
+    case.step('idle 12')
+    case.eng.in_core_reset = True
+    case.read(STATUS)
+    case.write(TABLE, table[0] | table[1] << 16, expect=ERROR)
+    case.write(QUANT, 0x0505, expect=ERROR)
+    case.eng.in_core_reset = False
+    case.step('rst 1')
+    case.eng.core_reset()
+    case.step('idle 30')
+    case.read(STATUS)
+    case.read(QUANT)
+    case.write(STATUS, TABLE_REFUSED, expect=OKAY)
+
+    # core reset at points of a control write
+    points = [(QUANT, 0x0A0A, 0x0B0B, 700), (TOL_SCALE, 0x0101, 0x0202, 2100),
+              (INIT_SHIFT_T, shift_word((12, -8)), shift_word((-20, 10)), 3500), (QUANT, 0x0B0B, 0x0A0A, 4900),
+              (INIT_SHIFT_R, shift_word((-10, 6)), shift_word((30, -12)), 7700), (TOL_SCALE, 0x0202, 0x0101, 11900)]
+    short = ramps((20, -4, -16, 8), 2, 2, 33, defect_list(733, 6, 2, (60, 500)))
+    for offset, old, new, delay in points:
+        case.write(offset, old, expect=OKAY)
+        case.step(f'interrupt {offset:x} {new:x} {delay} 5')
+        case.step('idle 30')
+        case.step(f'select {offset:x} {old:x} {new:x}')
+        engines = [copy.deepcopy(case.eng), copy.deepcopy(case.eng)]
+        engines[1].ahb_write(offset, new)
+        results = []
+        case.image(short)
+        for alternative, engine in enumerate(engines):
+            engine.core_reset()
+            result, _ = case.run(short, 6, engine=engine)
+            results.append(result)
+            case.expect(result, 6, alternative=alternative)
+        assert results[0].records != results[1].records, f'write to {offset:#x} changes no record'
+        case.stream(6)
+        case.step('drain 2000')
+        case.eng = engines[1]
+        case.write(offset, old, expect=OKAY)
+    case.read_all()
+    case.step('counters 7')
+    return case
+
+
+def case_reset_start():
+    case = Case('reset_start', 25000)
+    table = random_table(18, 40, 70)
+    defects = [(line, 512 * lane + 4 * (10 + 20 * line + lane) + 1, lane % 2, 1500)
+               for line in (1, 2) for lane in range(LANES)]
+    image = ramps((0, 0, 0, 0), 2, 0, 41, defects)
+    case.load_table(table, cells_used(image.lines(5), 0x0B0B))
+    program(case, quant=0x0B0B, scale=0x0202, ctrl=0)
+    case.image(image)
+    for edge in range(9):
+        case.eng.core_reset()
+        if edge >= 7:
+            result, _ = case.run(image, 5)
+            case.expect(result, 5)
+        case.stream(5, reset_edge=edge, reset_low=6)
+        case.join()
+        case.step('drain 1000')
+        case.step('idle 150')
+    case.read(STATUS)
+    case.step('counters 7')
+    return case
+
+
+def case_ahb_reset():
+    case = Case('ahb_reset', 20000)
+    table = [0x3030] * 1024
+    defects = [(line, 512 * lane + 4 * word + 1 + (word % 3), (lane + word) % 2, 900)
+               for line in range(1, 9) for lane in range(LANES) for word in (5 + 7 * line, 70 + lane)]
+    busy = ramps((14, -10, -12, 6), 3, 0, 51, defects)
+    quiet = ramps((0, 0, 0, 0), 3, 0, 52, defects)
+    case.load_table(table, cells_used(busy.lines(12), 0x0A0A) | cells_used(quiet.lines(10), 0x0C0C))
+    program(case, quant=0x0A0A, scale=0x0101, ctrl=0, gain=0, init_t=(14, -10), init_r=(-12, 6), energy=0x2000)
+    case.write(DEFECT_COUNT, 0, expect=OKAY)
+
+    # hresetn alone with a swath and AHB reads under way
+    case.image(busy)
+    result, _ = case.run(busy, 12)
+    assert_lossless(case.name, result)
+    case.expect(result, 12)
+    case.stream(12)
+    case.step('traffic 1')
+    case.step('wait 5 20')
+    case.step('hreset 3 14 c0c')
+    case.eng.ahb_reset()
+    case.eng.ahb_write(QUANT, 0x0C0C)
+    for offset in (ID, CTRL, GAIN, INIT_SHIFT_T, INIT_SHIFT_R, TOL_SCALE, LANE_MASK, MIN_ENERGY):
+        case.read(offset)
+    case.read(QUANT)
+    case.read(SWATH_COUNT)
+    case.read(DROP_COUNT)
+    case.step('drain 3000')
+    case.read(SWATH_COUNT, value=1)
+    case.read(SHIFT_T, value=shift_word((14, -10)))
+    case.read(SHIFT_R, value=shift_word((-12, 6)))
+    case.read(STATUS)
+    case.step('irq 0')
+
+    # next swath on reset values and the write made in the first cycle
+    case.write(DEFECT_COUNT, 0, expect=OKAY)
+    case.swath(quiet, 10)
+    case.step('drain 3000')
+    case.read(QUANT)
+    case.read(STATUS)
+    case.step('counters 7')
+    return case
+
+
+def settle_line(gain_shift, start, bound):
+    """First compared line by which the residual has fallen from start to bound at (1 - gain) per two lines."""
+    gain = 2.0 ** -(gain_shift + 1)
+    pairs = math.ceil(math.log(bound / start) / math.log(1 - gain))
+    return 1 + 2 + 2 * pairs
+
+
+def check_drift(case, result, truth, gain_shift, axes, label):
+    gain = 2.0 ** -(gain_shift + 1)
+    bound = round(1 / (2 * gain))
+    for axis in axes:
+        residual = residuals(result, axis, truth[axis])
+        case.note(f'{label} axis {axis} residual by line: ' + ' '.join(str(value) for value in residual))
+        lines = list(result.compared_lines)
+        for index in range(len(residual) - 2):
+            if lines[index] >= 3 and abs(residual[index]) >= 8:
+                expected = (1 - gain) * residual[index]
+                assert abs(residual[index + 2] - expected) <= max(3, 0.2 * abs(residual[index])), \
+                    f'{label} axis {axis}: residual {residual[index]} -> {residual[index + 2]}'
+        assert abs(residual[-1]) <= bound, f'{label} axis {axis}: settles at {residual[-1]}'
+    return bound
+
+
+def case_drift():
+    case = Case('drift', 40000)
+    table = random_table(19, 40, 70)
+    truth = (32, 0, 0, 32)
+    # Defects stay off pixel 0 of a beat, because a defect on a gradient sample
+    # biases that line's update by up to a step and hides the settling bound.
+    off_sample = (1, 2, 3)
+    images = {lines: ramps(truth, 2, 2, 60 + lines, defect_list(800 + lines, lines, 1, (1500, 2500), pixels=off_sample))
+              for lines in (16, 28, 40)}
+    diagonal = Image(DIAGONAL, [14000, 110, 1, 9, 64], (24, 24, -20, -20), 2, 2, 65,
+                     defect_list(860, 16, 1, (1500, 2500), pixels=off_sample))
+    cells = cells_used(diagonal.lines(16), 0x0B0B)
+    for lines, image in images.items():
+        cells |= cells_used(image.lines(lines), 0x0B0B)
+    case.load_table(table, cells)
+    program(case, quant=0x0B0B, scale=0x0303, ctrl=1, gain=0)
+
+    for gain_shift, lines in ((0, 16), (1, 28), (2, 40)):
+        case.write(GAIN, gain_shift, expect=OKAY)
+        image = images[lines]
+        case.image(image)
+        result, before = case.run(image, lines)
+        assert_lossless(case.name, result)
+        bound = check_drift(case, result, truth, gain_shift, (0, 3), f'gain 1/{2 ** (gain_shift + 1)}')
+        first = 11 if gain_shift == 0 else settle_line(gain_shift, 32, bound) + 2
+        tolerance = 1 if gain_shift == 0 else bound
+        settle = [(axis, truth[axis], tolerance, first) for axis in (0, 3)]
+        settle += [(axis, 0, bound, 1) for axis in (1, 2)]
+        case.expect(result, lines, settle=settle, before=before)
+        case.stream(lines, poll=True)
+        case.step(f'drain {lines * 128 + 2000}')
+        case.step(f'near {SHIFT_T:x} {truth[0]} {truth[1]} {bound}')
+        case.step(f'near {SHIFT_R:x} {truth[2]} {truth[3]} {bound}')
+
+    # 45-degree pattern at gain 1/2
+    case.write(GAIN, 0, expect=OKAY)
+    case.image(diagonal)
+    result, before = case.run(diagonal, 16)
+    assert_lossless(case.name, result)
+    for axis in range(4):
+        residual = residuals(result, axis, diagonal.truth[axis])
+        case.note(f'diagonal axis {axis} residual by line: ' + ' '.join(str(value) for value in residual))
+        for index in range(1, len(residual)):
+            assert abs(residual[index]) <= abs(residual[index - 1]) + 1, f'diagonal axis {axis} rings'
+            assert residual[index] * residual[index - 1] >= 0 or abs(residual[index]) <= 1, \
+                f'diagonal axis {axis} changes sign'
+    settle = [(axis, diagonal.truth[axis], 1, 6) for axis in range(4)]
+    case.expect(result, 16, settle=settle, before=before)
+    case.stream(16, poll=True)
+    case.step('drain 3000')
+    case.step(f'near {SHIFT_T:x} 24 24 1')
+    case.step(f'near {SHIFT_R:x} -20 -20 1')
+    case.read(STATUS)
+    case.step('counters 7')
+    return case
+
+
+def case_edge():
+    case = Case('edge', 20000)
+    table = random_table(20, 30, 60)
+    edge = Image(EDGE, [40000, 10000, 2248, 24], (-32, 0, -32, 0), 0, 0, 70,
+                 [(line, 600 + 37 * line, line % 2, 3000) for line in range(1, 14)])
+    blank = Image(BLANK, [30000], (20, -12, -16, 10), 6, 2, 71,
+                  [(line, 1000 + 211 * line, line % 2, -2500) for line in range(1, 10)])
+    beyond = ramps((-240, 0, 240, 0), 2, 2, 75, [(line, 900 + 211 * line, line % 2, 2200) for line in range(1, 10)])
+    cells = cells_used(edge.lines(16), 0x0C0C) | cells_used(blank.lines(12), 0x0C0C)
+    cells |= cells_used(beyond.lines(12), 0x0C0C)
+    case.load_table(table, cells)
+    init = (12, -6)
+    program(case, quant=0x0C0C, scale=0x0202, ctrl=1, gain=0, init_t=init, init_r=(-8, 4))
+
+    # uniform background, one vertical edge, true dx of -0.5
+    case.write(INIT_SHIFT_T, shift_word((0, 0)), expect=OKAY)
+    case.write(INIT_SHIFT_R, shift_word((0, 0)), expect=OKAY)
+    case.image(edge)
+    result, before = case.run(edge, 16)
+    assert_lossless(case.name, result)
+    for axis in range(4):
+        residual = residuals(result, axis, edge.truth[axis])
+        case.note(f'edge axis {axis} residual by line: ' + ' '.join(str(value) for value in residual))
+    final = result.shifts[13]
+    assert abs(final['T'][0] + 32) <= 1 and abs(final['R'][0] + 32) <= 1, final
+    assert final['T'][1] == 0 and final['R'][1] == 0, final
+    settle = [(0, -32, 1, 13), (2, -32, 1, 13), (1, 0, 0, 1), (3, 0, 0, 1)]
+    case.expect(result, 16, settle=settle, before=before)
+    case.stream(16, poll=True)
+    case.step('drain 3000')
+    case.step(f'near {SHIFT_T:x} -32 0 1')
+    case.step(f'near {SHIFT_R:x} -32 0 1')
+
+    # noisy blank lines: MIN_ENERGY holds the shift, the default lets noise move it
+    case.write(INIT_SHIFT_T, shift_word(init), expect=OKAY)
+    case.write(INIT_SHIFT_R, shift_word((-8, 4)), expect=OKAY)
+    case.write(MIN_ENERGY, 0x10000, expect=OKAY)
+    case.image(blank)
+    result, before = case.run(blank, 12)
+    for line in result.compared_lines:
+        for channel in ('T', 'R'):
+            assert result.sums[line][channel][1] <= 0x10000 and result.sums[line][channel][3] <= 0x10000, \
+                (line, result.sums[line])
+            assert result.shifts[line] == {'T': init, 'R': (-8, 4)}, result.shifts[line]
+    energies = [result.sums[line]['T'][1] for line in result.compared_lines]
+    case.note('blank line T sum(gx*gx): ' + ' '.join(str(value) for value in energies))
+    settle = [(0, init[0], 0, 1), (1, init[1], 0, 1), (2, -8, 0, 1), (3, 4, 0, 1)]
+    case.expect(result, 12, settle=settle, before=before)
+    case.stream(12, poll=True)
+    case.step('drain 3000')
+    case.step(f'near {SHIFT_T:x} {init[0]} {init[1]} 0')
+    case.write(MIN_ENERGY, 0x400, expect=OKAY)
+    result, before = case.run(blank, 12)
+    moved = result.shifts[9]
+    assert moved != {'T': init, 'R': (-8, 4)}, 'noise moves no axis at the default MIN_ENERGY'
+    case.expect(result, 12, before=before)
+    case.stream(12, poll=True)
+    case.step('drain 3000')
+    case.read(SHIFT_T)
+    case.read(SHIFT_R)
+
+    # true dx beyond both ends of its range: the updates saturate
+    case.write(TOL_SCALE, 0x0404, expect=OKAY)
+    case.write(INIT_SHIFT_T, shift_word((-180, 10)), expect=OKAY)
+    case.write(INIT_SHIFT_R, shift_word((180, -10)), expect=OKAY)
+    case.image(beyond)
+    result, before = case.run(beyond, 12)
+    assert_lossless(case.name, result)
+    for line in result.compared_lines:
+        if line >= 3:
+            assert result.shifts[line]['T'][0] == -192 and result.shifts[line]['R'][0] == 191, result.shifts[line]
+    settle = [(0, -192, 0, 3), (2, 191, 0, 3)]
+    case.expect(result, 12, settle=settle, before=before)
+    case.stream(12, poll=True)
+    case.step('drain 3000')
+    case.step(f'near {SHIFT_T:x} -192 0 1')
+    case.step(f'near {SHIFT_R:x} 191 0 1')
+    case.read(STATUS)
+    case.step('counters 7')
+    return case
+
+
+RUNS = [case_workload, case_bubbles, case_stalls, case_table, case_halo, case_swaths, case_skip, case_core_reset,
+        case_reset_start, case_ahb_reset, case_drift, case_edge]
+
+
+def main():
+    CASES.mkdir(parents=True, exist_ok=True)
+    names = sys.argv[1:]
+    for build in RUNS:
+        name = build.__name__[len('case_'):]
+        if names and name not in names:
+            continue
+        case = build()
+        path = case.save()
+        print(f'{path.relative_to(ROOT)}: {len(case.steps)} steps, {path.stat().st_size} bytes')
+
+
+if __name__ == '__main__':
+    main()
