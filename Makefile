@@ -119,3 +119,4 @@ clean-lane:
 clean-top:
 	rm -rf $(TOP_DIR)
 include flow/top.mk
+include ci.mk

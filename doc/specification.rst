@@ -265,3 +265,107 @@ synchronously. Each lane has four chains and the top two, one per clock
 domain. Clock gates are ``ICGx1_ASAP7_75t_R`` behind ``trc_clock_gate``, with
 SE driven by ``scan_en``. Synchronizers are behind ``trc_sync``, and no chain
 ends on a synchronizer's first stage.
+
+Floorplan
+---------
+
+The lanes stand in one row along the south edge with 6 um plain channels
+between them, which hold only the halo wires and the power grid. The top
+strip runs 12 um high along the whole north edge, with the AHB block at its
+west end and the drift loop, the defect merge and the clock entry at its
+middle.
+
+The lane's core area follows from its synthesized cells and the macros at 66%
+utilization. Every flop is counted at the size of its scan flop, and 10% is
+added for the clock tree and for repair and hold buffers:
+
+``core = (1.1 x cells + 6,180 um2 of macros) / 0.66``
+
+With six lanes the first synthesis gives 8,480 um2 of cells and a core of
+23,500 um2. The plan's 124 x 153 um lane was sized for eight lanes. With
+fewer lanes the lane is made wider and shorter, so that the die, with its
+channels, strip and margins, stays near 6:1. The floorplan script solves for
+that shape from ``NUM_LANES``, which gives a lane of 160.7 x 150.4 um and a
+die of 1,000.3 x 166.3 um (6.01:1) at six lanes (run records
+``runs/top_place.rst`` and ``runs/synthesis_lane_count.rst``).
+
+Inside a lane, the twelve line stores sit in the south half in two rows of
+six, T in the lower row and R above it, as facing pairs (mirrored and plain) with a 4 um pin channel
+in each pair, so the stream's 256 bits climb only a short way from the south
+pins. The floorplan script tells T from R by tracing each store's write data
+back to the stream bits. The four lookup macros sit in the north half as two
+facing pairs, beside the compare and compactor and close to the north pins.
+The datapath fills the band between them. M5 and M6 cross the macros, which
+block M1 to M4 only.
+
+Ports: the stream and the lane scan chains on the south edge, the halo ports
+on the west and east edges, everything else on the north edge with ``clk`` at
+its middle.
+
+The strip's horizontal routing has M2, M4 and M6 only. Wires along it (sum
+hops, record hops, shift and table broadcasts, control) stay under 400 at
+any cut, about 375 at the worst cut west of the centre.
+
+Layers and power
+----------------
+
+Lanes route M1 to M6 and the top M1 to M7. M8 and M9 carry the top's power
+mesh over the whole die and reach the lanes' M6 straps by stacked vias. The
+supplies arrive from a micro-bump array with VDD and VSS bumps each on a
+40 um pitch, modelled as feed points on the M9 straps under each 16 um pad.
+The static IR-drop limit of 3% is shared out as 1.0% in a lane and 2.0% in
+the top, since the drops add. Macro power is 1.5 mW per 128 x 64 macro and
+2.0 mW per 256 x 64 macro. SLVT cells are at most 28% of the cells at each
+level.
+
+Clock tree
+----------
+
+``clk`` enters at the middle of the north edge. The top's trunk is a
+one-dimensional H-tree generated from ``NUM_LANES`` over the next power of two
+of lane slots: with six lanes, eight slots at pitch ``p`` = 166.7 um, and
+branches at 2p, p and p/2 reach every lane's clock pin over 3.5p of wire.
+Shorter legs are padded. Trunk buffers are placed by script, and the trunk
+nets run on M6 and M7 at twice the width and spacing. The top's own
+registers hang on taps of the same trunk, delayed to the mean latency of the
+lanes' registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - budget
+     - value
+   * - die pin to any flop or SRAM clock pin, flat
+     - at most 650 ps
+   * - die pin to each lane clock pin
+     - at most 360 ps, all lane pins within 20 ps
+   * - lane clock pin to lane sinks (the lane budget)
+     - 190 to 250 ps, fixed from the first routed lane and then held
+   * - skew within a lane
+     - at most 60 ps
+   * - skew between communicating registers in different partitions
+     - at most 120 ps
+   * - hold buffers
+     - under 7% of standard-cell area, each level and in all
+
+Every latency is an arrival at SS with the 5% late derate, as the flat run
+measures it. SRAM clock pins hang on the register tree, not on a separate
+macro tree, about 25 ps ahead of the register leaves, which covers most of the
+macros' 50 ps input hold without buffers.
+
+Port budgets
+------------
+
+Every lane port is a register at the lane boundary on both sides, so each
+port path is shared between two partitions and the wire between them. Of the
+694 ps left after the setup uncertainty:
+
+- halo ports: the 6 um channel takes about 30 ps, and each lane keeps
+  332 ps, so a port sees 362 ps outside;
+- north ports: the top's hop or broadcast register is at most half a lane
+  pitch along the strip, about 50 ps of wire, and each side keeps 322 ps, so
+  a port sees 372 ps outside;
+- south ports: the top's 320 ps stream budget plus its port buffer and the
+  few um from the die edge, 350 ps outside.
+
+Budgets count from the mean clock arrival at the registers behind the ports.
