@@ -10,7 +10,7 @@ TOP_DIR := build/trc_top
 LANE_FLOW := flow/lane
 export LANE_DIR NUM_LANES
 
-.PHONY: synth-lane synth-top floorplan-lane place-lane cts-lane route-lane final-lane views-lane early-lane early-top \
+.PHONY: synth-lane synth-top floorplan-lane place-lane cts-lane route-lane final-lane views-lane pictures-lane early-lane early-top \
 	check-floorplan clean-lane clean-top FORCE
 
 # SYNTHESIS
@@ -69,7 +69,7 @@ $(LANE_DIR)/6_1_groute.odb: $(LANE_DIR)/5_cts.odb constraints/trc_lane.sdc $(LAN
 
 $(LANE_DIR)/6_route.odb: $(LANE_DIR)/6_1_groute.odb $(LANE_FLOW)/route.tcl
 	$(call layout,$(LANE_FLOW)/route.tcl,$(LANE_DIR)/6_route.log)
-	grep -E 'DRT-0199|violations|antenna' $(LANE_DIR)/6_route.log | tail -5
+	grep -E '^ROUTE|Violations left|violations are left|antenna' $(LANE_DIR)/6_route.log | tail -6
 
 $(LANE_DIR)/6_final.odb: $(LANE_DIR)/6_route.odb constraints/trc_lane.sdc $(LANE_FLOW)/final.tcl
 	$(call layout,$(LANE_FLOW)/final.tcl,$(LANE_DIR)/6_final.log)
@@ -102,6 +102,14 @@ $(LANE_DIR)/views/trc_lane.lef: $(LANE_DIR)/6_final.odb constraints/trc_lane.sdc
 	VIEW_CORNER=FF $(call layout,$(LANE_FLOW)/views.tcl,$(LANE_DIR)/views/ff.log)
 	$(call layout,$(LANE_FLOW)/abstract.tcl,$(LANE_DIR)/views/abstract.log)
 
+# PICTURES
+PICTURE = PICTURE_DEF=$(1) PICTURE_PNG=$(2) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(LANE_FLOW)/picture.tcl \
+	> $(LANE_DIR)/picture.log 2>&1 || (tail -5 $(LANE_DIR)/picture.log; false)
+
+pictures-lane: $(LANE_DIR)/4_place.odb $(LANE_DIR)/6_final.odb
+	$(call PICTURE,$(LANE_DIR)/4_place.def,doc/images/trc_lane_placed.png)
+	$(call PICTURE,$(LANE_DIR)/6_final.def,doc/images/trc_lane_routed.png)
+
 # CHECKS
 check-floorplan: $(LANE_DIR)/4_place.odb
 	python3 scripts/check_floorplan.py --def $(LANE_DIR)/4_place.def \
@@ -120,3 +128,5 @@ clean-top:
 	rm -rf $(TOP_DIR)
 include flow/top.mk
 include ci.mk
+include signoff.mk
+include checks.mk

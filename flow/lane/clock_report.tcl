@@ -1,17 +1,23 @@
 # CLOCK ARRIVALS
 # Late arrival at the slow corner, derates included, of every register and
 # macro clock pin. Clock gates are no sinks and are left out.
+proc late_arrival {pin} {
+  with_output_to_variable text {report_arrival -scene slow -digits 3 $pin}
+  if {![regexp {\(clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} { error "no arrival at [get_full_name $pin]" }
+  return $late
+}
+
 proc report_clock_arrivals {stage} {
   set registers {}
   set macros {}
   foreach pin [all_registers -clock_pins] {
-    set cell [$pin instance]
-    if {[string match fake* [get_property $cell ref_name]] || [string match ICG* [get_property $cell ref_name]]} continue
-    lappend registers [get_property $pin arrival_max_rise]
+    set cell [get_property [$pin instance] ref_name]
+    if {[string match fake* $cell] || [string match ICG* $cell]} continue
+    lappend registers [late_arrival $pin]
   }
   foreach cell [get_cells -filter "ref_name =~ fake*" *] {
     foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
-      if {[get_property $pin name] in {clk wclk rclk}} { lappend macros [get_property $pin arrival_max_rise] }
+      if {[get_property $pin name] in {clk wclk rclk}} { lappend macros [late_arrival $pin] }
     }
   }
   set register_mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]

@@ -35,16 +35,14 @@ puts "CTS [llength $gates] clock gates as [$gate_master getName]"
 # of giving the macros a tree of their own.
 set buffer_master [$db findMaster BUFx12f_ASAP7_75t_SL]
 set clock_net [[$block findBTerm clk] getNet]
-set macro_buffers {}
 foreach macro [$block getInsts] {
   if {![[$macro getMaster] isBlock]} continue
   set iterms {}
   foreach iterm [$macro getITerms] {
     if {[[$iterm getMTerm] getName] in {clk wclk rclk}} { lappend iterms $iterm }
   }
-  set name [regsub {u_macro$} [$macro getName] clock_buffer]
-  set buffer [odb::dbInst_create $block $buffer_master $name]
-  set net [odb::dbNet_create $block $name]
+  set buffer [odb::dbInst_create $block $buffer_master [regsub {u_macro$} [$macro getName] clock_buffer]]
+  set net [odb::dbNet_create $block [regsub {u_macro$} [$macro getName] macro_clock]]
   [$buffer findITerm Y] connect $net
   [$buffer findITerm A] connect $clock_net
   foreach iterm $iterms {
@@ -55,7 +53,6 @@ foreach macro [$block getInsts] {
   set x [expr {[$macro getOrient] eq "MY" ? [$box xMax] + $dbu : [$box xMin] - $dbu - [$buffer_master getWidth]}]
   $buffer setLocation $x [$box yMin]
   $buffer setPlacementStatus PLACED
-  lappend macro_buffers $buffer
 }
 global_connect
 
@@ -68,11 +65,13 @@ estimate_parasitics -placement
 report_clock_arrivals tree
 
 # MACROS AHEAD
-# Each macro buffer moves up the tree to the ancestor net whose driver
-# switches closest to 25 ps before the net that it hangs on now, so the macro
-# is clocked about 25 ps before the registers around it. The earlier clock
-# covers most of the macros' 50 ps input hold, which would otherwise take
-# buffers.
+# Each buffer that drives macro clock pins (the tree builder may have split a
+# macro's pins over copies of its buffer) moves up the tree to the ancestor net
+# whose driver switches closest to 25 ps before the one that it hangs on now,
+# so the macro is clocked about 25 ps before the registers around it. Only
+# nets of x8 drivers and up within 25 um take it, since it slows a weak
+# driver's branch and a long wire slows the macro. The earlier clock covers
+# most of the macros' 50 ps input hold, which would otherwise take buffers.
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { return [$iterm getInst] }
@@ -80,17 +79,29 @@ proc net_driver {net} {
   return ""
 }
 
-foreach buffer $macro_buffers {
+set macro_drivers {}
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} continue
+  foreach iterm [$macro getITerms] {
+    if {[[$iterm getMTerm] getName] ni {clk wclk rclk}} continue
+    set driver [net_driver [$iterm getNet]]
+    if {[lsearch -exact $macro_drivers $driver] < 0} { lappend macro_drivers $driver }
+  }
+}
+foreach buffer $macro_drivers {
+  lassign [$buffer getLocation] buffer_x buffer_y
   set input [$buffer findITerm A]
-  set net [$input getNet]
-  set driver [net_driver $net]
+  set driver [net_driver [$input getNet]]
   set aim [expr {[get_property [get_pins [$driver getName]/Y] arrival_max_rise] - 25.0}]
-  set best $net
+  set best [$input getNet]
   set best_error 25.0
   while {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
     set net [[$driver findITerm A] getNet]
     set driver [net_driver $net]
     if {$driver eq ""} break
+    if {![regexp {^BUFx(8|12f|16f|24)_} [[$driver getMaster] getName]]} continue
+    lassign [$driver getLocation] x y
+    if {abs($x - $buffer_x) + abs($y - $buffer_y) > 25 * $dbu} continue
     set error [expr {abs([get_property [get_pins [$driver getName]/Y] arrival_max_rise] - $aim)}]
     if {$error < $best_error} {
       set best $net
@@ -100,8 +111,17 @@ foreach buffer $macro_buffers {
   $input disconnect
   $input connect $best
 }
+puts "CTS [llength $macro_drivers] buffers drive the macro clock pins"
 estimate_parasitics -placement
 report_clock_arrivals macros
+
+# INSERTION DELAY
+# The tree alone brings the earliest macro to about 173 ps once the routes are
+# extracted, under the 190 ps floor of the lane budget. A buffer between the
+# clock port and the root lifts every sink alike, by about 20 ps.
+insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -net clk -buffer_name clock_delay -net_name clock_delayed
+estimate_parasitics -placement
+report_clock_arrivals delayed
 
 # TRUNK RULE
 # Nets above the leaves get double spacing. The kit's width tables allow

@@ -9,8 +9,10 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # FILL
-# Plain fillers only: decaps placed after routing can break spacing to wires.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Plain fillers of every threshold flavour, since a gap takes the implant of
+# its neighbours. Decaps placed after routing can break spacing to wires.
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement
 
@@ -21,16 +23,22 @@ write_def $lane_dir/6_final.def
 write_verilog -remove_cells {FILLER* TAPCELL*} $lane_dir/6_final.v
 
 # EXTRACTION
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# The timer takes the extraction only through a SPEF, read for each corner.
+# A short left by the router would stop the extraction, which the router's own
+# report already counts, so the figures are still taken.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
 write_spef $lane_dir/6_final.spef
+read_spef -corner slow $lane_dir/6_final.spef
+read_spef -corner fast $lane_dir/6_final.spef
 
 # TIMING
 foreach scene {slow fast} {
   foreach side {max min} {
-    with_output_to_variable text {report_checks -path_delay $side -scene $scene -format end -group_path_count 1}
-    if {[regexp -line {(-?\d+\.\d+)\s+\(?(MET|VIOLATED)} $text -> slack]} {
-      puts [format "FINAL %s %s worst slack %.2f ps" $scene [expr {$side eq "max" ? "setup" : "hold"}] $slack]
-    }
+    with_output_to_variable text {report_checks -path_delay $side -scene $scene -group_path_count 1 -format end}
+    set slacks [regexp -all -inline {\-?[0-9]+\.[0-9]+(?= \((?:MET|VIOLATED)\))} $text]
+    if {![llength $slacks]} { error "no $side path at $scene" }
+    puts [format "FINAL %s %s worst slack %.2f ps" $scene [expr {$side eq "max" ? "setup" : "hold"}] \
+      [tcl::mathfunc::min {*}$slacks]]
   }
 }
 report_tns

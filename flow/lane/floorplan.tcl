@@ -100,9 +100,8 @@ foreach store [macros_of fakeregfile_128x64] {
     lappend pin_low [$box yMin]
     lappend pin_high [$box yMax]
   }
-  set name [regsub {u_macro$} [$store getName] mask_tie]
-  set tie [odb::dbInst_create $block $tie_master $name]
-  set net [odb::dbNet_create $block $name]
+  set tie [odb::dbInst_create $block $tie_master [regsub {u_macro$} [$store getName] mask_tie]]
+  set net [odb::dbNet_create $block [regsub {u_macro$} [$store getName] mask_high]]
   [$tie findITerm H] connect $net
   foreach iterm $mask_pins { $iterm connect $net }
 

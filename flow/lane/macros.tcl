@@ -80,8 +80,13 @@ proc place_pairs {insts row_bottom pair_count} {
     set centre [expr {$core_left + $span * (2 * $pair + 1) / (2.0 * $pair_count)}]
     set between [expr {$strap_offset + $strap_pitch / 2}]
     set centre [expr {$between + $strap_pitch * round(($centre - $between) / $strap_pitch)}]
-    set left_x [expr {$site_width * floor(($centre - $channel_width / 2 - $width) / $site_width)}]
-    set right_x [expr {$site_width * ceil(($centre + $channel_width / 2) / $site_width)}]
+    # M5 tracks run every 48 nm from 12 nm. Both pin edges stand 16 nm short
+    # of a track on the channel side, so the two macros of a pair see the same
+    # track pattern from the channel.
+    set mirrored_edge [expr {0.044 + 0.048 * floor(($centre - $channel_width / 2 - 0.044) / 0.048)}]
+    set plain_edge [expr {0.028 + 0.048 * ceil(($centre + $channel_width / 2 - 0.028) / 0.048)}]
+    set left_x [format %.3f [expr {$mirrored_edge - $width}]]
+    set right_x [format %.3f $plain_edge]
     place_macro -macro_name [[lindex $insts [expr {2 * $pair}]] getName] -location [list $left_x $row_bottom] -orientation MY
     place_macro -macro_name [[lindex $insts [expr {2 * $pair + 1}]] getName] -location [list $right_x $row_bottom] -orientation R0
   }

@@ -7,8 +7,4 @@ read_lef $platform/lef/fakeregfile_128x64.lef
 read_lef $platform/lef/fakeram_256x64.lef
 read_def $::env(PICTURE_DEF)
 
-# Supply straps hide the cells, so only signal wiring is drawn
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-gui::set_display_controls "Misc/Instances/Pins" visible false
-save_image -width 640 $::env(PICTURE_PNG)
+save_image -width 400 $::env(PICTURE_PNG)

@@ -34,8 +34,11 @@ source flow/lane/scan_stitch.tcl
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2
 
 # TIMING-DRIVEN PLACEMENT
+# Every switching port gets a buffer of its own, as the top's wires and the
+# timing models expect a cell at each pin.
 global_placement -timing_driven -density $density -random_seed 1
 estimate_parasitics -placement
+buffer_ports -inputs -outputs
 repair_design
 detailed_placement
 estimate_parasitics -placement

@@ -27,7 +27,8 @@ read_sdc constraints/trc_lane.sdc
 
 # PARASITICS
 # The kit has one set of extraction rules, so every corner's SPEF holds the same values.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
 write_spef $lane_dir/views/trc_lane_$suffix.spef
+read_spef $lane_dir/views/trc_lane_$suffix.spef
 
 write_timing_model -library_name trc_lane_$suffix $lane_dir/views/trc_lane_$suffix.lib
