@@ -1,0 +1,13 @@
+# SIGN-OFF
+# Rebuilds every level to GDS, runs the sign-off command on the lane and then
+# on the top, and then the project's own checks. One sign-off run at a time,
+# since a whole run of a level takes most of the machine's memory.
+.PHONY: signoff signoff-lane signoff-top
+
+signoff: signoff-lane signoff-top checks
+
+signoff-lane: final-lane views-lane
+	signoff run signoff/trc_lane.toml -j 4 --out build/signoff/trc_lane
+
+signoff-top: signoff-lane gds-top ir-top
+	signoff run signoff/trc_top.toml -j 4 --out build/signoff/trc_top
