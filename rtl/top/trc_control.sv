@@ -7,7 +7,6 @@ module trc_control #(
   input  logic                 hclk,
   input  logic                 hresetn,
   input  logic                 scan_en,
-  input  logic                 test_mode,
 
   // AHB-LITE SLAVE
   input  logic                 hsel,
@@ -81,7 +80,6 @@ module trc_control #(
     .hclk           (hclk),
     .rst_n          (rst_n),
     .hresetn        (hresetn),
-    .test_mode      (test_mode),
     .ahb_release    (ahb_release),
     .core_rst       (core_rst),
     .core_ahb_rst   (core_ahb_rst),

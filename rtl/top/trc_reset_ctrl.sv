@@ -4,7 +4,6 @@ module trc_reset_ctrl (
   input  logic hclk,
   input  logic rst_n,
   input  logic hresetn,
-  input  logic test_mode,
   input  logic ahb_release,        // hclk register, low during and after an AHB reset
   output logic core_rst,           // before the top's distribution registers
   output logic core_ahb_rst,
@@ -24,8 +23,7 @@ module trc_reset_ctrl (
     .sync_out (rst_n_sync)
   );
 
-  // In test mode every reset comes straight from its port so that capture controls it.
-  assign core_rst = test_mode ? !rst_n : !rst_n_sync;
+  assign core_rst = !rst_n_sync;
 
   // CORE RESET SEEN ON HCLK
   trc_sync u_core_rst_sync (
@@ -35,7 +33,7 @@ module trc_reset_ctrl (
     .sync_out (core_run_hclk)
   );
 
-  assign core_rst_seen = test_mode ? !rst_n : !core_run_hclk;
+  assign core_rst_seen = !core_run_hclk;
 
   // AHB RESET
   assign ahb_rst = !hresetn;
@@ -47,6 +45,6 @@ module trc_reset_ctrl (
     .sync_out (release_sync)
   );
 
-  assign core_ahb_rst = test_mode ? !hresetn : !release_sync;
+  assign core_ahb_rst = !release_sync;
 
 endmodule

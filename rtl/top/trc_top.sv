@@ -138,7 +138,6 @@ module trc_top #(
     .hclk             (hclk),
     .hresetn          (hresetn),
     .scan_en          (scan_en),
-    .test_mode        (test_mode),
     .hsel             (hsel),
     .haddr            (haddr),
     .htrans           (htrans),
