@@ -56,16 +56,6 @@ foreach parameter $parameters { lappend read_options -parameter $parameter }
 read_rtl {*}$read_options {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 
-# TEST BYPASSES
-# Case analysis cuts only at the port's own loads here, so with test_mode at 0
-# the shift-mode reset bypass would still time hresetn into clk registers and
-# clock gates, and the whole clock would be relaxed for it. hresetn is cut for
-# synthesis alone. Its real AHB paths have half a period to spare and are
-# timed again in layout and sign-off.
-if {[llength [get_ports -quiet hresetn]] && [llength [get_ports -quiet test_mode]]} {
-  set_false_path -from [get_ports hresetn]
-}
-
 synthesize -stages $out/stages
 report_results > $out/synth.results
 report_cell_usage -flat > $out/synth.cells
