@@ -63,22 +63,22 @@ First review
      - medium
      - The first lane outline leaves too little room for 10,000 scan flops at 66%.
      - The outline is derived from the synthesized area.
-     - Lane synthesis and placement, run records in ``runs/``.
+     - First synthesis (50,300 cells, 12,248 flops a lane), outline derived for six lanes, routed lane at 67.6%: ``runs/synthesis_lane_count.rst``, ``runs/lane_floorplan_six.rst``, ``runs/lane_routed.rst``.
    * - R10
      - medium
      - The H-tree's branches exist only for eight lanes.
      - The trunk script is generated from ``NUM_LANES`` and pads shorter legs.
-     - Floorplan and trunk at ``NUM_LANES`` 6 and 7 (not run yet).
+     - Trunk at ``NUM_LANES`` 5, 6 and 7: lane clock pins within 1.5 ps (``runs/top_trunk.rst``). Those trials kept the six-lane outline, so the die aspect at 5 and 7 lanes was not yet shown.
    * - R11
      - medium
      - The latency budget left no room for the 5% late derate.
      - Every latency budget is a derated SS arrival.
-     - Flat timing at SS (not run yet).
+     - Flat timing at SS and FF with every lane's parasitics (``scripts/flat_timing.tcl``), not yet run on the routed top.
    * - R12
      - medium
      - Hold into 1,256 macro inputs per lane nears the 7% hold-buffer cap.
      - SRAM clock pins hang on the register tree about 25 ps early.
-     - Routed lane, hold-buffer share at FF (not run yet).
+     - Routed lane: hold buffers 3.37% of cell area with hold met at FF (``runs/lane_routed.rst``). The macro clock pins came 7.5 ps ahead of the flops, not 25.
 
 Second review
 -------------
@@ -122,3 +122,31 @@ Second review
      - On 45-degree edges each axis sees twice its error, so the loop rings at gain 1.
      - The gain is 1/2 at most.
      - ``drift``: diagonal pattern at gain 1/2.
+
+Changes after the reviews
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix or reason for none
+     - test or run
+   * - C1
+     - high
+     - The first synthesis gave 50,300 cells a lane and 27,600 in the top, so eight lanes would have been 430,000 cells against the planned 316,000.
+     - Six lanes, the count in the accepted range that comes nearest the plan. The swath is 3,072 pixels and the throughput 24 pixels per clock. The lane is wider and shorter.
+     - ``runs/synthesis_lane_count.rst``; testbench ``workload`` measures 24.
+   * - C2
+     - high
+     - The 12 um strip overflowed global routing by about 13,900 tracks: about 710 signal and 154 clock nets cross its middle.
+     - A 16 um strip, die 5.87:1. Placing each hop over its own lane, which would bring the crossing count back toward the RTL's 375, is not done yet.
+     - ``runs/top_groute_strip.rst``.
+   * - C3
+     - high
+     - Synthesis folded the test-mode reset bypass into the reset gates, so ``hresetn`` was timed into ``clk`` registers at -1,135 ps and no case analysis could cut it.
+     - The bypass is removed. The synchronous resets stay controllable through the scan chains.
+     - Top sign-off timing after the change (not rerun yet).

@@ -271,9 +271,11 @@ Floorplan
 
 The lanes stand in one row along the south edge with 6 um plain channels
 between them, which hold only the halo wires and the power grid. The top
-strip runs 12 um high along the whole north edge, with the AHB block at its
+strip runs 16 um high along the whole north edge, with the AHB block at its
 west end and the drift loop, the defect merge and the clock entry at its
-middle.
+middle. The plan's 12 um strip overflowed global routing (run record
+``runs/top_groute_strip.rst``): about 710 signal nets and 154 clock nets
+cross the strip's middle, against about 710 horizontal tracks at 12 um.
 
 The lane's core area follows from its synthesized cells and the macros at 66%
 utilization. Every flop is counted at the size of its scan flop, and 10% is
@@ -285,9 +287,10 @@ With six lanes the first synthesis gives 8,480 um2 of cells and a core of
 23,500 um2. The plan's 124 x 153 um lane was sized for eight lanes. With
 fewer lanes the lane is made wider and shorter, so that the die, with its
 channels, strip and margins, stays near 6:1. The floorplan script solves for
-that shape from ``NUM_LANES``, which gives a lane of 160.7 x 150.4 um and a
-die of 1,000.3 x 166.3 um (6.01:1) at six lanes (run records
-``runs/top_place.rst`` and ``runs/synthesis_lane_count.rst``).
+that shape from ``NUM_LANES``, which gives a lane of 160.7 x 150.4 um at six
+lanes (run records ``runs/lane_floorplan_six.rst`` and
+``runs/synthesis_lane_count.rst``). That outline was derived for a 12 um
+strip. With the 16 um strip the die is 1,000.3 x 170.4 um (5.87:1).
 
 Inside a lane, the twelve line stores sit in the south half in two rows of
 six, T in the lower row and R above it, as facing pairs (mirrored and plain) with a 4 um pin channel
@@ -302,9 +305,10 @@ Ports: the stream and the lane scan chains on the south edge, the halo ports
 on the west and east edges, everything else on the north edge with ``clk`` at
 its middle.
 
-The strip's horizontal routing has M2, M4 and M6 only. Wires along it (sum
-hops, record hops, shift and table broadcasts, control) stay under 400 at
-any cut, about 375 at the worst cut west of the centre.
+The strip's horizontal routing has M2, M4 and M6 only. The RTL's chains along
+it (sum hops, record hops, shift and table broadcasts, control) count about
+375 wires at the worst cut west of the centre. The routed top shows more,
+since the placer spreads a hop's cells beyond its own lane.
 
 Layers and power
 ----------------

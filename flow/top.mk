@@ -1,32 +1,32 @@
 # TOP LAYOUT
-# The lanes are read through their views. Until the routed lane exists, these
-# are provisional views: placement reads those of the placed lane, with ideal
-# clocks as the top has, and the trunk those of the lane with its clock tree.
+# The lanes are read through the routed lane's own views, one Liberty file a
+# corner and its abstract. Their mean register latency, which the top's
+# registers are aimed at, is measured here on the routed lane.
 TOP_FLOW := flow/top
-LANE_VIEWS := $(TOP_DIR)/lane_views
-LANE_CLOCK_VIEWS := $(TOP_DIR)/lane_views_cts
+LANE_VIEWS := $(LANE_DIR)/views
+LANE_CLOCK_VIEWS := $(LANE_VIEWS)
+LANE_LATENCY := $(TOP_DIR)/lane_latency/trc_lane_latency.txt
 POWER_TOML := signoff/trc_top.toml
-export TOP_DIR LANE_VIEWS LANE_CLOCK_VIEWS NUM_LANES
+export TOP_DIR LANE_VIEWS LANE_CLOCK_VIEWS LANE_LATENCY NUM_LANES
 
-.PHONY: lane-views floorplan-top place-top trunk-top check-floorplan-top early-top-placed
+.PHONY: lane-latency floorplan-top place-top trunk-top groute-top route-top final-top gds-top ir-top \
+	picture-top check-floorplan-top early-top-placed
 
-lane-views: $(LANE_VIEWS)/trc_lane.lef $(LANE_CLOCK_VIEWS)/trc_lane.lef
+lane-latency: $(LANE_LATENCY)
 floorplan-top: $(TOP_DIR)/3_scan.odb
 place-top: $(TOP_DIR)/4_place.odb
 trunk-top: $(TOP_DIR)/5_trunk.odb
+groute-top: $(TOP_DIR)/6_1_groute.odb
+route-top: $(TOP_DIR)/6_route.odb
+final-top: $(TOP_DIR)/6_final.odb
+gds-top: $(TOP_DIR)/6_final.gds
+ir-top: $(TOP_DIR)/ir_drop.log
 
-# One session a corner, so that each view has its own corner's clock-to-output.
-# $(call lane_views,STAGE,FOLDER)
-lane_views = mkdir -p $(2) && for corner in FF TT SS; do \
-	LANE_STAGE=$(1) LANE_VIEWS=$(2) CORNER=$$corner $(call layout,$(TOP_FLOW)/lane_views.tcl,$(2)/views_$$corner.log) || exit 1; done
-
-$(LANE_VIEWS)/trc_lane.lef: $(LANE_DIR)/4_place.odb constraints/trc_lane.sdc \
-		$(TOP_FLOW)/lane_views.tcl $(TOP_FLOW)/libraries.tcl
-	$(call lane_views,4_place,$(LANE_VIEWS))
-
-$(LANE_CLOCK_VIEWS)/trc_lane.lef: $(LANE_DIR)/5_cts.odb constraints/trc_lane.sdc \
-		$(TOP_FLOW)/lane_views.tcl $(TOP_FLOW)/libraries.tcl
-	$(call lane_views,5_cts,$(LANE_CLOCK_VIEWS))
+$(LANE_LATENCY): $(LANE_DIR)/6_final.odb constraints/trc_lane.sdc $(TOP_FLOW)/lane_views.tcl $(TOP_FLOW)/libraries.tcl
+	mkdir -p $(dir $@)
+	LANE_STAGE=6_final LANE_VIEWS=$(dir $@) CORNER=SS \
+		$(call layout,$(TOP_FLOW)/lane_views.tcl,$(dir $@)latency.log)
+	grep '^VIEWS' $(dir $@)latency.log
 
 $(TOP_DIR)/1_floorplan.odb: $(TOP_DIR)/synth.v $(LANE_VIEWS)/trc_lane.lef constraints/trc_top.sdc \
 		$(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/libraries.tcl
@@ -45,9 +45,53 @@ $(TOP_DIR)/4_place.odb: $(TOP_DIR)/3_scan.odb constraints/trc_top.sdc \
 	$(call layout,$(TOP_FLOW)/place.tcl,$(TOP_DIR)/4_place.log)
 	grep -E '^(PLACE|SCAN|worst slack|tns)' $(TOP_DIR)/4_place.log
 
-$(TOP_DIR)/5_trunk.odb: $(TOP_DIR)/4_place.odb $(LANE_CLOCK_VIEWS)/trc_lane.lef $(TOP_FLOW)/trunk.tcl
+TOP_TIMING := constraints/trc_top.sdc $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/clock_report.tcl \
+	$(TOP_FLOW)/trunk_layers.tcl $(TOP_FLOW)/trunk_legs.tcl
+
+$(TOP_DIR)/5_trunk.odb: $(TOP_DIR)/4_place.odb $(LANE_LATENCY) $(TOP_TIMING) $(TOP_FLOW)/trunk.tcl
 	$(call layout,$(TOP_FLOW)/trunk.tcl,$(TOP_DIR)/5_trunk.log)
 	grep '^TRUNK' $(TOP_DIR)/5_trunk.log
+
+$(TOP_DIR)/6_1_groute.odb: $(TOP_DIR)/5_trunk.odb $(TOP_TIMING) $(TOP_FLOW)/groute.tcl
+	$(call layout,$(TOP_FLOW)/groute.tcl,$(TOP_DIR)/6_1_groute.log)
+	grep -E '^GROUTE|overflow' $(TOP_DIR)/6_1_groute.log
+
+$(TOP_DIR)/6_route.odb: $(TOP_DIR)/6_1_groute.odb $(TOP_FLOW)/route.tcl
+	$(call layout,$(TOP_FLOW)/route.tcl,$(TOP_DIR)/6_route.log)
+	grep -E 'violations' $(TOP_DIR)/6_route.log | tail -5
+
+$(TOP_DIR)/6_final.odb: $(TOP_DIR)/6_route.odb $(TOP_TIMING) $(TOP_FLOW)/final.tcl
+	$(call layout,$(TOP_FLOW)/final.tcl,$(TOP_DIR)/6_final.log)
+	grep -E '^FINAL' $(TOP_DIR)/6_final.log
+
+# GDS
+# The routed lane's GDS stands in for every lane instance, so the top's GDS
+# holds the whole engine.
+TOP_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(LANE_VIEWS)/trc_lane.lef
+
+$(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(LANE_DIR)/6_final.gds
+	sed 's#<lef-files>.*</lef-files>#$(foreach lef,$(TOP_LEFS),<lef-files>$(abspath $(lef))</lef-files>)#' \
+		$(PLATFORM_DIR)/KLayout/asap7.lyt > $(TOP_DIR)/klayout.lyt
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=trc_top -rd in_def=$(TOP_DIR)/6_final.def \
+		-rd in_files="$(CELL_GDS) $(LANE_DIR)/6_final.gds" -rd seal_file= -rd layer_map= \
+		-rd tech_file=$(TOP_DIR)/klayout.lyt -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py \
+		> $(TOP_DIR)/6_final_gds.log 2>&1 || (tail -20 $(TOP_DIR)/6_final_gds.log; false)
+
+# IR DROP
+# The lane's power, its macros included, is measured on the routed lane first.
+$(TOP_DIR)/lane_power.txt: $(LANE_DIR)/6_final.odb $(TOP_FLOW)/lane_power.tcl
+	LANE_POWER=$@ $(call layout,$(TOP_FLOW)/lane_power.tcl,$(TOP_DIR)/lane_power.log)
+	grep '^POWER' $(TOP_DIR)/lane_power.log
+
+$(TOP_DIR)/ir_drop.log: $(TOP_DIR)/6_final.odb $(TOP_DIR)/lane_power.txt $(TOP_FLOW)/ir_drop.tcl
+	LANE_POWER=$(TOP_DIR)/lane_power.txt $(call layout,$(TOP_FLOW)/ir_drop.tcl,$@)
+	grep '^IR' $@
+
+# PICTURE
+picture-top: $(TOP_DIR)/6_final.odb
+	TOP_DIR=$(TOP_DIR) LANE_VIEWS=$(LANE_VIEWS) IMAGE=doc/images/trc_top_routed.png QT_QPA_PLATFORM=offscreen \
+		openroad -no_splash -exit $(TOP_FLOW)/picture.tcl > $(TOP_DIR)/picture.log 2>&1
 
 # CHECKS
 check-floorplan-top: $(TOP_DIR)/4_place.odb

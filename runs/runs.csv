@@ -10,3 +10,25 @@ top_place_4,top,place,11.6,0.0,-8.7,,,5585.1,46.1,lane rebuilt with the same 160
 top_trunk_2,top,trunk,-31.6,-347.9,-67.7,,,5954.4,49.1,views of the rebuilt lane with its tree (mean register latency 194.8 ps); lane clock pins 296.2 to 296.9 ps; top taps 482.0 to 507.2 ps against 491.4 ps; no repair after the tree
 top_trunk_5_2,top,trunk,-53.4,-4725.2,-60.6,,,,,trial at NUM_LANES 5 on the rebuilt lane views; placement +1.3 ps; lane clock pins 328.9 to 330.4 ps; build not kept
 top_trunk_7_2,top,trunk,-211.0,-13504.7,-93.2,,,,,trial at NUM_LANES 7 on the rebuilt lane views; placement -120.4 ps at lut_valid of g_lane_6.u_lane_6; lane clock pins 328.2 to 329.7 ps; build not kept
+lane_synth_6,lane,synthesis,,,,,,13635.5,,"50,543 cells and 12,320 registers with the fraction registers copied per pixel; area includes 6,180 um2 of macros; the first synthesis (50,282 cells) set NUM_LANES to 6"
+lane_place_outline,lane,place,17.2,0.0,,,,,64.2,"six-lane outline with a 158.54 x 148.23 um core; one tie per line store instead of 788 tie buffers; 59,433 cells"
+lane_cts_macros_on_tree,lane,cts,2.3,0.0,10.0,,,9459.2,,"estimate; macro clock pins hung on tree nets: registers 218 to 315 ps and macros 33 ps late; hold buffers 3.14%"
+lane_cts_macro_buffers,lane,cts,3.1,0.0,10.0,,,9204.1,,"estimate; a BUFx12f for each macro on a trunk net: registers 205 to 230 ps and macros 17 ps ahead; hold buffers 2.01%"
+lane_groute_rows_abutted,lane,groute,3.1,0.0,10.0,131,,9334,66.0,"estimate; M6 over its reserve at the store columns, 13 edges after repair"
+lane_groute_row_channel,lane,groute,-3.2,-5.9,10.0,10,,9535,66.9,"estimate; 4 um channel between the store rows, halo pins in the band without macros, M6 reserve 15%; 6 edges after repair"
+lane_route_straps,lane,route,,,,,727,,,"711 markers where an M5 strap pair stood over the pins of u_test.g_store[1]"
+lane_route_channels,lane,final,8.7,0.0,6.5,2,6,9535.7,66.9,"pin channels centred between strap pairs; extracted, setup at SS and hold at FF; registers 194 to 230 ps; hold buffers 4.11%"
+lane_route_balanced,lane,final,9.6,0.0,8.4,5,33,9460.6,66.6,"macro buffers balanced by the tree and then moved up; registers 201 to 225 ps and macros 15 ps ahead; hold buffers 3.50%; sign-off slack and clocks pass, electrical fails on 92 ports without a buffer"
+lane_route_track_phase,lane,route,,,,5,45,,,"both pin edges of a pair on one M5 track phase; the markers stay at the pin edges of the plain macros"
+lane_route_ports,lane,final,11.8,0.0,8.6,4,15,9609.3,67.2,"a buffer on every port, plain macros one M4 track higher, two repair rounds took 57 markers to 15; registers 192 to 219 ps and macros 173 to 218 ps; hold buffers 3.10%; sign-off slack and electrical pass"
+lane_route_final,lane,final,12.0,0.0,9.3,10,15,9713.5,67.6,"insertion buffer at the root; extracted, setup at SS and hold at FF; registers 225.6 to 249.5 ps and macros 204.7 to 246.2 ps; hold buffers 3.37%; GDS and views written"
+lane_route_names,lane,final,12.0,0.0,9.3,10,15,9713.5,67.6,"rebuilt from the floorplan with the tie and macro clock nets named apart from their cells; same figures at every stage"
+top_groute_12um,top,groute,,,,13940,,,,12 um strip on provisional views; no layer reserve; 13463 gcell edges short in the middle of the strip where 710 signal and 154 clock nets cross; 208 at 14 um and none at 16 um; not kept
+top_trunk_3,top,trunk,0.6,0.0,-3.6,,,6108.3,37.8,16 um strip; views of the routed lane snapshot (latency 124.0 ps); lane clock pins 260.9 to 263.7 ps; top registers 325.8 to 427.4 ps against 386.5 ps; 94 clock gate copies; hold buffers 2.25%; placement wires
+top_groute,top,groute,-100.6,-4493.0,-18.7,0,,6896.5,42.7,legs padded and taps delayed on the global routes; lane clock pins 342.2 to 345.1 ps; top registers mean 471.4 ps against 468.0 ps; hold buffers 7.76%
+top_route_1,top,route,,,,,314,,,stopped after ten iterations; 288 M7 shorts from hold buffers on stream and scan nets that run straight into the lanes; those nets now kept free of repair
+top_route,top,final,-103.6,-2165.0,-29.3,0,0,6896.5,42.7,extracted; lane clock pins 344.0 to 379.6 ps (padding on global routes overshoots); top registers 426.1 to 530.0 ps; hold buffers 7.76%; IR VDD 2.43% and VSS 1.76%; GDS with the lane GDS
+top_route_nopad,top,route,-141.8,-9050.7,-52.8,,,,,no padding on global routes and repair on extracted wires; every routed repair round taken back; stopped and not kept
+top_trunk_4,top,trunk,4.5,0.0,-16.2,,,6131.7,37.9,routed lane's own views (latency 230.7 ps with the lane's wires); the earlier top rows read views without lane wires; lane clock pins 259.3 to 260.1 ps; top registers 457.4 to 545.9 ps against 490.3 ps; hold buffers 2.42%; placement wires
+top_groute_2,top,groute,-55.1,-2562.6,-30.7,5,,6785.5,42.0,legs padded and taps delayed on the global routes; lane clock pins 323.4 to 325.7 ps; top registers mean 566.5 ps against 555.3 ps; hold buffers 6.34%
+top_route_2,top,final,-68.8,-2582.2,-42.9,0,0,6785.5,42.0,kept; extracted; lane clock pins 333.7 to 375.7 ps; top registers 526.3 to 655.3 ps; hold misses are lane scan outputs; hold buffers 6.34%; IR VDD 2.13% and VSS 1.94% with 185 mW lanes; GDS with the lane GDS

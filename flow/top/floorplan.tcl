@@ -51,7 +51,10 @@ set edge [snap_up [expr {$channel / 2}] $track]
 set lane_pitch [snap_up [expr {$lane_width + $channel}] $track]
 set south_margin 2.16                    ;# eight rows, stream pins drop straight up into the lanes
 set halo 0.54                            ;# two rows between the lanes' north edge and the strip
-set strip_height [snap_up 12.0 $row_height]
+# The strip carries about 700 signal nets across its middle once placed, and
+# a 12 um strip overflowed global routing there (12,000 gcell edges short at
+# 12 um, 208 at 14 um, none at 16 um). The strip is 16 um high for that.
+set strip_height [snap_up 16.0 $row_height]
 set north_margin 1.08
 set lane_bottom $south_margin
 set strip_bottom [expr {$lane_bottom + [snap_up [expr {$lane_height + $halo}] $row_height]}]

@@ -26,22 +26,37 @@ read_sdc $views/trc_lane_$suffix.sdc
 source $platform/setRC.tcl
 # A lane with its clock tree is timed with propagated clocks, so the model
 # carries the lane's own insertion delay and its clock pin sees one buffer.
+# The routed lane is extracted, and writes its own views, so only its latency
+# is measured here.
 set tree_built [expr {$stage ne "4_place"}]
+set own_views [expr {$stage ne "6_final"}]
 if {$tree_built} { set_propagated_clock [all_clocks] }
-estimate_parasitics -placement
+if {$stage eq "6_final"} {
+  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
 
 # TIMING MODEL
-write_timing_model -library_name trc_lane_$suffix -cell_name trc_lane $views/trc_lane_$suffix.lib
+if {$own_views} {
+  write_timing_model -library_name trc_lane_$suffix -cell_name trc_lane $views/trc_lane_$suffix.lib
+}
 
 # ABSTRACT
 # Every layer that the lane uses is blocked over its whole outline, so the top
 # routes over it on M7 alone and reaches it only at its pins.
-if {$corner eq "SS"} {
+if {$own_views && $corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views/trc_lane.lef
 }
+
 # MEAN REGISTER LATENCY
+# Registers only: macros and clock gates are left out.
 if {$tree_built && $corner eq "SS"} {
-  set pins [all_registers -clock clk -clock_pins]
+  set pins {}
+  foreach pin [all_registers -clock clk -clock_pins] {
+    set master [get_property [$pin instance] ref_name]
+    if {![string match fake* $master] && ![string match ICG* $master]} { lappend pins $pin }
+  }
   set total 0.0
   foreach pin $pins { set total [expr {$total + [get_property $pin arrival_max_rise]}] }
   set listing [open $views/trc_lane_latency.txt w]

@@ -7,7 +7,7 @@ foreach vt {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 read_lef $lane_views/trc_lane.lef
-read_def $top_dir/4_place.def
+read_def $top_dir/6_final.def
 
 # The M7 to M9 straps would cover the whole die, so they are left out.
 save_image -width 1000 \

@@ -5,11 +5,6 @@ source flow/top/libraries.tcl
 read_liberty $lane_views/trc_lane_ss.lib
 read_db $top_dir/3_scan.odb
 read_sdc constraints/trc_top.sdc
-# The shift-mode reset bypass (test_mode ? !hresetn : ...) is folded into the
-# reset gates of the core shadow registers, where case analysis on test_mode
-# does not cut it. It is cut for layout alone, as for synthesis, so that repair
-# does not chase a path that functional mode never takes.
-set_false_path -from [get_ports hresetn] -to [get_clocks clk]
 source $platform/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDF* ICG*}
 set block [ord::get_db_block]

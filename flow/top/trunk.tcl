@@ -1,15 +1,10 @@
 set top_dir $::env(TOP_DIR)
 set lane_views $::env(LANE_CLOCK_VIEWS)
 set lane_count $::env(NUM_LANES)
-source flow/top/libraries.tcl
-read_liberty $lane_views/trc_lane_ss.lib
+set ::env(LANE_VIEWS) $lane_views
+source flow/top/corners.tcl
 read_db $top_dir/4_place.odb
 read_sdc constraints/trc_top.sdc
-# The shift-mode reset bypass (test_mode ? !hresetn : ...) is folded into the
-# reset gates of the core shadow registers, where case analysis on test_mode
-# does not cut it. It is cut for layout alone, as for synthesis, so that repair
-# does not chase a path that functional mode never takes.
-set_false_path -from [get_ports hresetn] -to [get_clocks clk]
 source $platform/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDF* ICG*}
 set db [ord::get_db]
@@ -18,12 +13,7 @@ set dbu [$block getDbUnitsPerMicron]
 proc microns {value} { expr {$value / double($::dbu)} }
 
 # LANE CLOCK PINS
-set lanes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "trc_lane" && [regexp {u_lane_(\d+)$} [$inst getName] -> index]} {
-    dict set lanes $index $inst
-  }
-}
+source flow/top/trunk_legs.tcl
 if {[dict size $lanes] != $lane_count || $lane_count < 2} { error "expected $lane_count lanes, found [dict size $lanes]" }
 set pin_x {}
 for {set index 0} {$index < $lane_count} {incr index} {
@@ -56,7 +46,7 @@ set port_x [microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
 set slots 1
 while {$slots < $lane_count} { set slots [expr {2 * $slots}] }
 set shift [expr {($slots - $lane_count) / 2}]
-set spacing 170.0
+set spacing 120.0
 proc slot_x {slot} { expr {[lindex $::pin_x 0] + ($slot - $::shift) * $::lane_pitch} }
 proc used {low high} { expr {$high > $::shift && $low < $::shift + $::lane_count} }
 set root_x [expr {([slot_x [expr {$slots / 2 - 1}]] + [slot_x [expr {$slots / 2}]]) / 2}]
@@ -64,7 +54,6 @@ puts [format "TRUNK %d lanes in %d slots at %.3f um, root at %.3f um, die clock 
   $lane_count $slots $lane_pitch $root_x $port_x]
 
 # BUFFERS AND NETS
-set trunk_master [$db findMaster BUFx12f_ASAP7_75t_L]
 set trunk_nets {}
 set trunk_insts {}
 proc add_buffer {name x y input_net} {
@@ -111,6 +100,57 @@ proc add_branch {low high net x level} {
     add_branch $first $last $child $centre [expr {$level + 1}]
   }
 }
+
+# CLOCK GATE COPIES
+# A gate whose registers lie near several lanes gets a copy for each further
+# lane, on the same clock, enable and test enable, and each copy takes the
+# registers nearest to its lane. The gated trees then stay within one lane's
+# reach instead of running along the strip, where horizontal tracks are short.
+proc nearest_lane {x} {
+  set nearest 0
+  for {set lane 1} {$lane < $::lane_count} {incr lane} {
+    if {abs([lindex $::pin_x $lane] - $x) < abs([lindex $::pin_x $nearest] - $x)} { set nearest $lane }
+  }
+  return $nearest
+}
+set copies 0
+foreach gate [lmap iterm [$clock_net getITerms] {
+    expr {[string match ICG* [[[$iterm getInst] getMaster] getName]] ? [$iterm getInst] : [continue]} }] {
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set groups {}
+  foreach iterm [$gated_net getITerms] {
+    if {![$iterm isInputSignal] || ![string match SDFH* [[[$iterm getInst] getMaster] getName]]} continue
+    set box [[$iterm getInst] getBBox]
+    dict lappend groups [nearest_lane [microns [expr {([$box xMin] + [$box xMax]) / 2}]]] $iterm
+  }
+  if {[dict size $groups] < 2} continue
+  set box [$gate getBBox]
+  set own [nearest_lane [microns [expr {([$box xMin] + [$box xMax]) / 2}]]]
+  if {![dict exists $groups $own]} { set own [lindex [dict keys $groups] 0] }
+  foreach lane [dict keys $groups] {
+    if {$lane == $own} continue
+    set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_lane_$lane"]
+    foreach pin {CLK ENA SE} { [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet] }
+    set copy_net [odb::dbNet_create $block "[$gated_net getName]_lane_$lane"]
+    $copy_net setSigType CLOCK
+    [$copy findITerm GCLK] connect $copy_net
+    set x 0
+    set y 0
+    foreach iterm [dict get $groups $lane] {
+      $iterm disconnect
+      $iterm connect $copy_net
+      set box [[$iterm getInst] getBBox]
+      incr x [$box xMin]
+      incr y [$box yMin]
+    }
+    set count [llength [dict get $groups $lane]]
+    $copy setLocation [expr {$x / $count}] [expr {$y / $count}]
+    $copy setPlacementStatus PLACED
+    incr copies
+  }
+}
+global_connect
+puts "TRUNK $copies clock gate copies"
 
 # ROOT
 # With an odd lane count the die pin stands half a pitch from the root, so a
@@ -174,8 +214,8 @@ create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
 foreach net $trunk_nets {
   if {[lsearch -exact [dict values $tap_nets] $net] >= 0} continue
   assign_ndr -ndr clock_trunk -net [$net getName]
-  set_net_routing -layers M6-M7 [get_nets [$net getName]]
 }
+source flow/top/trunk_layers.tcl
 detailed_placement
 foreach inst $trunk_insts { $inst setPlacementStatus FIRM }
 
@@ -189,134 +229,113 @@ foreach inst [$block getInsts] {
     lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
   }
 }
+# The trees use the lane tree's SLVT buffers, so that the top's registers
+# keep their place against the lanes' registers from SS to FF. They get no
+# wide rule, since every horizontal track of the strip is needed.
 set_propagated_clock [all_clocks]
-clock_tree_synthesis -clk_nets $tree_nets -max_skew 30
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -clk_nets $tree_nets -max_skew 30 -apply_ndr none -root_buf BUFx24_ASAP7_75t_SL \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 detailed_placement
 estimate_parasitics -placement
 
-# LANE LATENCY
-# The lane views were written with the lane's own tree, together with the mean
-# latency from the lane's clock pin to its registers.
-set handle [open $lane_views/trc_lane_latency.txt]
-set lane_latency [string trim [read $handle]]
-close $handle
-proc arrival {pin} { get_property $pin arrival_max_rise }
-proc lane_arrivals {} {
-  lmap index [lsort -integer [dict keys $::lanes]] {
-    arrival [sta::db_to_sta_pin [[dict get $::lanes $index] findITerm clk]]
-  }
-}
-
 # LEG PADDING
-# Legs under a branch with one lane load their driver less and arrive early.
-# Each early lane's leaf buffer is weakened, and a delay buffer put ahead of
-# the lane's clock pin where that is not enough, until the lane arrives within
-# 3 ps of the latest one.
-set leaf_masters {}
-foreach flavour {L R} {
-  foreach size {12f 10 8 6f 5 4f 4 3 2} { lappend leaf_masters [$db findMaster BUFx${size}_ASAP7_75t_$flavour] }
-}
-proc lane_arrival {lane} { arrival [sta::db_to_sta_pin [[dict get $::lanes $lane] findITerm clk]] }
-set latest [tcl::mathfunc::max {*}[lane_arrivals]]
-foreach lane [lsort -integer [dict keys $leaf_nets]] {
-  set leaf [$block findInst clock_leaf_$lane]
-  set delays 0
-  while {[lane_arrival $lane] < $latest - 3 && $delays <= 3} {
-    set best [$leaf getMaster]
-    set best_gap inf
-    foreach master $leaf_masters {
-      $leaf swapMaster $master
-      estimate_parasitics -placement
-      set gap [expr {abs($latest - [lane_arrival $lane])}]
-      if {$gap < $best_gap} { set best $master; set best_gap $gap }
-    }
-    $leaf swapMaster $best
-    estimate_parasitics -placement
-    if {[lane_arrival $lane] >= $latest - 3} break
-    $leaf swapMaster $trunk_master
-    set pin [[dict get $lanes $lane] getName]/clk
-    insert_buffer -load_pins [list [get_pins $pin]] -buffer_cell BUFx2_ASAP7_75t_R \
-      -buffer_name clock_pad_${lane} -net_name clock_pad_${lane}
-    incr delays
-    estimate_parasitics -placement
-  }
-  puts [format "TRUNK leg %d: leaf %s, %d delay buffers, %.1f ps against %.1f ps" \
-    $lane [[$leaf getMaster] getName] $delays [lane_arrival $lane] $latest]
-}
+pad_legs TRUNK -placement
 
-# TAP DELAYS
-# The top's registers are held to the lanes' mean arrival plus the lane
-# latency. Each tap gets delay buffers behind it until the mean arrival of
-# the registers behind it comes within 10 ps of that target.
-proc tap_registers {tap} {
-  set found {}
-  set frontier [list [dict get $::tap_nets $tap]]
-  while {[llength $frontier]} {
-    set net [lindex $frontier 0]
-    set frontier [lrange $frontier 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match SDFH* $master]} {
-        lappend found [sta::db_to_sta_pin $iterm]
-      } elseif {[regexp {^(BUF|ICG|INV|CKINV)} $master]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend frontier [$output getNet] }
-        }
-      }
-    }
-  }
-  return $found
-}
-proc mean_arrival {pins} {
-  expr {[tcl::mathop::+ {*}[lmap pin $pins { arrival $pin }]] / [llength $pins]}
-}
-set delay_cell BUFx4f_ASAP7_75t_R
-set lane_pins [lane_arrivals]
-set target [expr {[tcl::mathop::+ {*}$lane_pins] / [llength $lane_pins] + $lane_latency}]
+# TAP POINTS
+# A tap whose registers come more than 6 ps after the target moves one trunk
+# stage up, next to that stage's buffer, so that only its own net grows. The
+# taps then get their delays, and the legs are padded again.
+set target [tap_target]
 foreach tap [lsort -dictionary [dict keys $tap_nets]] {
-  set registers [tap_registers $tap]
+  set registers [tap_registers [dict get $tap_nets $tap]]
   if {![llength $registers]} continue
-  set added 0
-  set net_name [[dict get $tap_nets $tap] getName]
-  set box [[lindex [[dict get $tap_nets $tap] getITerms] 0] getBBox]
-  set location [list [microns [$box xMin]] [microns [$box yMin]]]
-  while {[mean_arrival $registers] < $target - 10 && $added < 40} {
-    insert_buffer -net $net_name -buffer_cell $delay_cell -location $location \
-      -buffer_name clock_${tap}_delay -net_name clock_${tap}_delayed
-    incr added
+  set tap_inst [net_driver [dict get $tap_nets $tap]]
+  set tap_input [$tap_inst findITerm A]
+  set raised 0
+  while {[mean_arrival $registers] > $target + 6.0} {
+    set upstream [net_driver [$tap_input getNet]]
+    if {$upstream eq "" || [lsearch -exact $trunk_insts $upstream] < 0} break
+    $tap_input disconnect
+    $tap_input connect [[$upstream findITerm A] getNet]
+    $tap_inst setPlacementStatus PLACED
+    lassign [$upstream getLocation] x y
+    $tap_inst setLocation [expr {$x + [[$upstream getMaster] getWidth]}] $y
+    incr raised
     estimate_parasitics -placement
   }
-  puts [format "TRUNK tap %s: %d registers, %d delay buffers, mean arrival %.1f ps against %.1f ps" \
-    $tap [llength $registers] $added [mean_arrival $registers] $target]
+  puts [format "TRUNK tap %s: %d stages up" $tap $raised]
 }
+delay_taps TRUNK -placement
+detailed_placement
+pad_legs TRUNK -placement
 detailed_placement
 estimate_parasitics -placement
 
 # REPORTS
-set lane_pins [lane_arrivals]
-set earliest [tcl::mathfunc::min {*}$lane_pins]
-set latest [tcl::mathfunc::max {*}$lane_pins]
-for {set index 0} {$index < $lane_count} {incr index} {
-  puts [format "TRUNK lane %d clock pin %.1f ps" $index [lindex $lane_pins $index]]
+source flow/top/clock_report.tcl
+report_top_clock TRUNK built
+
+# HAND-BUILT CLOCK CELLS
+# Repair must neither resize nor remove the trunk, the leaves, the taps or
+# their delay buffers, which were balanced above.
+set clock_cells {}
+foreach inst [$block getInsts] {
+  if {[regexp {^clock_(trunk|leaf|tap|gate_tap|pad|register_|gate_)} [$inst getName]]} { lappend clock_cells [$inst getName] }
 }
-puts [format "TRUNK lane clock pins %.1f to %.1f ps, spread %.1f ps (within 20), latest %.1f ps (at most 360), lane latency %.1f ps" \
-  $earliest $latest [expr {$latest - $earliest}] $latest $lane_latency]
-report_clock_latency
+set_dont_touch [get_cells $clock_cells]
+puts "TRUNK [llength $clock_cells] hand-built clock cells kept as they are"
+
+# STRAIGHT PORT NETS
+# Stream and lane scan ports run straight from the south edge into the lanes,
+# and the strip holds the only rows. A buffer on such a net would pull it up
+# across the lane on M7 and back, so repair leaves these nets alone. Their
+# hold is the lane's, which times them against the same mean arrival.
+set straight {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 1} continue
+  if {[[[[lindex [$net getITerms] 0] getInst] getMaster] getName] eq "trc_lane"} { lappend straight [$net getName] }
+}
+set_dont_touch [get_nets $straight]
+puts "TRUNK [llength $straight] port nets straight into the lanes kept as they are"
 
 # TIMING WITH THE TREE
 # The port delays follow the mean register arrival once the tree is built.
-set clock_tree_built 1
+set ::clock_tree_built 1
 read_sdc constraints/trc_top.sdc
-set_false_path -from [get_ports hresetn] -to [get_clocks clk]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+report_slacks TRUNK built
+report_checks -path_delay max -group_path_count 10 -format end > $top_dir/5_trunk_built.ends
+report_checks -path_delay min -group_path_count 10 -format end > $top_dir/5_trunk_built.hold
+
+# REPAIR
+# Setup is repaired at SS, hold at SS and FF with 5 ps in hand for the
+# extracted wires.
+repair_design
+repair_timing -setup
+detailed_placement
+estimate_parasitics -placement
+# The hold-buffer cells (HB*), which the general list keeps out, are freed
+# for hold repair alone: one of them does the work of two small buffers.
+unset_dont_use [get_lib_cells {*/HB*_ASAP7_75t_*}]
+repair_timing -hold -hold_margin 5
+set_dont_use [get_lib_cells {*/HB*_ASAP7_75t_*}]
+detailed_placement
+check_placement
+
+# REPORTS AFTER REPAIR
+estimate_parasitics -placement
+report_hold_cells TRUNK
+report_top_clock TRUNK repaired
+report_slacks TRUNK repaired
+report_clock_skew -scenes slow
+report_clock_skew -hold -scenes fast
 report_checks -path_delay max -group_path_count 10 -format end > $top_dir/5_trunk.ends
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -fields {capacitance slew fanout} > $top_dir/5_trunk.paths
 report_checks -path_delay min -group_path_count 10 -format end > $top_dir/5_trunk.hold
+report_design_area
 
 write_db $top_dir/5_trunk.odb
 write_def $top_dir/5_trunk.def

@@ -1,0 +1,27 @@
+# TRUNK RULE AND LAYERS
+# The database keeps the trunk's rule, but wire estimates read the width only
+# of a rule made in the session, and layers and lengths are not kept at all.
+# A later stage therefore gives the trunk nets a new rule of the same widths
+# under a name of its own. Every trunk net is held to M6 and M7 and to a
+# length a little over its span, so that the routers take it first and keep
+# the legs of one level straight and equal.
+set trunk_layer_nets {}
+foreach net [[ord::get_db_block] getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && [string match clock_trunk* [$rule getName]]} { lappend trunk_layer_nets $net }
+}
+if {[info exists trunk_stage]} {
+  create_ndr -name clock_trunk_$trunk_stage -width {M6:M7 *2} -spacing {M6:M7 *2}
+  foreach net $trunk_layer_nets { assign_ndr -ndr clock_trunk_$trunk_stage -net [$net getName] }
+}
+foreach net $trunk_layer_nets {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+  }
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set_net_routing -layers M6-M7 -max_length [format %.1f [expr {1.05 * $span + 4.0}]] [get_nets [$net getName]]
+}
