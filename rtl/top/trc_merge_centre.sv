@@ -178,7 +178,14 @@ module trc_merge_centre #(
     end
   end
 
-  assign m_axis_tlast = m_axis_tdata[63];
+  // tlast has a register of its own with a reset, so that it is never unknown
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      m_axis_tlast <= 1'b0;
+    end else if (fifo_pop) begin
+      m_axis_tlast <= fifo_head[63];
+    end
+  end
 
   // EVENTS
   assign transfer = m_axis_tvalid && m_axis_tready;
