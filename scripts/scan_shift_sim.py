@@ -455,8 +455,8 @@ def main():
         block_lengths = {}
 
         # BLOCK CHAINS
-        # A scan bit that enters a block instance is a chain through that block's
-        # own first listed chain of the same number.
+        # A scan port that feeds scan_in[k] of a block instance is a chain
+        # through that block's own chain k.
         if arguments.block:
             module, block_path, block_chains = arguments.block
             block = Netlist(block_path)
