@@ -50,3 +50,32 @@ Test
 Each lane has four scan chains and the top two, one per clock domain. Scan
 flops invert (``SDFHx1`` has only QN). Shift runs at 100 MHz with
 ``scan_en`` and ``test_mode`` high.
+
+Outline and power
+-----------------
+
+The engine is 1,000.3 x 170.4 um with six lanes (run record
+``runs/top_groute_strip.rst``). Signals use M1 to M7. M8 and M9 carry the
+power mesh, fed from a bump array with VDD and VSS bumps each on a 40 um
+pitch; the feed points are listed in the top's sign-off configuration.
+
+Clock latency
+-------------
+
+On the first routed build the lanes' clock pins are reached 334 to 376 ps
+after the die clock pin, and the latest flop or SRAM clock pin 620.9 ps
+after it, at SS with the 5% late derate (run record ``runs/own_checks.rst``).
+The chip's tree must start the block's clock that much earlier than the
+clock of the registers that launch the stream and take the defect records.
+
+Hand-off views
+--------------
+
+``make final-lane views-lane gds-top`` builds, under ``build/``:
+
+- the lane's GDS, LEF abstract, Liberty at SS, TT and FF (each written in a
+  session of its own, without a driving cell), netlist and SPEF;
+- the top's GDS with the six lanes inside, its netlist and SPEF;
+- the constraints, which are the committed ``constraints/*.sdc``.
+
+The design is not signed off. The open items are in ``signoff/pending``.
