@@ -71,7 +71,7 @@ clock of the registers that launch the stream and take the defect records.
 Hand-off views
 --------------
 
-``make final-lane views-lane gds-top`` builds, under ``build/``:
+``make handoff`` builds and gathers them in ``build/handoff/``:
 
 - the lane's GDS, LEF abstract, Liberty at SS, TT and FF (each written in a
   session of its own, without a driving cell), netlist and SPEF;
