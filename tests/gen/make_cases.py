@@ -602,8 +602,9 @@ def case_swaths():
     third = ramps((0, 0, 0, 0), 2, 0, 13, [probe] + defect_list(501, 8, 2, (1000, 2000)) + last_word)
     fourth = ramps((0, 0, 0, 0), 2, 0, 14, defect_list(502, 8, 3, (1000, 2000), first=4))
     fifth = ramps((0, 0, 0, 0), 2, 0, 15, defect_list(503, 8, 3, (1000, 2000), first=1, last=2))
+    stub = ramps((0, 0, 0, 0), 2, 0, 16, defect_list(504, 3, 2, (1000, 2000), first=0, last=2))
     cells = set()
-    for image in (first, clean, third, fourth, fifth):
+    for image in (first, clean, third, fourth, fifth, stub):
         cells |= cells_used(image.lines(8), quant)
     case.load_table(table, cells)
     program(case, quant=quant, scale=0x0202, ctrl=0)
@@ -619,6 +620,14 @@ def case_swaths():
     result = case.swath(clean, 6)
     assert total_records(result) == 0
     case.step('drain 2000')
+
+    # swaths of three and two lines compare nothing but still end with a
+    # trailer, and BUSY falls after each
+    for lines in (3, 2):
+        result = case.swath(stub, lines)
+        assert total_records(result) == 0
+        case.step('drain 2000')
+        case.read(STATUS)
 
     # table pair accepted between swaths, and used
     trial = copy.deepcopy(case.eng)
@@ -684,11 +693,11 @@ def case_skip():
     case.swath(heavy, 6, mode=TOLERANT)
     case.join()
     case.step('idle 60')
-    case.swath(short, 4, mode=TOLERANT)
-    case.join()
-    case.step('idle 150')
+    case.swath(short, 4, mode=TOLERANT, stream=dict(chain=True))
 
     # third swath while two wait for their trailers: no expectation
+    # It follows the second without a gap, so the skip is decided while the
+    # second's last records and its marker are still in the lane pipe.
     case.image(skipped)
     case.stream(6)
     case.join()
