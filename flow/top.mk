@@ -10,7 +10,7 @@ POWER_TOML := signoff/trc_top.toml
 export TOP_DIR LANE_VIEWS LANE_CLOCK_VIEWS LANE_LATENCY NUM_LANES
 
 .PHONY: lane-latency floorplan-top place-top trunk-top groute-top route-top final-top gds-top ir-top \
-	picture-top check-floorplan-top early-top-placed
+	picture-top check-floorplan-top early-top-placed eco-top
 
 lane-latency: $(LANE_LATENCY)
 floorplan-top: $(TOP_DIR)/3_scan.odb
@@ -60,8 +60,18 @@ $(TOP_DIR)/6_route.odb: $(TOP_DIR)/6_1_groute.odb $(TOP_FLOW)/route.tcl
 	$(call layout,$(TOP_FLOW)/route.tcl,$(TOP_DIR)/6_route.log)
 	grep -E 'violations' $(TOP_DIR)/6_route.log | tail -5
 
-$(TOP_DIR)/6_final.odb: $(TOP_DIR)/6_route.odb $(TOP_TIMING) $(TOP_FLOW)/final.tcl
-	$(call layout,$(TOP_FLOW)/final.tcl,$(TOP_DIR)/6_final.log)
+# ECO
+# The lane legs are evened out again on the extracted wires of the routed top.
+# The final stage takes the database that TOP_ROUTED names.
+TOP_ROUTED := 6_eco
+eco-top: $(TOP_DIR)/6_eco.odb
+
+$(TOP_DIR)/6_eco.odb: $(TOP_DIR)/6_route.odb $(TOP_TIMING) $(TOP_FLOW)/eco.tcl
+	$(call layout,$(TOP_FLOW)/eco.tcl,$(TOP_DIR)/6_eco.log)
+	grep -E '^ECO' $(TOP_DIR)/6_eco.log
+
+$(TOP_DIR)/6_final.odb: $(TOP_DIR)/$(TOP_ROUTED).odb $(TOP_TIMING) $(TOP_FLOW)/final.tcl
+	TOP_ROUTED=$(TOP_ROUTED) $(call layout,$(TOP_FLOW)/final.tcl,$(TOP_DIR)/6_final.log)
 	grep -E '^FINAL' $(TOP_DIR)/6_final.log
 
 # GDS

@@ -32,3 +32,9 @@ top_route_nopad,top,route,-141.8,-9050.7,-52.8,,,,,no padding on global routes a
 top_trunk_4,top,trunk,4.5,0.0,-16.2,,,6131.7,37.9,routed lane's own views (latency 230.7 ps with the lane's wires); the earlier top rows read views without lane wires; lane clock pins 259.3 to 260.1 ps; top registers 457.4 to 545.9 ps against 490.3 ps; hold buffers 2.42%; placement wires
 top_groute_2,top,groute,-55.1,-2562.6,-30.7,5,,6785.5,42.0,legs padded and taps delayed on the global routes; lane clock pins 323.4 to 325.7 ps; top registers mean 566.5 ps against 555.3 ps; hold buffers 6.34%
 top_route_2,top,final,-68.8,-2582.2,-42.9,0,0,6785.5,42.0,kept; extracted; lane clock pins 333.7 to 375.7 ps; top registers 526.3 to 655.3 ps; hold misses are lane scan outputs; hold buffers 6.34%; IR VDD 2.13% and VSS 1.94% with 185 mW lanes; GDS with the lane GDS
+top_trunk_5,top,trunk,-39.0,-1438.5,-17.0,,,6117.0,37.8,current RTL (no reset bypass; m_axis_tlast registered); lane latency 230.7 ps measured again on the project's own routed lane; scan_en tree by position (425 repair buffers taken out); 111 clock gate copies; lane clock pins 259.4 to 261.1 ps; top registers 422.5 to 540.3 ps against 490.7 ps; hold buffers 2.52%; placement wires
+top_groute_3,top,groute,-91.5,-17277.9,-74.2,1,,6984.5,43.2,legs padded and taps delayed on the global routes; lane clock pins 348.8 to 352.1 ps; top registers mean 587.0 ps against 581.4 ps; hold buffers 8.15%
+top_route_3,top,final,-112.2,-13678.1,-54.6,0,0,6984.5,43.2,not kept; extracted without the ECO; lane clock pins 354.4 to 386.9 ps (spread 32.5 ps); top registers 529.2 to 685.6 ps; hold SS -50.2 ps
+top_eco_1,top,final,-103.7,-13316.8,-19.1,0,0,6984.0,43.2,kept; five lane leaf buffers swapped on extracted arrivals and routed again; lane clock pins 366.9 to 383.2 ps (spread 16.3 ps); top registers 529.2 to 685.6 ps; hold SS -10.4 ps; hold buffers 8.15%; flat partition skew 35.1 ps at SS; GDS with the lane GDS
+top_eco_2,top,final,-92.8,,-30.3,0,0,6984.3,43.2,not kept; as top_eco_1 plus a scan_en root buffer at the port; the rerouted legs moved the lane clock pins to 372.4 to 396.7 ps (spread 24.2 ps); top registers up to 703.7 ps
+top_eco_pads,top,final,-112.2,,-54.6,0,0,6983.6,43.2,not kept; ECO that also takes out the global-route delay buffers ahead of lanes 0 1 2 and 5; lane clock pins 325.2 to 351.8 ps (spread 26.6 ps); top registers 27 ps late against the lanes; hold SS -46.1 ps

@@ -1,7 +1,7 @@
 set top_dir $::env(TOP_DIR)
 source flow/top/corners.tcl
 source flow/top/clock_report.tcl
-read_db $top_dir/6_route.odb
+read_db $top_dir/$::env(TOP_ROUTED).odb
 set ::clock_tree_built 1
 read_sdc constraints/trc_top.sdc
 set_propagated_clock [all_clocks]

@@ -208,6 +208,101 @@ foreach tap [dict keys $tap_nets] {
 }
 global_connect
 
+# SCAN ENABLE TREE
+# Placement repair strings scan_en along the strip through chains of small
+# buffers, whose last stages leave SE pins over the slew limit. Those buffers
+# are taken out and a tree is built by position instead: 24 loads a leaf and
+# 12 buffers a branch, under one root at the port. Repair must keep its hands
+# off the tree afterwards, or it strings the chains again.
+set scan_net [[$block findBTerm scan_en] getNet]
+set scan_loads {}
+set scan_buffers {}
+set frontier [list $scan_net]
+while {[llength $frontier]} {
+  set net [lindex $frontier 0]
+  set frontier [lrange $frontier 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+      lappend scan_buffers $inst
+      lappend frontier [[$inst findITerm Y] getNet]
+    } else {
+      lappend scan_loads $iterm
+    }
+  }
+}
+foreach iterm $scan_loads {
+  $iterm disconnect
+  $iterm connect $scan_net
+}
+foreach inst $scan_buffers {
+  set net [[$inst findITerm Y] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+}
+
+proc pin_x {iterm} { lindex [$iterm getAvgXY] 1 }
+proc pin_y {iterm} { lindex [$iterm getAvgXY] 2 }
+proc by_x {a b} { expr {[pin_x $a] - [pin_x $b]} }
+proc scan_buffer {name master x y input_net loads} {
+  set y [expr {min(max($y, $::strip_bottom * $::dbu), ($::strip_top - 1.0) * $::dbu)}]
+  set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $::block $name]
+  [$inst findITerm Y] connect $net
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$inst findITerm A] connect $input_net
+  lappend ::scan_tree_nets $net
+  return [$inst findITerm A]
+}
+# One level: the loads, in order of x, go in groups of at most a count and a
+# span to buffers at their centres.
+proc scan_level {loads count span master level} {
+  set inputs {}
+  set loads [lsort -command by_x $loads]
+  set group {}
+  foreach iterm [concat $loads [list {}]] {
+    if {[llength $group] && ($iterm eq "" || [llength $group] == $count
+        || [pin_x $iterm] - [pin_x [lindex $group 0]] > $span * $::dbu)} {
+      set x [expr {[tcl::mathop::+ {*}[lmap load $group { pin_x $load }]] / double([llength $group])}]
+      set y [expr {[tcl::mathop::+ {*}[lmap load $group { pin_y $load }]] / double([llength $group])}]
+      lappend inputs [scan_buffer scan_enable_${level}_[llength $inputs] $master $x $y $::scan_net $group]
+      set group {}
+    }
+    if {$iterm ne ""} { lappend group $iterm }
+  }
+  return $inputs
+}
+set scan_tree_nets [list $scan_net]
+set scan_inputs [scan_level $scan_loads 24 40 BUFx4f_ASAP7_75t_R leaf]
+set scan_inputs [scan_level $scan_inputs 12 120 BUFx8_ASAP7_75t_R branch]
+set scan_inputs [scan_level $scan_inputs 12 120 BUFx16f_ASAP7_75t_R section]
+
+# The sections hang on a spine of repeaters that runs both ways from the
+# port, one repeater beside each section buffer.
+set scan_port_box [[$block findBTerm scan_en] getBBox]
+set scan_port_x [expr {([$scan_port_box xMin] + [$scan_port_box xMax]) / 2}]
+set scan_inputs [lsort -command by_x $scan_inputs]
+set west [lreverse [lmap iterm $scan_inputs { expr {[pin_x $iterm] < $scan_port_x ? $iterm : [continue]} }]]
+set east [lmap iterm $scan_inputs { expr {[pin_x $iterm] >= $scan_port_x ? $iterm : [continue]} }]
+set spine 0
+foreach side [list $west $east] {
+  set net $scan_net
+  foreach iterm $side {
+    set input [scan_buffer scan_enable_spine_$spine BUFx16f_ASAP7_75t_R [pin_x $iterm] [pin_y $iterm] $net [list $iterm]]
+    set net [[[$input getInst] findITerm Y] getNet]
+    incr spine
+  }
+}
+foreach net $scan_tree_nets { $net setDoNotTouch 1 }
+global_connect
+puts [format "TRUNK scan enable tree over %d loads, %d old buffers taken out" [llength $scan_loads] [llength $scan_buffers]]
+
 # TRUNK RULES
 # Trunk nets are routed on M6 and M7 at twice the width and spacing.
 create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}

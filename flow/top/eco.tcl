@@ -1,0 +1,86 @@
+set top_dir $::env(TOP_DIR)
+source flow/top/corners.tcl
+read_db $top_dir/6_route.odb
+set trunk_stage eco
+source flow/top/trunk_layers.tcl
+set ::clock_tree_built 1
+read_sdc constraints/trc_top.sdc
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set block [ord::get_db_block]
+source flow/top/clock_report.tcl
+source flow/top/trunk_legs.tcl
+
+# EXTRACTED ARRIVALS
+# The legs were padded on global-route estimates, which the routed wires
+# overshoot. The lane pins are evened out again on the extracted wires. A
+# leaf swap keeps its nets and their parasitics, so every choice below is
+# timed on the extracted wires.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $top_dir/6_eco_before.spef
+read_spef -corner slow $top_dir/6_eco_before.spef
+read_spef -corner fast $top_dir/6_eco_before.spef
+report_top_clock ECO extracted
+
+# LEAF CHOICE
+# Every lane's fastest leaf sets the common target, the latest of them, and
+# each lane then takes the leaf that lands nearest to that target.
+set fastest {}
+foreach lane [lsort -integer [dict keys $lanes]] {
+  set leaf [$block findInst clock_leaf_$lane]
+  $leaf setDoNotTouch 0
+  dict set original $lane [$leaf getMaster]
+  set best inf
+  foreach master $leaf_masters {
+    $leaf swapMaster $master
+    set best [expr {min($best, [lane_arrival $lane])}]
+  }
+  dict set fastest $lane $best
+}
+set target [tcl::mathfunc::max {*}[dict values $fastest]]
+set swapped {}
+foreach lane [lsort -integer [dict keys $lanes]] {
+  set leaf [$block findInst clock_leaf_$lane]
+  set best [dict get $original $lane]
+  set best_gap inf
+  foreach master $leaf_masters {
+    $leaf swapMaster $master
+    set gap [expr {abs([lane_arrival $lane] - $target)}]
+    if {$gap < $best_gap} { set best $master; set best_gap $gap }
+  }
+  $leaf swapMaster $best
+  $leaf setDoNotTouch 1
+  if {$best ne [dict get $original $lane]} { lappend swapped $leaf }
+  puts [format "ECO leg %d: leaf %s, %.1f ps against %.1f ps" $lane [$best getName] [lane_arrival $lane] $target]
+}
+report_top_clock ECO padded
+
+# PLACEMENT AND ROUTES
+# Only the swapped leaves may move. Their nets lose their wires and are
+# routed again, the rest keep theirs.
+global_route -start_incremental
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] in {PLACED FIRM} && [lsearch -exact $swapped $inst] < 0} {
+    lappend locked [list $inst [$inst getPlacementStatus]]
+    $inst setPlacementStatus LOCKED
+  }
+}
+foreach leaf $swapped { $leaf setPlacementStatus PLACED }
+detailed_placement
+foreach entry $locked { [lindex $entry 0] setPlacementStatus [lindex $entry 1] }
+foreach leaf $swapped {
+  foreach iterm [$leaf getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  $leaf setPlacementStatus FIRM
+}
+global_route -end_incremental
+set_routing_layers -signal M2-M7 -clock M4-M7
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+  -output_drc $top_dir/6_eco_drc.rpt -verbose 1
+puts "ECO [llength $swapped] leaves swapped"
+
+write_db $top_dir/6_eco.odb
+write_def $top_dir/6_eco.def
