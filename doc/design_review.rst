@@ -149,4 +149,4 @@ Changes after the reviews
      - high
      - Synthesis folded the test-mode reset bypass into the reset gates, so ``hresetn`` was timed into ``clk`` registers at -1,135 ps and no case analysis could cut it.
      - The bypass is removed. The synchronous resets stay controllable through the scan chains.
-     - Top sign-off timing after the change (not rerun yet).
+     - Top sign-off timing of the rebuilt top (``runs/top_rebuild.rst``): no path from ``hresetn`` misses.
