@@ -69,7 +69,7 @@ $(LANE_DIR)/6_1_groute.odb: $(LANE_DIR)/5_cts.odb constraints/trc_lane.sdc $(LAN
 
 $(LANE_DIR)/6_route.odb: $(LANE_DIR)/6_1_groute.odb $(LANE_FLOW)/route.tcl
 	$(call layout,$(LANE_FLOW)/route.tcl,$(LANE_DIR)/6_route.log)
-	grep -E '^ROUTE|Violations left|violations are left|antenna' $(LANE_DIR)/6_route.log | tail -6
+	grep -E '^ROUTE|violations|antenna' $(LANE_DIR)/6_route.log | tail -6
 
 $(LANE_DIR)/6_final.odb: $(LANE_DIR)/6_route.odb constraints/trc_lane.sdc $(LANE_FLOW)/final.tcl
 	$(call layout,$(LANE_FLOW)/final.tcl,$(LANE_DIR)/6_final.log)
