@@ -1,7 +1,7 @@
 # PROJECT CHECKS
 # Checks that the sign-off command does not make. Each reads what the flow has
 # built and fails when an input is missing.
-include tools/eqcheck.mk
+include tools/equivalence.mk
 
 CHECKS_DIR := build/checks
 MACRO_MODELS := tb/models/fakeregfile_128x64.sv tb/models/fakeram_256x64.sv
