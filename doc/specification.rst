@@ -168,6 +168,7 @@ shift of line ``c`` for each axis is
 - the initial shift for ``c`` = 1 and 2,
 - ``clamp(shift(c-2) + update(c-2))`` if line ``c-2`` updated that axis,
 - else the shift of line ``c-1``.
+
 The update of line ``c`` is added to the shift with which line ``c`` was
 measured, not to the current one, because two lines pass before it takes
 effect. The residual of one axis thus falls by the factor ``1 - gain`` every

@@ -1,5 +1,5 @@
 Lane clock tree and the macro clock pins
-=======================================
+========================================
 
 The lane's tree runs from ``clk`` at the middle of the north edge to 12,320
 scan flops, 42 clock gates and the clock pins of 16 macros (28 pins: ``wclk``
