@@ -238,7 +238,7 @@ with the core out of reset).
      - ``INIT_SHIFT_T``
      - RW
      - 0
-     - ``[8:0]`` dx, ``[22:16]`` dy, two's complement in 1/64 pixel
+     - ``[8:0]`` dx, ``[22:16]`` dy, two's complement in 1/64 pixel; a dx outside -192 to 191 is stored as the nearer limit
    * - ``0x010``
      - ``INIT_SHIFT_R``
      - RW
@@ -378,6 +378,17 @@ The core reset passes two synchronizer flops, three distribution registers
 and the lane's own input register. With ``rst_n`` rising between ``clk``
 edges 0 and 1, the beat sampled at edge 7 is the first that can be taken,
 and the beat at edge 6 is ignored. All lanes take or ignore the same beat.
+
+The lanes run on their old state until the reset reaches their own
+registers, and what they do in those cycles is discarded. With ``rst_n``
+falling between edges 0 and 1, the beat sampled at edge 0 is the last whose
+``LINE_ERROR`` or ``SWATH_SKIPPED`` event is kept. Every later beat, up to
+the one at edge 6 after ``rst_n`` rises, is ignored, so it starts no swath
+and sets no status bit, for a reset of any length, one cycle included. After
+a core reset the core side serves accesses only once the lanes are reset, so
+``STATUS.BUSY`` never shows a swath from before the reset and no later table
+write is refused for one. A sync error that a lane raises in the last cycles
+before the reset reaches it may be lost.
 
 ``hresetn`` resets the AHB slave at once and the core-side registers through
 a two-flop synchronizer. A transfer whose address phase is the first

@@ -294,14 +294,13 @@ RESET_VALUES = {
 # Bits kept by a write, all others read 0
 FIELD_MASKS = {
     'CTRL': 0x0000_0003,
-    'INIT_SHIFT_T': 0x007F_01FF,
-    'INIT_SHIFT_R': 0x007F_01FF,
     'QUANT': 0x0000_0F0F,
     'TOL_SCALE': 0x0000_0707,
     'MIN_ENERGY': WORD_MASK,
 }
 
 READ_ONLY = ('ID', 'SHIFT_T', 'SHIFT_R')
+INIT_SHIFTS = ('INIT_SHIFT_T', 'INIT_SHIFT_R')
 COUNTERS = ('DROP_COUNT', 'DEFECT_COUNT', 'SWATH_COUNT')
 
 LOOP_ENABLE = 1 << 0
@@ -435,6 +434,8 @@ class Engine:
             self.regs[name] = 0
         elif name == 'GAIN':
             self.regs['GAIN'] = 2 if value & 3 == 3 else value & 3
+        elif name in INIT_SHIFTS:
+            self.regs[name] = encode_shift_register(*clamp_shift(*decode_shift_register(value)))
         elif name == 'LANE_MASK':
             self.regs['LANE_MASK'] = value & self.lane_bits
         else:
@@ -584,8 +585,8 @@ class Engine:
             'scale_r': (regs['TOL_SCALE'] >> 8) & 0x7,
         }
         initial = {
-            'T': clamp_shift(*decode_shift_register(regs['INIT_SHIFT_T'])),
-            'R': clamp_shift(*decode_shift_register(regs['INIT_SHIFT_R'])),
+            'T': decode_shift_register(regs['INIT_SHIFT_T']),
+            'R': decode_shift_register(regs['INIT_SHIFT_R']),
         }
 
         compared = range(1, max(len(lines) - 2, 1))

@@ -62,11 +62,15 @@ module trc_reg_block #(
 
   localparam logic [31:0] ID_VALUE = 32'h7472_6301;
 
+  logic [2:0]  reset_age;       // core_rst one to three cycles ago
+  logic        responder_rst;
+  logic        lane_events_off;
   logic        request_seen;
   logic        serve;
   logic        register_write;
   logic [1:0]  ctrl;
   logic [1:0]  gain_written;
+  logic [8:0]  dx_written;
   logic [15:0] init_shift_t;
   logic [15:0] init_shift_r;
   logic [31:0] shift_latest;
@@ -77,6 +81,18 @@ module trc_reg_block #(
   logic [31:0] defect_count;
   logic [31:0] swath_count;
   logic [31:0] read_data;
+
+  // CORE RESET AGE
+  // The lanes run on their old state until the core reset reaches their own
+  // registers, four cycles after this block. The responder waits that long, and
+  // lane events are dropped in the two cycles in which those of beats taken
+  // after rst_n fell arrive ahead of the cleared status chain.
+  always_ff @(posedge clk) begin
+    reset_age <= {reset_age[1:0], core_rst};
+  end
+
+  assign responder_rst = core_rst || reset_age != '0;
+  assign lane_events_off = reset_age[1] || reset_age[2];
 
   // RESPONDER
   trc_sync u_request_sync (
@@ -89,7 +105,7 @@ module trc_reg_block #(
   // After any reset the responder waits for the request to be low once, since
   // a request still high then belongs to a transfer that was already ended.
   always_ff @(posedge clk) begin
-    if (core_rst || ahb_rst) begin
+    if (responder_rst || ahb_rst) begin
       responder_ready <= 1'b0;
     end else if (!request_seen) begin
       responder_ready <= 1'b1;
@@ -99,7 +115,7 @@ module trc_reg_block #(
   assign serve = request_seen && responder_ready && !acknowledge;
 
   always_ff @(posedge clk) begin
-    if (core_rst || ahb_rst) begin
+    if (responder_rst || ahb_rst) begin
       acknowledge <= 1'b0;
     end else if (serve) begin
       acknowledge <= 1'b1;
@@ -149,6 +165,16 @@ module trc_reg_block #(
     .data_out (ctrl_gain)
   );
 
+  // A dx beyond -192 to 191 is stored at the nearer limit. The top three bits
+  // are 011 from 192 to 255 and 100 from -256 to -193.
+  always_comb begin
+    case (request_wdata[8:6])
+      3'b011:  dx_written = 9'h0BF;
+      3'b100:  dx_written = 9'h140;
+      default: dx_written = request_wdata[8:0];
+    endcase
+  end
+
   trc_gated_register #(
     .WIDTH (16)
   ) u_init_shift_t (
@@ -156,7 +182,7 @@ module trc_reg_block #(
     .rst      (ahb_rst),
     .scan_en  (scan_en),
     .load     (register_write && request_index == INIT_SHIFT_T),
-    .data_in  ({request_wdata[22:16], request_wdata[8:0]}),
+    .data_in  ({request_wdata[22:16], dx_written}),
     .data_out (init_shift_t)
   );
 
@@ -167,7 +193,7 @@ module trc_reg_block #(
     .rst      (ahb_rst),
     .scan_en  (scan_en),
     .load     (register_write && request_index == INIT_SHIFT_R),
-    .data_in  ({request_wdata[22:16], request_wdata[8:0]}),
+    .data_in  ({request_wdata[22:16], dx_written}),
     .data_out (init_shift_r)
   );
 
@@ -234,10 +260,10 @@ module trc_reg_block #(
 
   // STATUS
   assign status_set[0] = table_write && table_refused;
-  assign status_set[1] = ev_sync_error;
-  assign status_set[2] = ev_line_error;
+  assign status_set[1] = ev_sync_error && !lane_events_off;
+  assign status_set[2] = ev_line_error && !lane_events_off;
   assign status_set[3] = ev_trailer && ev_trailer_drops != '0;
-  assign status_set[4] = ev_skipped;
+  assign status_set[4] = ev_skipped && !lane_events_off;
   assign status_clear = register_write && request_index == STATUS ? request_wdata[4:0] : '0;
 
   // A bit that is set in the cycle of its clearing write stays set.

@@ -674,6 +674,7 @@ module trc_top #(
     logic [3:0]  shift_in_valid;
     logic [31:0] shift_in_data;
     logic [3:0]  status_in;
+    logic        status_tail;
 
     // DISTRIBUTION TAP
     if (TAP < 3) begin : g_pad
@@ -828,8 +829,14 @@ module trc_top #(
       assign status_in = status[i+1];
     end
 
+    // The lane leaves reset one cycle after the hop, so the chain stays clear
+    // for one more cycle to keep an event from before its reset out.
     always_ff @(posedge clk) begin
-      if (lane_rst[i]) begin
+      status_tail <= lane_rst[i];
+    end
+
+    always_ff @(posedge clk) begin
+      if (lane_rst[i] || status_tail) begin
         status[i] <= '0;
       end else begin
         status[i] <= status_in | {lane_skipped[i], lane_line_error[i], lane_sync_error[i], lane_busy[i]};

@@ -8,7 +8,7 @@ import pytest
 sys.path.insert(0, str(Path(__file__).resolve().parents[2]))
 
 from model.trc_model import (
-    AXES, BUSY, Engine, REGISTERS, RESET_VALUES, TABLE_BASE, TABLE_REFUSED,
+    AXES, BUSY, Engine, LINE_ERROR, REGISTERS, RESET_VALUES, TABLE_BASE, TABLE_REFUSED,
     align_line, decode_flag, decode_record, decode_shift_data, decode_shift_register,
     encode_broadcast, encode_flag_marker, encode_flag_record, encode_grad_message,
     encode_record, encode_shift_data, encode_shift_register, encode_trailer, interpolate,
@@ -354,6 +354,8 @@ def test_initial_shift_out_of_range_is_saturated():
     write(engine, 'CTRL', 0)
     write(engine, 'INIT_SHIFT_T', 0x0000_00FF)
     write(engine, 'INIT_SHIFT_R', 0x0000_0100)
+    assert read(engine, 'INIT_SHIFT_T') == 0x0000_00BF
+    assert read(engine, 'INIT_SHIFT_R') == 0x0000_0140
     result = engine.run_swath(swath(4))
     assert result.shifts[1] == {'T': (191, 0), 'R': (-192, 0)}
     assert result.shift_readback == {'T': 0x0000_00BF, 'R': 0x0000_0140}
@@ -510,6 +512,38 @@ def test_register_errors_change_nothing():
         assert engine.ahb_read(REGISTERS['GAIN'], size) == (0, 'ERROR')
     assert read(engine, 'GAIN') == 2
     assert read(engine, 'STATUS') == 0
+
+
+@pytest.mark.parametrize('value, stored', [
+    (0x0000_00BF, 0x0000_00BF),
+    (0x0000_00C0, 0x0000_00BF),
+    (0x0000_00FF, 0x0000_00BF),
+    (0x0000_0140, 0x0000_0140),
+    (0x0000_013F, 0x0000_0140),
+    (0x0000_0100, 0x0000_0140),
+    (0x0000_01FF, 0x0000_01FF),
+    (0x0040_00C5, 0x0040_00BF),
+    (0xFFFF_FEC0, 0x007F_00BF),
+    (0xFF80_0101, 0x0000_0140),
+])
+def test_initial_shift_saturates_dx_on_write(value, stored):
+    engine = Engine(LANES)
+    for name in ('INIT_SHIFT_T', 'INIT_SHIFT_R'):
+        write(engine, name, value)
+        assert read(engine, name) == stored
+
+
+def test_core_reset_sets_no_status_bit():
+    engine = Engine(LANES)
+    engine.regs['STATUS'] |= LINE_ERROR
+    assert table_write(engine, 1, 0) == 'ERROR'
+    engine.swath_in_progress = True
+    assert read(engine, 'STATUS') == BUSY | TABLE_REFUSED | LINE_ERROR
+
+    engine.core_reset()
+    assert read(engine, 'STATUS') == TABLE_REFUSED | LINE_ERROR
+    engine.core_reset()
+    assert read(engine, 'STATUS') == TABLE_REFUSED | LINE_ERROR
 
 
 def test_lane_mask_of_five_lanes():
