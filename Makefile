@@ -10,7 +10,7 @@ TOP_DIR := build/trc_top
 LANE_FLOW := flow/lane
 export LANE_DIR NUM_LANES
 
-.PHONY: synth-lane synth-top floorplan-lane place-lane cts-lane route-lane final-lane views-lane pictures-lane early-lane early-top \
+.PHONY: synth-lane synth-top floorplan-lane place-lane cts-lane route-lane eco-lane final-lane views-lane pictures-lane early-lane early-top \
 	check-floorplan clean-lane clean-top FORCE
 
 # SYNTHESIS
@@ -55,6 +55,7 @@ $(LANE_DIR)/4_place.odb: $(LANE_DIR)/3_scan.odb constraints/trc_lane.sdc \
 
 cts-lane: $(LANE_DIR)/5_cts.odb
 route-lane: $(LANE_DIR)/6_route.odb
+eco-lane: $(LANE_DIR)/6_eco.odb
 final-lane: $(LANE_DIR)/6_final.gds
 views-lane: $(LANE_DIR)/views/trc_lane.lef
 
@@ -71,7 +72,15 @@ $(LANE_DIR)/6_route.odb: $(LANE_DIR)/6_1_groute.odb $(LANE_FLOW)/route.tcl
 	$(call layout,$(LANE_FLOW)/route.tcl,$(LANE_DIR)/6_route.log)
 	grep -E '^ROUTE|violations|antenna' $(LANE_DIR)/6_route.log | tail -6
 
-$(LANE_DIR)/6_final.odb: $(LANE_DIR)/6_route.odb constraints/trc_lane.sdc $(LANE_FLOW)/final.tcl
+# ECO
+# The router's last markers sit at line-store pins beside the macros' supply
+# bars. The ECO stage routes those nets again from outside the macro edge.
+$(LANE_DIR)/6_eco.odb: $(LANE_DIR)/6_route.odb constraints/trc_lane.sdc $(LANE_FLOW)/eco.tcl \
+		$(LANE_FLOW)/corners.tcl $(LANE_FLOW)/clock_report.tcl
+	$(call layout,$(LANE_FLOW)/eco.tcl,$(LANE_DIR)/6_eco.log)
+	grep -E '^ECO (markers|run)|^ECO .* -> ' $(LANE_DIR)/6_eco.log
+
+$(LANE_DIR)/6_final.odb: $(LANE_DIR)/6_eco.odb constraints/trc_lane.sdc $(LANE_FLOW)/final.tcl
 	$(call layout,$(LANE_FLOW)/final.tcl,$(LANE_DIR)/6_final.log)
 	grep -E '^(FINAL|CLOCK|tns)' $(LANE_DIR)/6_final.log
 

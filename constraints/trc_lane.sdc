@@ -58,7 +58,11 @@ set outside [at_mean_arrival clk]
 
 set south_inputs [get_ports {s_axis_* scan_in*}]
 set_input_delay {*}$outside -max 350 $south_inputs
-set_input_delay {*}$outside -min 0 $south_inputs
+# The south pins take the top's stream ports with no register between. The
+# top times them from the mean clock arrival of its own registers, and the
+# top's runs found hold short by up to 33 ps there, so the lane keeps 50 ps
+# of hold in hand.
+set_input_delay {*}$outside -min -50 $south_inputs
 set_output_delay {*}$outside -max 350 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 

@@ -38,3 +38,4 @@ top_route_3,top,final,-112.2,-13678.1,-54.6,0,0,6984.5,43.2,not kept; extracted 
 top_eco_1,top,final,-103.7,-13316.8,-19.1,0,0,6984.0,43.2,kept; five lane leaf buffers swapped on extracted arrivals and routed again; lane clock pins 366.9 to 383.2 ps (spread 16.3 ps); top registers 529.2 to 685.6 ps; hold SS -10.4 ps; hold buffers 8.15%; flat partition skew 35.1 ps at SS; GDS with the lane GDS
 top_eco_2,top,final,-92.8,,-30.3,0,0,6984.3,43.2,not kept; as top_eco_1 plus a scan_en root buffer at the port; the rerouted legs moved the lane clock pins to 372.4 to 396.7 ps (spread 24.2 ps); top registers up to 703.7 ps
 top_eco_pads,top,final,-112.2,,-54.6,0,0,6983.6,43.2,not kept; ECO that also takes out the global-route delay buffers ahead of lanes 0 1 2 and 5; lane clock pins 325.2 to 351.8 ps (spread 26.6 ps); top registers 27 ps late against the lanes; hold SS -46.1 ps
+lane_eco,lane,final,3.6,0.0,9.4,0,0,9659.8,67.4,"ECO stage after detailed routing: 26 M4 markers at line-store pins cleared in one round with no slack lost; south inputs held with -50 ps minimum delay; hold buffers 4.02%; registers 223.8 to 251.7 ps"

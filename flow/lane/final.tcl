@@ -1,7 +1,7 @@
 set lane_dir $::env(LANE_DIR)
 source flow/lane/corners.tcl
 source flow/lane/clock_report.tcl
-read_db $lane_dir/6_route.odb
+read_db $lane_dir/6_eco.odb
 set ::clock_tree_built 1
 read_sdc constraints/trc_lane.sdc
 source $platform/setRC.tcl
