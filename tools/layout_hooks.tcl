@@ -1,0 +1,19 @@
+# EXTRACTION OPTIONS
+# The lane's macros have pin shapes that the extractor reads as connection
+# faults, so the lane's extraction keeps its result despite them. The top's
+# lane views are extracted for timing only.
+set ::extract_tolerant {-allow_connection_faults}
+set ::extract_for_timing {-for_timing}
+
+# TRUNK NET LAYERS
+# Holds one net to a layer range and a length, which OpenROAD's global
+# router takes only as a layer range for all clock nets.
+proc hold_net_layers {net layers max_length} {
+  set_net_routing -layers $layers -max_length $max_length [get_nets $net]
+}
+
+# WIRING CHECK
+# Opens, dead ends and rings in the routed metal, as a count.
+proc wiring_faults {} {
+  return [check_wiring]
+}
