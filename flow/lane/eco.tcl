@@ -1,4 +1,5 @@
 set lane_dir $::env(LANE_DIR)
+source $::env(LAYOUT_HOOKS)
 source flow/lane/corners.tcl
 source flow/lane/clock_report.tcl
 read_db $lane_dir/6_route.odb
@@ -12,7 +13,7 @@ set start [clock seconds]
 # TIMING
 # Worst slacks on extracted wires, as the final stage reports them.
 proc report_slacks {stage spef} {
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules -allow_connection_faults
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules {*}$::extract_tolerant
   write_spef $spef
   read_spef -corner slow $spef
   read_spef -corner fast $spef
@@ -78,6 +79,7 @@ proc wire_lengths {} {
 }
 
 set markers [read_markers $lane_dir/6_route_drc.rpt]
+file copy -force $lane_dir/6_route_drc.rpt $lane_dir/6_eco_drc.rpt
 set marker_count [llength $markers]
 set slacks_before [report_slacks before $lane_dir/6_eco.spef]
 set lengths_before [wire_lengths]

@@ -1,4 +1,5 @@
 set lane_dir $::env(LANE_DIR)
+source $::env(LAYOUT_HOOKS)
 source flow/lane/corners.tcl
 source flow/lane/clock_report.tcl
 read_db $lane_dir/6_eco.odb
@@ -26,7 +27,7 @@ write_verilog -remove_cells {FILLER* TAPCELL*} $lane_dir/6_final.v
 # The timer takes the extraction only through a SPEF, read for each corner.
 # A short left by the router would stop the extraction, which the router's own
 # report already counts, so the figures are still taken.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}$extract_tolerant
 write_spef $lane_dir/6_final.spef
 read_spef -corner slow $lane_dir/6_final.spef
 read_spef -corner fast $lane_dir/6_final.spef

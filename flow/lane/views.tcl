@@ -1,6 +1,7 @@
 set lane_dir $::env(LANE_DIR)
 set corner $::env(VIEW_CORNER)
 set suffix [string tolower $corner]
+source $::env(LAYOUT_HOOKS)
 
 # LIBRARIES OF ONE CORNER
 # One corner a session: with several loaded, every view would take the slow
@@ -27,7 +28,7 @@ read_sdc constraints/trc_lane.sdc
 
 # PARASITICS
 # The kit has one set of extraction rules, so every corner's SPEF holds the same values.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}$extract_tolerant
 write_spef $lane_dir/views/trc_lane_$suffix.spef
 read_spef $lane_dir/views/trc_lane_$suffix.spef
 

@@ -1,4 +1,5 @@
 set lane_dir $::env(LANE_DIR)
+source $::env(LAYOUT_HOOKS)
 
 # TYPICAL CORNER
 set corner TT
@@ -9,7 +10,7 @@ read_db $lane_dir/6_final.odb
 set ::clock_tree_built 1
 read_sdc constraints/trc_lane.sdc
 set_propagated_clock [all_clocks]
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}$extract_for_timing
 
 # LANE POWER
 # Cells at an input activity of 0.2 per cycle. The macros' Liberty carries

@@ -3,6 +3,7 @@ set views $::env(LANE_VIEWS)
 set corner $::env(CORNER)
 set stage $::env(LANE_STAGE)
 set suffix [string tolower $corner]
+source $::env(LAYOUT_HOOKS)
 file mkdir $views
 
 # LIBRARIES
@@ -32,7 +33,7 @@ set tree_built [expr {$stage ne "4_place"}]
 set own_views [expr {$stage ne "6_final"}]
 if {$tree_built} { set_propagated_clock [all_clocks] }
 if {$stage eq "6_final"} {
-  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}$extract_for_timing
 } else {
   estimate_parasitics -placement
 }

@@ -5,6 +5,7 @@
 # under a name of its own. Every trunk net is held to M6 and M7 and to a
 # length a little over its span, so that the routers take it first and keep
 # the legs of one level straight and equal.
+source $::env(LAYOUT_HOOKS)
 set trunk_layer_nets {}
 foreach net [[ord::get_db_block] getNets] {
   set rule [$net getNonDefaultRule]
@@ -23,5 +24,5 @@ foreach net $trunk_layer_nets {
     lappend ys [expr {([$box yMin] + [$box yMax]) / 2000.0}]
   }
   set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set_net_routing -layers M6-M7 -max_length [format %.1f [expr {1.05 * $span + 4.0}]] [get_nets [$net getName]]
+  hold_net_layers [$net getName] M6-M7 [format %.1f [expr {1.05 * $span + 4.0}]]
 }
