@@ -197,10 +197,13 @@ the flagged beats of all lanes together average under one per cycle over a
 window of 32 cycles.
 
 Every swath ends with exactly one trailer, clean swaths included, unless it
-was skipped as below. A swath whose first beat arrives while two earlier
-swaths still wait for their trailers is skipped by every lane: its beats are
-taken into the line stores as usual, but it makes no records, no drop count
-and no trailer, and ``STATUS.SWATH_SKIPPED`` is set.
+was skipped as below. A swath whose first beat arrives while the trailers
+of two earlier swaths have not yet been queued in the merge is skipped by
+every lane: its beats are taken into the line stores as usual, but it makes
+no records, no drop count and no trailer, and ``STATUS.SWATH_SKIPPED`` is set.
+A trailer that is queued but not yet sent on ``m_axis`` does not count, so
+with ``m_axis_tready`` low a third swath is skipped only once the merge's
+queues are too full to take the earlier trailers.
 
 Registers
 ---------

@@ -50,21 +50,105 @@ Survivors left
 --------------
 
 - Lane 23, the east edge mask of pixel 0 of the last word. That pixel is
-  masked only at dx of 192 or more, outside the range. An ``INIT_SHIFT``
-  write outside the range reaches it, since the register does not clamp and
-  the specification does not say what the lane does then. This is an open
-  point of the specification.
+  masked only at dx of 192 or more, outside the range. ``INIT_SHIFT`` now
+  stores a dx beyond the range at the nearer limit and the drift loop
+  saturates at 191, so no input reaches it. The lane draw has not been run
+  again since that change.
 - Lane 25, the line number of the window loaded on every cycle. It is read
   only when word 0 of a line reaches the interpolator, when the value is the
   same either way, except after a short line or a ``tuser[0]`` inside a swath,
   whose output is unspecified.
 - Top 106, the divider's sign loaded on every step. The numerator loads once
   a message, and messages stand at least a compared line apart.
-- Top 26 (27 in the first draw), the reset of one bit of the status chain. It
-  shows only when a lane event reaches the chain in the one cycle in which
-  the distributed core reset is high. A sweep of a one-cycle core reset found
-  that the RTL sets ``SWATH_SKIPPED`` for a first beat at edges 1 and 3 after
-  ``rst_n`` rises, while the interface says beats before edge 7 are ignored.
-  This is an open fault: either the lanes keep their events out while the
-  core reset takes effect, or the interface says which beats around a short
-  reset may still record events.
+- Top 26 (27 in the first draw), the reset of one bit of the status chain,
+  is caught since the short-reset tests below were added.
+
+Top draw with the short-reset and counter tests
+-----------------------------------------------
+
+After the core reset was made to keep lane events out of ``STATUS`` until it
+reaches the lanes, ``INIT_SHIFT`` was made to saturate dx, and the event
+registers between the merge and the counters lost their reset, we added three
+groups of tests from the interface (*getafe-trc interface*, sections
+"Registers" and "Resets"):
+
+- ``edge``: ``INIT_SHIFT_T`` and ``INIT_SHIFT_R`` written with dx from -256
+  to 255 read back at the nearer limit, values inside the range unchanged.
+  Two swaths with the loop off and dx written as -256 and 255 match the
+  model at -192 and 191, where a one-pixel error flags every beat.
+- ``reset_start``: core resets of one to three cycles, either while a swath
+  streams and its records leave or while two swaths wait for their trailers,
+  with the next swath's first beat at each edge 1 to 8 after ``rst_n`` rises.
+  Up to edge 6 no lane takes it, ``BUSY`` stays low and no status bit is set.
+  From edge 7 every lane takes it. STATUS reads and table writes that start up
+  to 2.4 ns after a reset of one to two cycles falls are answered ERROR, or
+  OKAY with ``BUSY`` low and no ``TABLE_REFUSED``.
+- ``core_reset``: a swath held at the output with a record or its trailer
+  waiting, and ``m_axis_tready`` raised from 2 cycles before to 8 cycles after
+  ``rst_n`` falls, for resets of one and three cycles. ``DROP_COUNT``,
+  ``DEFECT_COUNT`` and ``SWATH_COUNT`` match the transfers counted by the
+  bench.
+
+Each group was seen to fail on the RTL without the fix it covers. On the RTL
+from before the status and ``INIT_SHIFT`` fix, ``reset_start`` reports
+``LINE_ERROR`` and ``SWATH_SKIPPED`` for a one-cycle reset with the first
+beat at edges 1 and 3 and ``TABLE_REFUSED`` for two table writes, and
+``edge`` reads back dx of -256 and 255 unchanged. With the event registers reset as before,
+``core_reset`` loses the transfers of the last two cycles before the reset
+reaches the merge, the trailer and its 48 drops included:
+
+.. code-block:: text
+
+   BENCH FAIL: DEFECT_COUNT 0, received 2 (core reset of 1 cycles, record waiting, m_axis_tready at 4) at 14816.900 ns
+   BENCH FAIL: DROP_COUNT 0, dropped 48 (core reset of 1 cycles, trailer waiting, m_axis_tready at 4) at 19792.900 ns
+   BENCH FAIL: SWATH_COUNT 0, trailers 1 (core reset of 1 cycles, trailer waiting, m_axis_tready at 4) at 19822.900 ns
+
+The top's mutant check was then run on the working tree
+(``signoff run signoff/trc_top.toml --only lock,design,bench,mutants -j 4``,
+22 December 2026), once before and once after the access sweep was added.
+Both runs gave the same figures and survivors. The lines below are from the
+second:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 568 s
+           note: survivor 21 (all): rtl/top/trc_reg_block.sv:94: 'reset_age != '0' stuck at 0, in the logic of u_control.u_reg_block.responder_rst
+           note: survivor 106 (control): rtl/top/trc_divider.sv:126: u_drift_loop.g_axis[0].u_divider.start stuck at 1 as the condition of 'if (start) begin', in the logic of u_drift_loop.g_axis[0].u_divider.negative
+   all: 96.667 % (at least 85), 29 of 30 caught (1 others proved equivalent)
+   control: 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - before these tests
+     - this run
+     - bar
+   * - top, all modules
+     - 29 of 30, 1 proved equivalent, survivor 26
+     - 29 of 30, 1 proved equivalent, survivor 21
+     - 26 of 30
+   * - top, control logic
+     - 19 of 20, survivor 106
+     - 19 of 20, survivor 106
+     - 14 of 20
+
+Survivor 26 is caught by ``reset_start``. Applied by hand, it passes the
+previous ``reset_start`` and fails the new one at edge 3 of a one-cycle reset.
+
+Survivor 21 is new logic: ``reset_age != 0`` stuck at 0 in the responder's
+reset, so that the register block serves accesses three cycles before the
+lanes are reset. We applied it by hand in a scratch copy and swept STATUS
+reads with a swath in progress and a reset of one to two cycles: 61 reads
+starting 0 to 3 ns before the fall of ``rst_n`` in 50 ps steps, and 171
+starting from 3 ns after to 14 ns before it in 100 ps steps. Only reads
+starting 1.7, 1.85 and 2.3 ns before the fall showed the old swath's
+``BUSY`` with OKAY where the RTL answered ERROR. No read starting after the
+fall did. Reads starting 5.9 ns or more before the fall mostly answer OKAY
+with ``BUSY`` set on the RTL too, since they are served before the reset.
+The interface gives no bound on the latency of the crossing, so the bench
+cannot tell a read served before the reset from one served too early after
+it, and no test was added for this mutant. Survivor 106 is the divider's
+sign, as above.
+
+Not run: the lane's mutant check, coverage and the gate-level simulations.

@@ -7,8 +7,9 @@ module trc_tb;
   localparam int COLUMNS = 512 * LANES;
   localparam int CACHE_OFFSET = 8;
   localparam int CACHE_WIDTH = COLUMNS + 2 * CACHE_OFFSET;
-  localparam int MAX_SWATHS = 64;
+  localparam int MAX_SWATHS = 128;
   localparam int MAX_LINES = 64;
+  localparam int HCLK_PS = 2000;
 
   localparam int OKAY = 0;
   localparam int ERROR = 1;
@@ -96,10 +97,13 @@ module trc_tb;
   );
 
   // ERRORS
+  // A scenario names its current step of a sweep, which every failure repeats
   int errors;
+  string phase;
 
   function automatic void fail(input string message);
     errors++;
+    if (phase.len() > 0) message = {message, " (", phase, ")"};
     $display("BENCH FAIL: %s at %0.3f ns", message, $realtime);
     $error("%s", message);
   endfunction
@@ -117,7 +121,7 @@ module trc_tb;
 
   initial begin
     hclk = 1'b0;
-    forever #1.0 hclk = ~hclk;
+    forever #(HCLK_PS / 2000.0) hclk = ~hclk;
   end
 
   initial cycle = 0;
@@ -329,6 +333,7 @@ module trc_tb;
   int          slot_received[MAX_SWATHS];
   bit          slot_closed[MAX_SWATHS];
   bit          slot_aborted[MAX_SWATHS];
+  bit          slot_started[MAX_SWATHS];
   int          slot_last_line[MAX_SWATHS];
   logic [31:0] slot_shift[MAX_SWATHS][2][MAX_LINES];
   bit          settle_on[MAX_SWATHS][4];
@@ -432,9 +437,11 @@ module trc_tb;
   endfunction
 
   // OUTPUT MONITOR
+  // Swaths cut by a core reset are closed 12 cycles after rst_n rises, when
+  // the reset has reached the merge for certain, so that records and trailers
+  // sent in the cycles before it arrives are still matched to their swath.
   bit          held_valid;
   logic [63:0] held_data;
-  logic        rst_n_seen;
 
   always @(posedge clk) begin
     if (monitor_on) begin
@@ -444,11 +451,10 @@ module trc_tb;
       end
       if (core_low_cycles > 8 && m_axis_tvalid) fail("m_axis_tvalid high during a core reset");
       if (m_axis_tvalid && m_axis_tready) take_record(m_axis_tdata, m_axis_tlast);
-      if (rst_n && !rst_n_seen) close_aborted();
+      if (rst_n && reset_age == 12) close_aborted();
     end
     held_valid <= m_axis_tvalid && !m_axis_tready;
     held_data <= m_axis_tdata;
-    rst_n_seen <= rst_n;
   end
 
   // OUTPUT BACKPRESSURE
@@ -481,7 +487,14 @@ module trc_tb;
   int  ahb_waits;
   realtime last_core_reset_time;
 
-  always @(negedge rst_n) last_core_reset_time = $realtime;
+  // A core reset drops every swath whose stream has started and whose
+  // trailer has not left.
+  always @(negedge rst_n) begin
+    last_core_reset_time = $realtime;
+    for (int slot = out_slot; slot < slot_count; slot++) begin
+      if (slot_started[slot]) slot_aborted[slot] = 1'b1;
+    end
+  end
 
   task automatic ahb_acquire();
     while (ahb_lock) @(negedge hclk);
@@ -605,7 +618,7 @@ module trc_tb;
   bit stream_active;
   int stream_line;
   int stream_beat;
-  int stream_slot;
+  int stream_generation;
   longint measure_first;
   longint measure_last;
   longint measure_beats;
@@ -632,9 +645,20 @@ module trc_tb;
     s_axis_tuser = {LANES{last, first}};
   endfunction
 
+  // A stream that a core reset cuts stops at its next falling edge. It leaves
+  // the stream ports alone if a newer stream has started in the meantime.
+  function automatic bit stream_cut(input int resets, input int generation);
+    if (core_reset_count == resets) return 1'b0;
+    if (generation == stream_generation) begin
+      drive_idle();
+      stream_active = 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
   task automatic stream_swath(input int lines, input int bubble_percent, input int seed, input int gap_max,
                               input int long_gap_line, input int long_gap, input bit chain, input bit marked,
-                              input bit measure);
+                              input bit measure, input int generation);
     int unsigned state;
     int gap;
     int resets;
@@ -653,6 +677,7 @@ module trc_tb;
       if (line == long_gap_line) gap += long_gap;
       repeat (gap) begin
         @(negedge clk);
+        if (stream_cut(resets, generation)) return;
         drive_idle();
       end
       for (int word = 0; word < BEATS; word++) begin
@@ -661,16 +686,12 @@ module trc_tb;
             state = xorshift(state);
             if ((state % 100) >= bubble_percent) break;
             @(negedge clk);
+            if (stream_cut(resets, generation)) return;
             drive_idle();
           end
         end
         @(negedge clk);
-        if (core_reset_count != resets) begin
-          drive_idle();
-          if (stream_slot >= 0) slot_aborted[stream_slot] = 1'b1;
-          stream_active = 1'b0;
-          return;
-        end
+        if (stream_cut(resets, generation)) return;
         stream_beat = word;
         drive_beat(word, marked && line == 0 && word == 0, marked && line == lines - 1 && word == BEATS - 1);
         if (measure) begin
@@ -682,6 +703,7 @@ module trc_tb;
     end
     if (!chain) begin
       @(negedge clk);
+      if (stream_cut(resets, generation)) return;
       drive_idle();
     end
     stream_active = 1'b0;
@@ -758,6 +780,7 @@ module trc_tb;
     slot_received[slot] = 0;
     slot_closed[slot] = 1'b0;
     slot_aborted[slot] = 1'b0;
+    slot_started[slot] = 1'b0;
     slot_last_line[slot] = last_line;
     slot_trailer[slot] = 64'h0;
     for (int axis = 0; axis < 4; axis++) settle_on[slot][axis] = 1'b0;
@@ -801,15 +824,17 @@ module trc_tb;
                              input int long_gap_line, input int long_gap, input bit chain, input bit poll,
                              input bit measure, input int reset_edge, input int reset_low, input bit marked);
     int slot;
+    int generation;
     slot = pending_slot;
     pending_slot = -1;
-    wait (!stream_active);
 
-    // rst_n rises between edges 0 and 1 and the first beat is sampled at edge reset_edge
+    // rst_n rises between edges 0 and 1 and the first beat is sampled at edge
+    // reset_edge. A stream still running is cut at the falling edge of rst_n.
     if (reset_edge >= 0) begin
       @(negedge clk);
       rst_n = 1'b0;
       core_reset_count++;
+      drive_idle();
       fork
         begin
           repeat (reset_low) @(negedge clk);
@@ -817,14 +842,19 @@ module trc_tb;
         end
       join_none
       repeat (reset_low + reset_edge - 2) @(negedge clk);
+    end else begin
+      wait (!stream_active);
     end
 
-    stream_slot = slot;
+    stream_generation++;
+    generation = stream_generation;
+    if (slot >= 0) slot_started[slot] = 1'b1;
     stream_active = 1'b1;
     stream_line = 0;
     stream_beat = -1;
     fork
-      stream_swath(lines, bubble_percent, seed, gap_max, long_gap_line, long_gap, chain, marked, measure);
+      stream_swath(lines, bubble_percent, seed, gap_max, long_gap_line, long_gap, chain, marked, measure,
+                   generation);
     join_none
     if (poll && slot >= 0) begin
       fork
@@ -833,16 +863,68 @@ module trc_tb;
     end
   endtask
 
-  task automatic write_under_reset(input logic [15:0] address, input logic [31:0] data, input int delay_ps,
-                                   input int low_cycles);
-    logic [31:0] unused;
-    int response;
+  // Records leave until the trailer stands at the output, which is then held
+  task automatic hold_trailer(input int limit);
+    int waited;
+    ready_low_percent = 0;
+    waited = 0;
+    forever begin
+      @(negedge clk);
+      if (m_axis_tvalid && m_axis_tdata[63]) begin
+        m_axis_tready = 1'b0;
+        break;
+      end
+      m_axis_tready = 1'b1;
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("no trailer at the output after %0d cycles", limit));
+        break;
+      end
+    end
+  endtask
+
+  // Core reset of low_cycles with m_axis_tready raised offset cycles after
+  // rst_n falls, or before it for a negative offset
+  task automatic reset_ready(input int low_cycles, input int offset);
+    ready_low_percent = 0;
+    if (offset < 0) begin
+      @(negedge clk);
+      m_axis_tready = 1'b1;
+      repeat (-offset - 1) @(negedge clk);
+    end
+    @(negedge clk);
+    rst_n = 1'b0;
+    core_reset_count++;
+    fork
+      begin
+        repeat (low_cycles) @(negedge clk);
+        rst_n = 1'b1;
+      end
+    join_none
+    if (offset >= 0) begin
+      repeat (offset) @(negedge clk);
+      m_axis_tready = 1'b1;
+    end
+  endtask
+
+  // Core reset delay_ps after the address phase starts, or before it for a
+  // negative delay
+  task automatic access_under_reset(input bit write, input logic [15:0] address, input logic [31:0] data,
+                                    input int delay_ps, input int low_cycles, output logic [31:0] rdata,
+                                    output int response);
+    logic [31:0] value;
+    int answer;
+    int lead;
+    lead = delay_ps < 0 ? (HCLK_PS - 1 - delay_ps) / HCLK_PS : 0;
     ahb_acquire();
     @(negedge hclk);
     fork
-      ahb_transfer(1'b1, address, data, 2, 1'b1, unused, response);
       begin
-        #(delay_ps / 1000.0);
+        repeat (lead) @(negedge hclk);
+        ahb_transfer(write, address, data, 2, 1'b1, value, answer);
+      end
+      begin
+        #((delay_ps + lead * HCLK_PS) / 1000.0);
         rst_n = 1'b0;
         core_reset_count++;
         repeat (low_cycles) @(negedge clk);
@@ -850,7 +932,29 @@ module trc_tb;
       end
     join
     ahb_lock = 1'b0;
+    rdata = value;
+    response = answer;
+  endtask
+
+  task automatic write_under_reset(input logic [15:0] address, input logic [31:0] data, input int delay_ps,
+                                   input int low_cycles);
+    logic [31:0] unused;
+    int response;
+    access_under_reset(1'b1, address, data, delay_ps, low_cycles, unused, response);
     interrupted_response = response;
+  endtask
+
+  // An access cut by the reset answers ERROR, any other reads the value under the mask
+  task automatic read_under_reset(input logic [15:0] address, input logic [31:0] expected, input logic [31:0] mask,
+                                  input int delay_ps, input int low_cycles);
+    logic [31:0] value;
+    int response;
+    access_under_reset(1'b0, address, 32'h0, delay_ps, low_cycles, value, response);
+    $display("read %h under a core reset at %0d ps: %s %h", address, delay_ps, response_name(response), value);
+    if (response == OKAY && (value & mask) !== (expected & mask)) begin
+      fail($sformatf("register %h read %h under a core reset at %0d ps, expected %h under mask %h", address, value,
+                     delay_ps, expected, mask));
+    end
   endtask
 
   task automatic ahb_reset_write(input int low_cycles, input logic [15:0] address, input logic [31:0] data);
@@ -906,6 +1010,9 @@ module trc_tb;
           void'($sscanf(text, "%s %d", key, values[0]));
           watchdog_cycles = cycle + values[0];
         end
+        "phase": begin
+          phase = text.substr(6, text.len() - 2);
+        end
 
         // Register access
         "write": begin
@@ -931,6 +1038,10 @@ module trc_tb;
         "interrupt": begin
           void'($sscanf(text, "%s %h %h %d %d", key, first, second, values[0], values[1]));
           write_under_reset(first[15:0], second, values[0], values[1]);
+        end
+        "read_interrupt": begin
+          void'($sscanf(text, "%s %h %h %h %d %d", key, first, second, third, values[0], values[1]));
+          read_under_reset(first[15:0], second, third, values[0], values[1]);
         end
         "select": begin
           void'($sscanf(text, "%s %h %h %h", key, first, second, third));
@@ -1093,6 +1204,14 @@ module trc_tb;
           rst_n = values[0][0];
           if (!rst_n) core_reset_count++;
         end
+        "hold_trailer": begin
+          void'($sscanf(text, "%s %d", key, values[0]));
+          hold_trailer(values[0]);
+        end
+        "reset_ready": begin
+          void'($sscanf(text, "%s %d %d", key, values[0], values[1]));
+          reset_ready(values[0], values[1]);
+        end
         "drain": begin
           void'($sscanf(text, "%s %d", key, values[0]));
           drain(values[0]);
@@ -1126,6 +1245,7 @@ module trc_tb;
   // MAIN
   initial begin
     errors = 0;
+    phase = "";
     rst_n = 1'b0;
     hresetn = 1'b0;
     monitor_on = 1'b0;
@@ -1149,7 +1269,7 @@ module trc_tb;
     stream_active = 1'b0;
     stream_line = 0;
     stream_beat = -1;
-    stream_slot = -1;
+    stream_generation = 0;
     slot_count = 0;
     out_slot = 0;
     pending_slot = -1;
@@ -1164,7 +1284,6 @@ module trc_tb;
     core_low_cycles = 0;
     hreset_age = 0;
     held_valid = 1'b0;
-    rst_n_seen = 1'b0;
     last_core_reset_time = 0;
     alternative = 0;
     interrupted_response = OKAY;

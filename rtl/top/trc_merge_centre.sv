@@ -190,14 +190,11 @@ module trc_merge_centre #(
   // EVENTS
   assign transfer = m_axis_tvalid && m_axis_tready;
 
+  // No reset here, so that a transfer in the last cycle before a core reset
+  // is still counted. The valid output is low in reset, so these clear too.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      ev_record_sent <= 1'b0;
-      ev_trailer <= 1'b0;
-    end else begin
-      ev_record_sent <= transfer && !m_axis_tdata[63];
-      ev_trailer <= transfer && m_axis_tdata[63];
-    end
+    ev_record_sent <= transfer && !m_axis_tdata[63];
+    ev_trailer <= transfer && m_axis_tdata[63];
   end
 
   always_ff @(posedge clk) begin

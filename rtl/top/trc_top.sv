@@ -258,13 +258,14 @@ module trc_top #(
   );
 
   // EVENTS TO THE CONTROL BLOCK
-  // One slice halfway along the strip, as for the control values.
+  // One slice halfway along the strip, as for the control values. The slice
+  // has no reset, so that the counters see every transfer made before a core
+  // reset.
   trc_pipe #(
-    .WIDTH (3),
-    .RESET (1'b1)
+    .WIDTH (3)
   ) u_event_pulses (
     .clk (clk),
-    .rst (centre_rst),
+    .rst (1'b0),
     .d   ({centre_record_sent, centre_trailer, drift_meas_valid}),
     .q   ({ev_record_sent, ev_trailer, shift_meas_valid})
   );

@@ -48,6 +48,8 @@ CONTROL_REGISTERS = (ID, CTRL, GAIN, INIT_SHIFT_T, INIT_SHIFT_R, QUANT, TOL_SCAL
 TABLE_REFUSED = 0x01
 DROPPED = 0x08
 SWATH_SKIPPED = 0x10
+STICKY_BITS = 0x1F
+BUSY = 0x100
 
 
 # IMAGE
@@ -784,7 +786,45 @@ def case_core_reset():
         case.write(offset, old, expect=OKAY)
     case.read_all()
     case.step('counters 7')
+    transfers_at_reset(case)
     return case
+
+
+def transfers_at_reset(case):
+    """Records and trailers sent while a core reset travels to the merge are all counted.
+
+    A swath with drops is held at the output, with either its first record or
+    its trailer waiting. m_axis_tready rises at a swept offset from the fall
+    of rst_n, so that one offset makes the last transfer in the last cycle
+    before the reset reaches the merge.
+    """
+    light = ramps((0, 0, 0, 0), 2, 0, 34, defect_list(734, 5, 4, (1000, 2000), first=1, last=2))
+    heavy = ramps((0, 0, 0, 0), 2, 0, 35, defect_list(735, 5, 18, (1000, 2000), first=1, last=2))
+    program(case, quant=0x0B0B, scale=0, ctrl=0)
+    cells = cells_used(light.lines(5), 0x0B0B) | cells_used(heavy.lines(5), 0x0B0B)
+    case.load_table(random_table(17, 20, 120), cells)
+    results = {image: case.run(image, 5, engine=copy.deepcopy(case.eng))[0] for image in (light, heavy)}
+    assert min(len(records) for records in results[heavy].records) > 32, 'too few records per lane for drops'
+    for low in (1, 3):
+        for head, image, offsets in (('record', light, range(-2, 7)), ('trailer', heavy, range(0, 9))):
+            case.image(image)
+            result = results[image]
+            for offset in offsets:
+                case.step(f'phase core reset of {low} cycles, {head} waiting, m_axis_tready at {offset}')
+                case.step('watchdog 5000')
+                for counter in (DROP_COUNT, DEFECT_COUNT, SWATH_COUNT):
+                    case.write(counter, 0, expect=OKAY)
+                case.step('ready 0')
+                case.expect(result, 5, TOLERANT)
+                case.stream(5)
+                case.join()
+                case.step('idle 80')
+                if head == 'trailer':
+                    case.step('hold_trailer 1500')
+                case.step(f'reset_ready {low} {offset}')
+                case.step('idle 30')
+                case.step('counters 7')
+    case.step('phase')
 
 
 def case_reset_start():
@@ -793,7 +833,12 @@ def case_reset_start():
     defects = [(line, 512 * lane + 4 * (10 + 20 * line + lane) + 1, lane % 2, 1500)
                for line in (1, 2) for lane in range(LANES)]
     image = ramps((0, 0, 0, 0), 2, 0, 41, defects)
-    case.load_table(table, cells_used(image.lines(5), 0x0B0B))
+    busy = ramps((0, 0, 0, 0), 2, 0, 42, defect_list(742, 8, 1, (1000, 2000)))
+    # test noise far above every tolerance flags every beat
+    heavy = ramps((0, 0, 0, 0), 2, 2000, 43)
+    cells = cells_used(image.lines(5), 0x0B0B) | cells_used(busy.lines(8), 0x0B0B)
+    cells |= cells_used(heavy.lines(6), 0x0B0B)
+    case.load_table(table, cells)
     program(case, quant=0x0B0B, scale=0x0202, ctrl=0)
     case.image(image)
     for edge in range(9):
@@ -807,7 +852,90 @@ def case_reset_start():
         case.step('idle 150')
     case.read(STATUS)
     case.step('counters 7')
+    short_resets(case, busy, heavy)
+    accesses_after_reset(case, busy, table)
+    case.step('counters 7')
     return case
+
+
+def short_resets(case, image, heavy):
+    """Core resets of one to three cycles in mid-traffic, first beat of the next swath at edges 1 to 8.
+
+    Before the reset either a swath is being streamed while its records leave,
+    or two swaths wait for their trailers with the output held, the first with
+    enough records to fill the queues. Seen by the lanes' old state, a first
+    beat would then set LINE_ERROR or SWATH_SKIPPED. Up to edge 6 after rst_n
+    rises the beat is ignored by every lane, from edge 7 on every lane takes it.
+    The two waiting swaths have no expectation, since the reset discards them
+    before the output is released and nothing of them may leave.
+    """
+    fresh = copy.deepcopy(case.eng)
+    fresh.core_reset()
+    cut, _ = case.run(image, 8, engine=copy.deepcopy(fresh))
+    taken, _ = case.run(image, 5, engine=copy.deepcopy(fresh))
+    assert_lossless(case.name, taken)
+    assert total_records(taken) > 0
+
+    case.image(image)
+    for before in ('streaming', 'pending'):
+        for low in (1, 2, 3):
+            for edge in range(1, 9):
+                case.step(f'phase core reset of {low} cycles, first beat at edge {edge}, {before} before it')
+                case.step('watchdog 8000')
+                if before == 'streaming':
+                    case.expect(cut, 8, INTERRUPTED)
+                    case.stream(8)
+                    case.step('wait 4 30')
+                else:
+                    case.step('ready 0')
+                    case.image(heavy)
+                    case.stream(6)
+                    case.image(image)
+                    case.step('idle 40')
+                    case.stream(4)
+                    case.join()
+                    case.step('idle 40')
+                    case.write(STATUS, STICKY_BITS, expect=OKAY)
+                if edge >= 7:
+                    case.expect(taken, 5)
+                case.stream(5, reset_edge=edge, reset_low=low)
+                case.step('wait 1 64')
+                case.read(STATUS, mask=BUSY, value=BUSY if edge >= 7 else 0)
+                case.step('ready 1')
+                case.join()
+                case.step('drain 2000')
+                case.read(STATUS, mask=STICKY_BITS | BUSY, value=0)
+                case.write(STATUS, STICKY_BITS, expect=OKAY)
+    case.step('phase')
+
+
+def accesses_after_reset(case, image, table):
+    """Accesses that start as a short core reset cuts a swath neither show nor are refused for that swath.
+
+    The address phase of a STATUS read or a table write lies 0 to 2.4 ns after
+    rst_n falls, for a reset of one to two cycles. An access may answer ERROR,
+    but a read answered OKAY shows BUSY low, and a table write sets no
+    TABLE_REFUSED.
+    """
+    cut, _ = case.run(image, 8, engine=copy.deepcopy(case.eng))
+    case.image(image)
+    for access in ('read', 'table'):
+        for delay in range(-2400, 1, 200):
+            case.step(f'phase {access} {-delay} ps after a core reset of one to two cycles')
+            case.step('watchdog 4000')
+            case.expect(cut, 8, INTERRUPTED)
+            case.stream(8)
+            case.step('wait 2 0')
+            if access == 'read':
+                case.step(f'read_interrupt {STATUS:x} 0 {BUSY:x} {delay} 2')
+            else:
+                case.step(f'interrupt {TABLE:x} {table[0] | table[1] << 16:x} {delay} 2')
+            case.join()
+            case.step('drain 1000')
+            case.step('idle 30')
+            case.read(STATUS, mask=STICKY_BITS | BUSY, value=0)
+            case.write(STATUS, STICKY_BITS, expect=OKAY)
+    case.step('phase')
 
 
 def case_ahb_reset():
@@ -942,8 +1070,12 @@ def case_edge():
     blank = Image(BLANK, [30000], (20, -12, -16, 10), 6, 2, 71,
                   [(line, 1000 + 211 * line, line % 2, -2500) for line in range(1, 10)])
     beyond = ramps((-240, 0, 240, 0), 2, 2, 75, [(line, 900 + 211 * line, line % 2, 2200) for line in range(1, 10)])
+    limits = [ramps((t_dx, 10, r_dx, -12), 2, 2, salt, [(line, 700 + 223 * line, line % 2, 2400) for line in (1, 2, 3)])
+              for t_dx, r_dx, salt in ((-192, 191, 76), (191, -192, 77))]
     cells = cells_used(edge.lines(16), 0x0C0C) | cells_used(blank.lines(12), 0x0C0C)
     cells |= cells_used(beyond.lines(12), 0x0C0C)
+    for image in limits:
+        cells |= cells_used(image.lines(6), 0x0C0C)
     case.load_table(table, cells)
     init = (12, -6)
     program(case, quant=0x0C0C, scale=0x0202, ctrl=1, gain=0, init_t=init, init_r=(-8, 4))
@@ -1011,9 +1143,39 @@ def case_edge():
     case.step('drain 3000')
     case.step(f'near {SHIFT_T:x} -192 0 1')
     case.step(f'near {SHIFT_R:x} 191 0 1')
+    initial_shift_range(case, limits)
     case.read(STATUS)
     case.step('counters 7')
     return case
+
+
+def initial_shift_range(case, limits):
+    """INIT_SHIFT writes of dx beyond -192 to 191 read back and apply the nearer limit."""
+    # register values
+    for offset in (INIT_SHIFT_T, INIT_SHIFT_R):
+        for index, dx in enumerate((-256, -255, -200, -193, -192, -191, -1, 0, 1, 190, 191, 192, 200, 254, 255)):
+            dy = (0, -64, 63)[index % 3]
+            case.write(offset, shift_word((dx, dy)), expect=OKAY)
+            stored = case.read(offset)
+            assert stored == shift_word((min(max(dx, -192), 191), dy)), (dx, dy, hex(stored))
+
+    # applied with the loop off, at a tolerance that flags a one-pixel error
+    case.write(CTRL, 0, expect=OKAY)
+    case.write(TOL_SCALE, 0, expect=OKAY)
+    for image, (t_dx, r_dx) in zip(limits, ((-256, 255), (255, -256))):
+        case.write(INIT_SHIFT_T, shift_word((t_dx, 10)), expect=OKAY)
+        case.write(INIT_SHIFT_R, shift_word((r_dx, -12)), expect=OKAY)
+        # A dx of -256 or 255 lies one pixel beyond its limit. The same error
+        # of one pixel, taken inside the range, must flag far more beats.
+        off = copy.deepcopy(case.eng)
+        off.ahb_write(INIT_SHIFT_T, shift_word((image.truth[0] - 64 * (t_dx // abs(t_dx)), 10)))
+        off.ahb_write(INIT_SHIFT_R, shift_word((image.truth[2] - 64 * (r_dx // abs(r_dx)), -12)))
+        result = case.swath(image, 6)
+        wrong = off.run_swath(image.lines(6))
+        assert total_records(wrong) > 10 * total_records(result), 'a shift one pixel off flags few beats'
+        case.step('drain 2000')
+        case.read(SHIFT_T, value=shift_word((image.truth[0], 10)))
+        case.read(SHIFT_R, value=shift_word((image.truth[2], -12)))
 
 
 RUNS = [case_workload, case_bubbles, case_stalls, case_table, case_halo, case_swaths, case_skip, case_core_reset,
