@@ -58,13 +58,16 @@ set outside [at_mean_arrival clk]
 
 set south_inputs [get_ports {s_axis_* scan_in*}]
 set_input_delay {*}$outside -max 350 $south_inputs
-# The south pins take the top's stream ports with no register between. The
-# top times them from the mean clock arrival of its own registers, and the
-# top's runs found hold short by up to 33 ps there, so the lane keeps 50 ps
-# of hold in hand.
-set_input_delay {*}$outside -min -50 $south_inputs
+# The south pins meet the top's ports with no register between, and the top
+# times them from the mean clock arrival of its own registers, which at FF
+# comes later than the lane's. The lane keeps the hold margins that the
+# routed top was found to need: 40 ps on the inputs and 35 ps on the scan
+# outputs. The inputs' margin also costs their setup, since a hold buffer is
+# about 2.5 times slower at SS than at FF, and the routed tops left between
+# 21 and 51 ps of window for the two together.
+set_input_delay {*}$outside -min -40 $south_inputs
 set_output_delay {*}$outside -max 350 [get_ports scan_out*]
-set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+set_output_delay {*}$outside -min -35 [get_ports scan_out*]
 
 set halo_inputs [get_ports {west_in_* east_in_*}]
 set halo_outputs [get_ports {west_out_* east_out_*}]

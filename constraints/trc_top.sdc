@@ -63,7 +63,9 @@ set_output_delay {*}$fabric -min 0 $ahb_outputs
 
 # SCAN PORTS
 # The lane chains and the top's core chain run on clk, the last bit on hclk.
-# All take the lane's south budget of 350 ps.
+# The core chains' inputs arrive at the south edge beside the stream and take
+# its 320 ps, since the lane's 350 ps south budget counts the 30 ps from the
+# die edge to its pins. The outputs take the lane's 350 ps.
 set fabric_bit [expr {[llength [get_ports scan_in*]] - 1}]
 set core_scan_in {}
 set core_scan_out {}
@@ -73,7 +75,7 @@ for {set bit 0} {$bit < $fabric_bit} {incr bit} {
 }
 set core_scan_in [get_ports $core_scan_in]
 set core_scan_out [get_ports $core_scan_out]
-set_input_delay {*}$core -max 350 $core_scan_in
+set_input_delay {*}$core -max 320 $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in
 set_output_delay {*}$core -max 350 $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out

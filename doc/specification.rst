@@ -331,9 +331,9 @@ one-dimensional H-tree generated from ``NUM_LANES`` over the next power of two
 of lane slots: with six lanes, eight slots at pitch ``p`` = 166.7 um, and
 branches at 2p, p and p/2 reach every lane's clock pin over 3.5p of wire.
 Shorter legs are padded. Trunk buffers are placed by script, and the trunk
-nets run on M6 and M7 at twice the width and spacing. The top's own
-registers hang on taps of the same trunk, delayed to the mean latency of the
-lanes' registers.
+nets run on M6 and M7 at twice the spacing (M6 allows no double width). The
+top's own registers hang on taps of the same trunk, delayed to the mean
+latency of the lanes' registers.
 
 .. list-table::
    :header-rows: 1
@@ -374,3 +374,9 @@ port path is shared between two partitions and the wire between them. Of the
   few um from the die edge, 350 ps outside.
 
 Budgets count from the mean clock arrival at the registers behind the ports.
+The south ports have no register at the top, and the top's registers, which
+time them, reach their mean arrival later at FF than the lanes do. The lane
+therefore keeps hold margin on them: the stream and scan inputs take a
+minimum input delay of -40 ps and the scan outputs a minimum output delay of
+-35 ps. Both figures come from the routed tops (see the run record of the
+south port budgets).

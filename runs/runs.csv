@@ -39,3 +39,14 @@ top_eco_1,top,final,-103.7,-13316.8,-19.1,0,0,6984.0,43.2,kept; five lane leaf b
 top_eco_2,top,final,-92.8,,-30.3,0,0,6984.3,43.2,not kept; as top_eco_1 plus a scan_en root buffer at the port; the rerouted legs moved the lane clock pins to 372.4 to 396.7 ps (spread 24.2 ps); top registers up to 703.7 ps
 top_eco_pads,top,final,-112.2,,-54.6,0,0,6983.6,43.2,not kept; ECO that also takes out the global-route delay buffers ahead of lanes 0 1 2 and 5; lane clock pins 325.2 to 351.8 ps (spread 26.6 ps); top registers 27 ps late against the lanes; hold SS -46.1 ps
 lane_eco,lane,final,3.6,0.0,9.4,0,0,9659.8,67.4,"ECO stage after detailed routing: 26 M4 markers at line-store pins cleared in one round with no slack lost; south inputs held with -50 ps minimum delay; hold buffers 4.02%; registers 223.8 to 251.7 ps"
+top_anchors,top,groute,,,,54,,,,"registers of each unit held near its lane for the first placement; 21 clock gate copies; 54 gcell edges short above lanes 3 and 4; not kept"
+top_head,top,final,-78.0,,-28.4,0,0,6667.3,,"committed flow on this build at seven threads; lane clock pins 342.8 to 345.9 ps; top registers 513.8 to 644.7 ps; hold buffers 6.16%; setup misses on the stream and scan inputs into the lanes and the drift-loop dividers; hold misses on the lane scan outputs"
+exp_trunk,top,final,-54.3,,-22.7,0,0,6644.1,,"gate taps on single legs with their own delay chains; hold buffers 5.30%; top registers 557.0 to 623.1 ps; lane clock pins 344.7 to 375.4 ps, over both lane-pin budgets; not kept"
+exp_gates,top,final,-6.0,,-5.6,0,0,6895.8,,"delay chains before each clock gate with the gate taps kept; top registers 564.2 to 622.8 ps; lane clock pins 351.4 to 364.9 ps; hold buffers 8.16%; not kept"
+top_v4,top,final,-1.2,,-3.5,0,0,6759.2,,"lane south inputs -32 ps and scan outputs -20 ps minimum delay; top scan inputs 320 ps; lane clock pins 335.9 to 355.2 ps; top registers 505.2 to 615.1 ps; hold buffers 5.30%"
+top_v6,top,final,-7.3,,-6.0,0,0,6800.0,,"trunk rule without double width; ECO stage repairs the last timing misses; lane clock pins 311.9 to 315.9 ps; hold buffers 7.09%"
+exp_margin,top,final,-6.5,,-11.8,0,0,6772.2,,"four threads; global-route hold margin 2 ps; hold buffers 5.65%"
+top_v7,top,final,2.6,,-15.1,0,0,6948.2,,"lane south inputs -22 ps and scan outputs -35 ps; stream hold at FF short; hold buffers 5.07%"
+top_v8,top,final,-6.2,,3.7,0,0,6574.4,,"lane south inputs -40 ps; lane clock pins 312.4 to 314.1 ps; top registers 483.2 to 596.2 ps; hold buffers 4.78%; IR VDD 2.23%"
+top_v9,top,final,1.5,,3.7,0,0,6573.8,,"kept; M8 and M9 straps 2.0 um; lane clock pins 315.0 to 316.6 ps; top registers 484.6 to 597.7 ps; hold buffers 4.78%; own IR VDD 2.01% and VSS 1.76%"
+lane_v8,lane,final,2.5,0.0,9.5,0,0,9634.3,67.3,"kept; south inputs -40 ps and scan outputs -35 ps minimum delay; BUFx4f insertion buffer; registers 219.6 to 248.7 ps, macros 198.6 to 249.6 ps; hold buffers 3.91%; 8 router markers cleared by the ECO"

@@ -66,7 +66,7 @@ output_ns = [0.0, 1.0]
 
 [[timing.port]]
 name = ["scan_in"]
-input_ns = [0.0, 0.350]
+input_ns = [0.0, 0.320]
 
 [[timing.port]]
 name = ["scan_out"]

@@ -116,10 +116,11 @@ estimate_parasitics -placement
 report_clock_arrivals macros
 
 # INSERTION DELAY
-# The tree alone brings the earliest macro to about 173 ps once the routes are
+# The tree alone brings the earliest macro to about 183 ps once the routes are
 # extracted, under the 190 ps floor of the lane budget. A buffer between the
-# clock port and the root lifts every sink alike, by about 20 ps.
-insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -net clk -buffer_name clock_delay -net_name clock_delayed
+# clock port and the root lifts every sink alike, by about 15 ps. A BUFx2
+# lifted them by 20 ps and put the latest sinks over the 250 ps ceiling.
+insert_buffer -buffer_cell BUFx4f_ASAP7_75t_SL -net clk -buffer_name clock_delay -net_name clock_delayed
 estimate_parasitics -placement
 report_clock_arrivals delayed
 

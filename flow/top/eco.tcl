@@ -54,10 +54,38 @@ foreach lane [lsort -integer [dict keys $lanes]] {
   puts [format "ECO leg %d: leaf %s, %.1f ps against %.1f ps" $lane [$best getName] [lane_arrival $lane] $target]
 }
 report_top_clock ECO padded
+report_slacks ECO padded
+
+# TIMING REPAIR
+# The last misses on the extracted wires are mended by hold buffers and by
+# sizing for setup. The cells that this adds or resizes are placed among the
+# fixed ones below, and their nets routed again.
+set masters {}
+foreach inst [$block getInsts] { dict set masters [$inst getName] [$inst getMaster] }
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDF* ICG*}
+unset_dont_use [get_lib_cells {*/HB*_ASAP7_75t_*}]
+# Hold repair takes only the endpoints that miss. With a margin it also took
+# the lane stream pins, whose nets are kept from repair, and strung 1,502
+# buffers elsewhere for six endpoints.
+# At the bound the repair stops with an error, and the stage goes on with
+# what it mended.
+if {[catch {repair_timing -hold -hold_margin 0 -max_buffer_percent 0.5} message]} {
+  puts "ECO hold repair stopped: $message"
+}
+set_dont_use [get_lib_cells {*/HB*_ASAP7_75t_*}]
+repair_timing -setup -setup_margin 2
+set repaired {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [$inst getMaster]} { lappend repaired $inst }
+}
+puts "ECO [llength $repaired] cells added or resized by timing repair"
+report_slacks ECO repaired
 
 # PLACEMENT AND ROUTES
-# Only the swapped leaves may move. Their nets lose their wires and are
-# routed again, the rest keep theirs.
+# Only the swapped leaves and the repaired cells may move. Their nets lose
+# their wires and are routed again, the rest keep theirs.
+set swapped [concat $swapped $repaired]
 global_route -start_incremental
 set locked {}
 foreach inst [$block getInsts] {
@@ -80,7 +108,7 @@ global_route -end_incremental
 set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
   -output_drc $top_dir/6_eco_drc.rpt -verbose 1
-puts "ECO [llength $swapped] leaves swapped"
+puts "ECO [expr {[llength $swapped] - [llength $repaired]}] leaves swapped"
 
 write_db $top_dir/6_eco.odb
 write_def $top_dir/6_eco.def

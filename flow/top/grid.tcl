@@ -37,10 +37,14 @@ puts [format "GRID bumps %d VDD and %d VSS, %d columns by %d rows at %.0f um, fi
 
 # CORE GRID
 # Rails in the strip, M7 straps across the whole die for the lanes' M6 pins and
-# the strip's rails, and an M8/M9 mesh under the bumps. M9 straps alternate
-# every 4 um, so a pad centred on a strap of the other net covers two straps
-# of its own. The M9 offset puts that alternation under the bump columns.
-set m9_width 1.6
+# the strip's rails, and an M8/M9 mesh under the bumps. M8 and M9 straps are
+# 2.0 um wide, the most that M8 allows: at 1.6 um the strip's VDD dropped
+# 2.2%. Denser M7 straps would help the rails too, but every M7 strap puts a
+# column of via landings across the strip's M6 tracks, which the clock trunk
+# must jog around. M9 straps alternate every 4 um, so a pad centred on a
+# strap of the other net covers two straps of its own. The M9 offset puts
+# that alternation under the bump columns.
+set m9_width 2.0
 set m9_pitch 8.0
 set m9_offset [expr {fmod($first_x - $m9_pitch / 2 - $core_left, $m9_pitch)}]
 if {$m9_offset < 0} { set m9_offset [expr {$m9_offset + $m9_pitch}] }
@@ -48,7 +52,7 @@ define_pdn_grid -name top
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 2.0 -pitch 8.0 -offset 2.0
 add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing [expr {$m9_pitch / 2 - $m9_width}] \
   -pitch $m9_pitch -offset $m9_offset -starts_with POWER
 add_pdn_connect -grid top -layers {M1 M2}

@@ -45,9 +45,11 @@ report_top_clock GROUTE padded
 repair_design
 repair_timing -setup
 # The hold-buffer cells (HB*), which the general list keeps out, are freed
-# for hold repair alone: one of them does the work of two small buffers.
+# for hold repair alone: one of them does the work of two small buffers. The
+# margin is small, since the ECO stage mends what the routed wires change; a
+# 5 ps margin cost 1.4 points of hold-buffer share.
 unset_dont_use [get_lib_cells {*/HB*_ASAP7_75t_*}]
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 2
 set_dont_use [get_lib_cells {*/HB*_ASAP7_75t_*}]
 detailed_placement
 global_route -end_incremental

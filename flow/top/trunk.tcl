@@ -304,8 +304,11 @@ global_connect
 puts [format "TRUNK scan enable tree over %d loads, %d old buffers taken out" [llength $scan_loads] [llength $scan_buffers]]
 
 # TRUNK RULES
-# Trunk nets are routed on M6 and M7 at twice the width and spacing.
-create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
+# Trunk nets are routed on M6 and M7 at twice the spacing. M6 allows no double
+# width (its widths are 1x and 5x), so the router drew the legs at 1x while the
+# estimates took 2x, and the extracted legs came out 40 to 60 ps later than
+# their global routes. The rule now asks for the width that is drawn.
+create_ndr -name clock_trunk -spacing {M6:M7 *2}
 foreach net $trunk_nets {
   if {[lsearch -exact [dict values $tap_nets] $net] >= 0} continue
   assign_ndr -ndr clock_trunk -net [$net getName]

@@ -1,7 +1,7 @@
 # TRUNK RULE AND LAYERS
-# The database keeps the trunk's rule, but wire estimates read the width only
-# of a rule made in the session, and layers and lengths are not kept at all.
-# A later stage therefore gives the trunk nets a new rule of the same widths
+# The database keeps the trunk's rule, but wire estimates read a rule only
+# when it was made in the session, and layers and lengths are not kept at all.
+# A later stage therefore gives the trunk nets a new rule of the same spacing
 # under a name of its own. Every trunk net is held to M6 and M7 and to a
 # length a little over its span, so that the routers take it first and keep
 # the legs of one level straight and equal.
@@ -12,7 +12,7 @@ foreach net [[ord::get_db_block] getNets] {
   if {$rule ne "NULL" && [string match clock_trunk* [$rule getName]]} { lappend trunk_layer_nets $net }
 }
 if {[info exists trunk_stage]} {
-  create_ndr -name clock_trunk_$trunk_stage -width {M6:M7 *2} -spacing {M6:M7 *2}
+  create_ndr -name clock_trunk_$trunk_stage -spacing {M6:M7 *2}
   foreach net $trunk_layer_nets { assign_ndr -ndr clock_trunk_$trunk_stage -net [$net getName] }
 }
 foreach net $trunk_layer_nets {
