@@ -1244,6 +1244,9 @@ module trc_tb;
 
   // MAIN
   initial begin
+    // The design's own checks wait until the first reset has acted, since a
+    // two-state run starts from a random state.
+    $assertoff(0, dut);
     errors = 0;
     phase = "";
     rst_n = 1'b0;
@@ -1307,6 +1310,7 @@ module trc_tb;
     hresetn = 1'b1;
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
+    $asserton(0, dut);
     repeat (16) @(negedge clk);
     monitor_on = 1'b1;
 
