@@ -250,7 +250,8 @@ proc scan_buffer {name master x y input_net loads} {
   set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
   $inst setLocation [expr {int($x)}] [expr {int($y)}]
   $inst setPlacementStatus PLACED
-  set net [odb::dbNet_create $::block $name]
+  # A net named like its driver makes the SPEF's node names ambiguous.
+  set net [odb::dbNet_create $::block ${name}_out]
   [$inst findITerm Y] connect $net
   foreach iterm $loads {
     $iterm disconnect
