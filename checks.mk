@@ -39,8 +39,15 @@ xcheck:
 equiv-lane:
 	@$(call equivalence,trc_lane,$(LANE_NETLIST),$(LANE_DIR)/stages,$(CHECKS_DIR)/equiv_lane,clk,,,$(LANE_RTL))
 
+# The clock trunk's copies of clock gates have no partner in the RTL. Each is
+# merged back into its original in a copy of the netlist, which fails where a
+# copy's clock, enable or test enable differs from its original's, traced
+# through buffers and compared by logic where timing repair rebuilt it.
+TOP_MERGED = $(CHECKS_DIR)/equiv_top_merged.v
 equiv-top:
-	@$(call equivalence,trc_top,$(TOP_NETLIST),$(TOP_DIR)/stages,$(CHECKS_DIR)/equiv_top,clk hclk,trc_lane,NUM_LANES=$(NUM_LANES),$(TOP_RTL))
+	@mkdir -p $(CHECKS_DIR)
+	@python3 scripts/merge_gate_copies.py --netlist "$(TOP_NETLIST)" --synth $(TOP_DIR)/synth.v --out $(TOP_MERGED)
+	@$(call equivalence,trc_top,$(TOP_MERGED),$(TOP_DIR)/stages,$(CHECKS_DIR)/equiv_top,clk hclk,trc_lane,NUM_LANES=$(NUM_LANES),$(TOP_RTL))
 
 # FLAT TIMING
 # One session a corner, on the final netlists and SPEFs of both levels.

@@ -1,20 +1,47 @@
 # CONTINUOUS INTEGRATION
-# The flow runs at full size as far as each level goes, then the sign-off
-# command's function checks and its early checks on the placed databases.
+# The sign-off command's function checks, then the flow at full size through
+# detailed routing and the final stage at both levels, the routed gate of each
+# level, the equivalence of each level's last netlist with the RTL, and the
+# early checks on the placed databases.
 SIGNOFF_JOBS := 8
 
-.PHONY: ci ci-model ci-function ci-flow ci-early ci-floorplan
+.PHONY: ci ci-model ci-function ci-flow ci-gate ci-gate-lane ci-gate-top ci-equiv ci-early ci-floorplan
 
-ci: ci-model ci-function ci-flow ci-early ci-floorplan
+ci: ci-model ci-function ci-flow ci-gate ci-equiv ci-early ci-floorplan
+
+# The whole flow takes about a quarter of an hour at four threads, so CI
+# leaves the rest of the machine to the sign-off jobs.
+ci: LAYOUT_THREADS = 4
 
 ci-model:
 	python3 -m pytest -q tests/model
 
 ci-function:
-	signoff run signoff/trc_lane.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_function_lane
-	signoff run signoff/trc_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_function_top
+	signoff run signoff/trc_lane.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/ci_function_lane
+	signoff run signoff/trc_top.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/ci_function_top
 
-ci-flow: place-lane place-top
+ci-flow: $(LANE_DIR)/6_final.odb views-lane final-top
+
+# ROUTED GATE
+# One session a mode on each level's final database, SDC and SPEF. A finding
+# fails unless a row of signoff/pending covers its key.
+GATE_MODES := func shift
+# $(call route_gate,LEVEL,FOLDER,FLOW,ROUTER REPORT)
+route_gate = $(foreach mode,$(GATE_MODES),GATE_LEVEL=$(1) GATE_DIR=$(2) GATE_FLOW=$(3) GATE_DRC=$(4) \
+	SIGNOFF_MODE=$(mode) $(call layout,flow/gate.tcl,$(2)/gate_$(mode).log) &&) \
+	python3 scripts/ci_gate.py --pending signoff/pending $(foreach mode,$(GATE_MODES),$(2)/gate_$(mode).log)
+
+ci-gate: ci-gate-lane ci-gate-top
+
+ci-gate-lane: $(LANE_DIR)/6_final.odb flow/gate.tcl
+	$(call route_gate,trc_lane,$(LANE_DIR),$(LANE_FLOW),$(LANE_DIR)/6_eco_drc.rpt)
+
+ci-gate-top: $(TOP_DIR)/6_final.odb flow/gate.tcl
+	$(call route_gate,trc_top,$(TOP_DIR),$(TOP_FLOW),$(TOP_DIR)/$(TOP_ROUTED)_drc.rpt)
+
+# EQUIVALENCE
+ci-equiv: ci-flow
+	$(MAKE) equiv-lane equiv-top
 
 ci-early: early-lane early-top-placed
 

@@ -1,0 +1,177 @@
+CI through detailed routing, the routed gate and equivalence
+============================================================
+
+CI now runs the flow at full size through detailed routing and the final
+stage at both levels, with the layout at four threads. The lane goes to
+``6_final`` and its views, and the top through route, ECO and final. A
+routed gate then reads each level's final database, SDC and SPEF in both
+modes, and the last netlist of each level is proved equal to the RTL.
+
+Flow time
+---------
+
+Measured on a clean clone of the committed tree, at four threads on four
+cores.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - minutes
+   * - lane, synthesis to placement and clock tree
+     - 1.0
+   * - lane, detailed route
+     - 10.4
+   * - lane, final stage and views
+     - 0.5
+   * - top, synthesis to global route
+     - 1.2
+   * - top, detailed route
+     - 9.9
+   * - top, ECO and final stage
+     - 0.6
+   * - whole flow (``make ci-flow``)
+     - 23.6
+   * - routed gate, both levels and modes (``make ci-gate``)
+     - 0.3
+   * - equivalence, both levels (``make ci-equiv``)
+     - 0.7
+
+The whole of ``.ci/run`` in another clean clone, with an empty home folder,
+took 37.8 minutes and passed: 12.5 for the function checks, 21.0 for the
+flow, 0.2 for the gate, 0.7 for equivalence and the rest for the early and
+floorplan checks. The two flows did not end alike at the top (109 and 111
+clock-gate copies, worst setup slack -90.8 and -103.7 ps), although both ran
+at four threads, so the top's layout does not repeat exactly from run to run.
+
+Routed gate
+-----------
+
+The gate prints one ``GATE:`` line for each check: SDC objects that match
+nothing, unconstrained endpoints, worst setup and hold slack at SS and FF,
+legal placement, macros, supply pins, nets without a wire, the router's
+wiring check and the router's markers by rule and layer. Each finding
+carries the key of the sign-off check for the same fault, and fails unless
+a row of ``signoff/pending`` covers it. On the committed design both gates
+pass:
+
+.. code-block:: text
+
+   GATE listed trc_lane:routing:rules/Lef58SpacingEndOfLine/M4: 5 router markers in 6_route_drc.rpt (pending trc_lane:routing:rules/*)
+   GATE listed trc_lane:routing:rules/Metal_Spacing/M4: 10 router markers in 6_route_drc.rpt (pending trc_lane:routing:rules/*)
+   GATE 32 results, 2 findings, 2 listed, 0 failed
+   GATE listed trc_top:slack:hold/func/FF: worst hold slack -19.1 ps at FF (pending trc_top:slack:*)
+   GATE listed trc_top:slack:setup/func/SS: worst setup slack -103.7 ps at SS (pending trc_top:slack:*)
+   GATE 30 results, 5 findings, 5 listed, 0 failed
+
+Three kinds of endpoint that the timer lists as unconstrained are shown as
+notes and not counted: outputs and ports that drive nothing (107 full-adder
+outputs in the lane, 330 unused lane outputs and AHB inputs in the top), the
+12 write clock pins of the lane's line stores, whose checks sit at their data
+pins, and the top's first reset synchronizer stage, which is bounded by
+``set_max_delay`` with its hold cut.
+
+Bad inputs
+----------
+
+Each gate was run on a copy of the final database and SDC with faults
+planted. The lane's copy had a flop's VDD pin disconnected, the wire of one
+net destroyed, a line store moved 200 um out of the core and the scan output
+delay pointed at a port that does not exist. The top's copy had the trunk's
+root net unrouted, a lane's VSS pin disconnected and the ``m_axis_tready``
+hold delay given a misspelt port.
+
+.. code-block:: text
+
+   GATE FAILED trc_lane:constrained:endpoints/func: 4 endpoints unconstrained: scan_out[0], scan_out[1], scan_out[2], scan_out[3]
+   GATE FAILED trc_lane:grid:pins: 1 of 614762 supply pins on no net of their kind: u_diff.part_low\[2\]\[12\]$_DFF_P_/VDD
+   GATE FAILED trc_lane:macros:inside: 1 macros outside the core: u_front.u_ring.g_store\[0\].u_store_r.u_macro
+   GATE FAILED trc_lane:placement:legal: placement check failed, see gate_func_placement.rpt
+   GATE FAILED trc_lane:routing:opens: 1 of 65351 signal nets have no wire: net833
+   GATE FAILED trc_lane:routing:opens: 1497 faults in the router's wiring check
+   GATE FAILED trc_lane:sdc:read/func: 1 SDC objects match nothing: [WARNING STA-0366] port 'scan_out_nowhere*' not found
+   GATE 16 results, 8 findings, 2 listed, 6 failed
+   GATE FAILED trc_top:grid:pins: 1 of 736954 supply pins on no net of their kind: u_lane_1/VSS
+   GATE FAILED trc_top:routing:opens: 1 of 48490 signal nets have no wire: clock_trunk_root_out
+   GATE FAILED trc_top:sdc:read/shift: 1 SDC objects match nothing: [WARNING STA-0366] port 'm_axis_ready' not found
+   GATE 15 results, 5 findings, 2 listed, 3 failed
+
+The first run of the top's copy passed the misspelt port, because the
+timer's warning goes on with the names of the ports near it and the pattern
+required the line to end at "not found". The pattern now stops there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - lane gate
+     - top gate
+   * - committed design
+     - pass, 2 findings listed
+     - pass, 5 findings listed
+   * - planted faults
+     - fail, 6 findings not listed
+     - fail, 3 findings not listed
+
+Equivalence of the top
+----------------------
+
+The top's final netlist gave the equivalence checker no answer (exit 2 after
+8.6 minutes), with the trunk's 111 clock-gate copies named as registers
+without a partner. Before the proof, each copy is now merged back into its
+original in a copy of the netlist: its gated clock net joins the original's
+and the copy is dropped. The merge traces each copy's clock, enable and test
+enable back through buffers and inverters and fails where one comes from
+another source than the original's, since only then are the two gates
+alike. On the build of that run, with the 111 copies merged into 94 gates,
+the proof passed in under a minute at both levels:
+
+.. code-block:: text
+
+   EQUIV PASS: trc_lane build/trc_lane/6_final.v
+   MERGE 111 clock-gate copies merged into 94 gates
+   EQUIV PASS: trc_top build/checks/equiv_top_merged.v
+
+A copy whose enable was moved to another net stopped the merge:
+
+.. code-block:: text
+
+   MERGE FAIL: g_hop[0].u_merge_hop.u_own.g_entry[0].u_gate.u_icg_lane_3 ENA comes from _13341_, its original's from net6174
+
+The router's timing repair can rebuild the logic ahead of a copy's enable,
+so where the traced forms differ the merge now compares truth tables. Both
+cones are taken back to common leaves (ports, register outputs, or the nets
+at a cut of up to 12 levels), and each cell's function is read from the
+kit's Liberty files. A cell without a readable function, more than 20 leaves
+or any difference stops the merge. On the top's final netlist in
+``build/trc_top``, two copies in ``u_merge_centre.u_east`` take their enable
+from a ``NOR2`` where their originals have an ``AND3``. Both agree with
+their originals over 3 leaves, and the 70 copies merge into 68 gates. Four
+copies of that netlist, each with one fault, all stopped the merge. In the
+first two a copy's enable was moved to an unrelated gate and to an unrelated
+flop, in the third the original's ``AND3`` was made an ``OR3``, and in the
+fourth the copy's ``NOR2`` was given a cell name that no Liberty file holds.
+The proof then passed on the merged netlist (``make equiv-top``):
+
+.. code-block:: text
+
+   MERGE 70 clock-gate copies merged into 68 gates
+   EQUIV PASS: trc_top build/checks/equiv_top_merged.v
+
+.. code-block:: text
+
+   MERGE u_merge_centre.u_east.g_entry[2].u_gate.u_icg_lane_4 ENA comes from net5939, its original's from _13147_, equal by truth table over 3 leaves within 2 levels
+   MERGE u_merge_centre.u_east.g_entry[3].u_gate.u_icg_lane_4 ENA comes from net5942, its original's from _13148_, equal by truth table over 3 leaves within 2 levels
+   MERGE 70 clock-gate copies merged into 68 gates
+   MERGE FAIL: u_merge_centre.u_east.g_entry[2].u_gate.u_icg_lane_4 ENA comes from _22270_, its original's from _13147_, and their cones reach 38 leaves within 5 levels, more than 20, and differ within 4
+   MERGE FAIL: u_merge_centre.u_east.g_entry[2].u_gate.u_icg_lane_4 ENA comes from _05982_, its original's from _13147_, and their logic differs where _05982_=1, _09154_=0, _09153_=0, _09969_=0
+   MERGE FAIL: u_merge_centre.u_east.g_entry[2].u_gate.u_icg_lane_4 ENA comes from net5939, its original's from _13147_, and their logic differs where _09969_=0, _09154_=0, _09153_=0
+   MERGE FAIL: u_merge_centre.u_east.g_entry[2].u_gate.u_icg_lane_4 ENA comes from net5939, its original's from _13147_, and their cones can't be compared, remap13855 is a NOR2x1_ASAP7_75t_Q, which has no cell in $FLOW_HOME/platforms/asap7/lib/NLDM/*_SS_*.lib*
+
+Not checked
+-----------
+
+* The gate takes the router's markers from its own report of the last
+  detailed route, and does not check the rules afresh.
+* Unconstrained inputs without an input delay are not judged by the gate.
+  The sign-off command's early checks judge them.
