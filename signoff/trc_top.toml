@@ -79,13 +79,13 @@ ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "flops become scan flops after the floorplan and the chains are stitched after the first placement; the RTL leaves scan_in unread and ties scan_out low"
 
-# CROSSINGS
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "in shift mode test_mode bypasses the reset synchronizers, so rst_n reaches the registers directly and is held by the tester"
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["hburst", "hprot", "htrans[0]"]
+reason = "AHB-Lite burst and protection attributes and the low bit of htrans: the slave decodes every beat alone on htrans[1], so BUSY reads as IDLE, and grants every access the same rights, as the interface states"
 
+# CROSSINGS
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
@@ -109,7 +109,7 @@ reason = "core acknowledge, ready and interrupt level back into the hclk domain"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_control.u_ahb_slave.addr", "u_control.u_ahb_slave.size_word", "u_control.u_ahb_slave.request_wdata", "u_control.u_ahb_slave.request_write"]
+from = ["u_control.u_ahb_slave.addr", "u_control.u_ahb_slave.request_wdata", "u_control.u_ahb_slave.request_write"]
 reason = "request fields held from the request toggle until its acknowledge, read in the core domain behind u_request_sync"
 
 [[crossing]]
