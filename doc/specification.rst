@@ -345,7 +345,7 @@ latency of the lanes' registers.
    * - die pin to each lane clock pin
      - at most 360 ps, all lane pins within 20 ps
    * - lane clock pin to lane sinks (the lane budget)
-     - 190 to 250 ps, fixed from the first routed lane and then held
+     - 190 to 250 ps, fixed from the routed lane and then held
    * - skew within a lane
      - at most 60 ps
    * - skew between communicating registers in different partitions
@@ -354,7 +354,10 @@ latency of the lanes' registers.
      - under 7% of standard-cell area, each level and in all
 
 Every latency is an arrival at SS with the 5% late derate, as the flat run
-measures it. SRAM clock pins hang on the register tree, not on a separate
+measures it. The routed lane's registers and SRAM clock pins lie 195.5 to
+247.8 ps after its clock pin in every one of the six instances, so the lane
+budget stands at 190 to 250 ps, and a lane rebuilt later must land inside
+it. SRAM clock pins hang on the register tree, not on a separate
 macro tree, about 25 ps ahead of the register leaves, which covers most of the
 macros' 50 ps input hold without buffers.
 
@@ -380,3 +383,11 @@ therefore keeps hold margin on them: the stream and scan inputs take a
 minimum input delay of -40 ps and the scan outputs a minimum output delay of
 -35 ps. Both figures come from the routed tops (see the run record of the
 south port budgets).
+
+RTL freeze
+----------
+
+The RTL is frozen from the revision in which every ``m_axis`` transfer is
+counted. After it, an RTL change needs a reason from a report, a review
+finding or a failing test, and its run record names that reason. Coverage
+runs in CI from the freeze on.

@@ -44,6 +44,12 @@ floorplan checks. The two flows did not end alike at the top (109 and 111
 clock-gate copies, worst setup slack -90.8 and -103.7 ps), although both ran
 at four threads, so the top's layout does not repeat exactly from run to run.
 
+A later run of ``.ci/run`` on the commit that first listed the top's
+pending items after the full pass, again in a clean clone with an empty home
+folder, passed in 19.9 minutes, with both levels routed, both gates without
+a finding and both levels proved equal. Its final slacks equalled those of
+the eight-thread build.
+
 Routed gate
 -----------
 
