@@ -51,5 +51,5 @@ top_v8,top,final,-6.2,,3.7,0,0,6574.4,,"lane south inputs -40 ps; lane clock pin
 top_v9,top,final,1.5,,3.7,0,0,6573.8,,"kept; M8 and M9 straps 2.0 um; lane clock pins 315.0 to 316.6 ps; top registers 484.6 to 597.7 ps; hold buffers 4.78%; own IR VDD 2.01% and VSS 1.76%"
 lane_v8,lane,final,2.5,0.0,9.5,0,0,9634.3,67.3,"kept; south inputs -40 ps and scan outputs -35 ps minimum delay; BUFx4f insertion buffer; registers 219.6 to 248.7 ps, macros 198.6 to 249.6 ps; hold buffers 3.91%; 8 router markers cleared by the ECO"
 signoff_lane_v8,lane,signoff,4.8,0.0,8.6,0,0,9452.6,67.3,"SIGNOFF PASS, 28 checks; IR 0.81%; 164.9 mW"
-signoff_top_v10,top,signoff,-3.9,-4.3,4.0,0,0,6534.2,,"23 checks pass; structure and crossings mended in the configuration afterwards; IR 5.96% and 6.19% with each lane loaded at one node (open, tool); one scan-enable slew and port buffers open; 1001.4 mW"
+signoff_top_v10,top,signoff,-3.9,-4.3,4.0,0,0,6534.2,,"SIGNOFF OPEN after the configuration fixes, 25 checks pass; IR 5.96% and 6.19% with each lane loaded at one node (open, tool); one scan-enable slew and port buffers open; 1001.4 mW"
 ci_clean_clone,both,final,1.5,,3.7,0,0,,,"CI from a clean clone at four threads in 19.9 minutes; same final slacks as the eight-thread build; gates without findings; both levels equal"

@@ -57,8 +57,18 @@ unread, which the interface states, and dropped two crossing entries that
 matched nothing: a shift-mode ``rst_n`` bypass that the RTL no longer has,
 and ``size_word``, which never leaves the ``hclk`` domain. A run of
 ``--only structure,crossings`` then passed both. The port-skew row of the
-pending list was removed, since the clocks check passes. A last whole run
-with ``--record`` writes the top's rows of ``runs/signoff.csv``.
+pending list was removed, since the clocks check passes. The last whole run,
+with ``--record`` (``-j 8``, 43 minutes, DRC 35 of them), wrote the top's
+rows of ``runs/signoff.csv`` and left every open item under a pending row:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed
+   OPEN  electrical   6 of 13 items passed, 309 s
+   OPEN  slack        35 of 36 items passed, 326 s
+   OPEN  ir           0 of 2 items passed, 539 s
+   OPEN  goals        0 of 1 items passed, 0 s
+   SIGNOFF OPEN trc_top (not signed off): 25 passed; open: ir, slack, electrical, goals; not applicable: frozen, antenna, rebuilt, faults, record
 
 The IR check feeds the supplies at the 1,200 bump points, as configured, and
 loads each lane with its own run's 165 mW. It reads the drop at one node per
