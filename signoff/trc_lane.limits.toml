@@ -23,3 +23,9 @@ top_layer = "M6"
 [power]
 macro_mw.fakeregfile_128x64 = 1.5
 macro_mw.fakeram_256x64 = 2.0
+
+# The outline at RTL freeze holds the cells and macros at 66% utilization,
+# and 1% more for closure.
+[[goal]]
+figure = "die_area_um2"
+max = 24400

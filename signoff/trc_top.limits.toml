@@ -60,6 +60,14 @@ ir_drop_pct = 2.0
 top_layer = "M7"
 top_supply_layer = "M9"
 
+# Four pixels per lane per clock per channel at NUM_LANES = 6, the lane count
+# that trial synthesis set within the accepted 5 to 8.
 [[goal]]
 figure = "bench_pixels_per_clock"
-min = 32
+min = 24
+
+# The outline at RTL freeze holds six lanes at 66% utilization with their
+# channels, the north strip and the south port rows, and 1% more for closure.
+[[goal]]
+figure = "die_area_um2"
+max = 172200
