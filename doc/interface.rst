@@ -98,11 +98,16 @@ and all AHB ports on the rising edge of ``hclk``.
      - 1
      - ``hclk``
      - level interrupt, ``STATUS & IRQ_ENABLE`` non-zero
-   * - ``scan_en``, ``test_mode``
+   * - ``scan_en``
      - in
      - 1
      -
-     - scan shift enable and test mode, 0 in functional mode
+     - scan shift enable, 0 in functional mode
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - held at 0 in functional mode and at 1 in shift by the tester, and read by no logic in this design
    * - ``scan_in``, ``scan_out``
      - in, out
      - 4 x lanes + 2
@@ -149,8 +154,15 @@ Defect output
 
 ``m_axis`` carries one 64-bit record per transfer, with the usual
 ``tvalid``/``tready`` handshake. ``m_axis_tvalid`` never falls without a
-transfer, and ``m_axis_tdata`` is stable while ``tvalid`` is high and
-``tready`` low.
+transfer, and ``m_axis_tdata`` and ``m_axis_tlast`` are stable while
+``tvalid`` is high and ``tready`` low.
+
+``m_axis_tdata``, ``m_axis_tvalid`` and ``m_axis_tlast`` are driven by
+registers, and ``m_axis_tready`` reaches only the load enables of those
+registers and of a skid register that holds one more record. A record that
+leaves the merge's queue while the output is stalled waits in the skid
+register. With ``m_axis_tready`` held high the skid register stays empty and
+adds no cycle of latency.
 
 .. list-table:: Defect record (``tdata[63] = 0``)
    :header-rows: 1
@@ -400,9 +412,65 @@ core side has left its AHB reset. An AHB reset alone restores every register
 to its reset value, and the engine takes the new values from the next swath
 start. An AHB reset alone does not touch the stream or ``m_axis``.
 
-An access that a core reset interrupts returns ERROR. A write so interrupted
-may or may not have taken effect, but the engine always runs on the value
-that the register reads back.
+Whether an access that starts shortly before ``rst_n`` falls is served
+depends on where the fall lies against both clocks. The slave raises its
+request at the second ``hclk`` edge after the address phase, and the core
+takes it at the third ``clk`` edge after that. ``rst_n`` is sampled by the
+first two ``clk`` edges after its fall and acts from the third.
+
+- An access taken at or before the first of these edges is served on the
+  state before the reset. It is answered OKAY if an ``hclk`` edge lies
+  between its taking and the second edge, and ERROR otherwise.
+- An access taken at the second or third edge is answered ERROR. A register
+  write still takes effect and a table write that is refused still sets
+  ``STATUS.TABLE_REFUSED``, but nothing else of it remains.
+- An access taken later is answered ERROR and changes nothing.
+
+The table gives the outcome by the ``hclk`` edge of the address phase, with
+``rst_n`` falling t after ``hclk`` edge 0 and before edge 1, for a reset that
+is sampled by four ``clk`` edges or more. Each row holds for every phase of
+``clk``, and where it lists more than one outcome, that phase decides.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address phase at ``hclk`` edge
+     - t
+     - outcome
+   * - -4 or earlier
+     - any
+     - served, OKAY
+   * - -3
+     - below 0.86 ns
+     - served, OKAY or ERROR
+   * - -3
+     - 0.86 ns or more
+     - served, OKAY
+   * - -2
+     - up to 0.71 ns
+     - ERROR, only a register write or a refusal remains
+   * - -2
+     - above 0.71 ns
+     - served with OKAY or ERROR, or ERROR with only a register write or a refusal remaining
+   * - -1
+     - below 1.29 ns
+     - ERROR, nothing done
+   * - -1
+     - 1.29 ns or more
+     - ERROR, nothing done or only a register write or a refusal remaining
+   * - 0, and later while ``rst_n`` is low
+     - any
+     - ERROR, nothing done
+
+The bounds are 4T - 2 ns, T and 2 ns - T for the ``clk`` period T. A write
+answered ERROR may therefore have taken effect, but the engine always runs
+on the value that the register reads back. A table pair whose odd word is
+answered ERROR must be loaded again.
+
+A reset sampled by fewer than four ``clk`` edges may pass between two
+``hclk`` edges unseen. The rows up to edge -1 hold for it as well. An access
+from edge 0 on may then be served once the lanes are reset, on the state
+after the reset, and answered OKAY or ERROR.
 
 Shift and drift loop
 --------------------
@@ -422,7 +490,7 @@ Lane ports
 
 ``trc_lane`` is hardened once and placed ``NUM_LANES`` times. Every lane
 input and output is a register at the lane boundary, except ``clk``,
-``scan_en``, ``test_mode`` and the tied ``lane_index`` and ``lane_edge``.
+``scan_en`` and the tied ``lane_edge``.
 
 .. list-table::
    :header-rows: 1
@@ -442,21 +510,16 @@ input and output is a register at the lane boundary, except ``clk``,
      - 1
      - north
      - synchronous reset, high active
-   * - ``scan_en``, ``test_mode``
+   * - ``scan_en``
      - in
      - 1
      - north
-     - scan
+     - scan shift enable
    * - ``scan_in``, ``scan_out``
      - in, out
      - 4
      - south
      - scan chains (``scan_out`` is 0 in the RTL)
-   * - ``lane_index``
-     - in
-     - 3
-     - north
-     - tied by the top
    * - ``lane_edge``
      - in
      - 2

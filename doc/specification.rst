@@ -227,7 +227,9 @@ Top
   at most 24 of division, 2 of update, 8 of broadcast, 50 of the 64 allowed.
 - **Defect merge.** Each hop holds a small skid queue and inserts its own
   lane's records round-robin with the passing stream. At the centre a
-  32-entry queue feeds ``m_axis``. When every lane's marker has passed, the
+  32-entry queue feeds ``m_axis`` through a register slice with one skid
+  entry, so ``m_axis_tready`` reaches only register enables. When every
+  lane's marker has passed, the
   centre queues the trailer and sends ``flag_release`` to every lane through
   registers of equal depth.
 - **Registers.** The AHB-Lite slave on ``hclk`` forwards each access to the

@@ -318,6 +318,72 @@ OKAY = 'OKAY'
 ERROR = 'ERROR'
 
 
+# ACCESSES AROUND A CORE RESET
+
+CLK_PERIOD_PS = 714
+HCLK_PERIOD_PS = 2000
+SEEN_RESET_CYCLES = 4
+
+TAKEN_BEFORE = 'before'
+TAKEN_AT_RESET = 'at reset'
+
+
+@dataclass(frozen=True)
+class ResetWindow:
+    """An AHB access placed against the fall of rst_n, times in ps.
+
+    rst_n falls `fall` after hclk edge 0 (0 < fall < hclk period), the first
+    clk edge after the fall comes `first_clk` later, and rst_n is sampled low
+    by `low_cycles` clk edges. The access's address phase is sampled at hclk
+    edge `address_edge`, which is at most 1.
+    """
+    address_edge: int
+    fall: int
+    first_clk: int
+    low_cycles: int = SEEN_RESET_CYCLES
+    clk_period: int = CLK_PERIOD_PS
+    hclk_period: int = HCLK_PERIOD_PS
+
+    def __post_init__(self):
+        if not 0 < self.fall < self.hclk_period:
+            raise ValueError(f'fall {self.fall} ps lies outside hclk cycle 0')
+        if not 0 < self.first_clk <= self.clk_period:
+            raise ValueError(f'first clk edge {self.first_clk} ps after the fall is not the first one')
+        if self.low_cycles < 1:
+            raise ValueError('rst_n must be sampled low by one clk edge at least')
+        if self.address_edge > 1:
+            raise ValueError(f'hclk edge {self.address_edge} lies after the window')
+
+    def outcome(self):
+        """(response, taken) of the access, taken being TAKEN_BEFORE, TAKEN_AT_RESET or None.
+
+        The request is raised at hclk edge address_edge + 2 and taken by the
+        core at the third clk edge after it. rst_n is sampled at the first two
+        clk edges after its fall and acts from the third. An access taken at
+        or before the first is served on the state before the reset and
+        answered OKAY only if an hclk edge lies between its taking and the
+        second. One taken at the second or third is answered ERROR, and of its
+        effects only a register write and a table write's refusal remain. A
+        later one is refused.
+        """
+        period = self.clk_period
+        reset_edges = [self.fall + self.first_clk + index * period for index in range(3)]
+        raise_time = (self.address_edge + 2) * self.hclk_period
+        first_after = reset_edges[0] + ((raise_time - reset_edges[0]) // period + 1) * period
+        taken = first_after + 2 * period
+
+        if taken <= reset_edges[0]:
+            next_hclk = taken // self.hclk_period + 1
+            between = next_hclk * self.hclk_period < reset_edges[1]
+            return (OKAY if between else ERROR), TAKEN_BEFORE
+        if taken <= reset_edges[2]:
+            return ERROR, TAKEN_AT_RESET
+        if self.address_edge >= 0 and self.low_cycles < SEEN_RESET_CYCLES:
+            raise ValueError(f'an access at hclk edge {self.address_edge} of a {self.low_cycles}-cycle reset '
+                             'may be served after it, by a timing that the interface leaves open')
+        return ERROR, None
+
+
 # ENGINE
 
 @dataclass
@@ -361,6 +427,8 @@ class Engine:
                           (table writes refused, STATUS.BUSY)
     eng.in_core_reset     set by the caller to model accesses while the core
                           reset is asserted
+    eng.ahb_write_at_core_reset(offset, value, window) -> 'OKAY' or 'ERROR',
+                          a write near the fall of rst_n (ResetWindow)
     eng.irq               level of the irq output
     """
 
@@ -442,12 +510,33 @@ class Engine:
             self.regs[name] = value & FIELD_MASKS[name]
         return OKAY
 
+    def ahb_write_at_core_reset(self, offset, value, window):
+        """32-bit write placed by a ResetWindow, followed by the core reset."""
+        response, taken = window.outcome()
+        table = TABLE_BASE <= offset <= TABLE_LAST and offset % 4 == 0
+        if taken == TAKEN_BEFORE:
+            if self.ahb_write(offset, value) == ERROR:
+                response = ERROR
+        elif taken == TAKEN_AT_RESET:
+            if table:
+                if self._table_refused((offset - TABLE_BASE) // 4):
+                    self.regs['STATUS'] |= TABLE_REFUSED
+            else:
+                self.ahb_write(offset, value)
+        self.core_reset()
+        return response
+
     def ahb_read(self, offset, size=2):
         self._check_access(offset, size)
         name = self._names.get(offset)
         if size != 2 or name is None or self.in_core_reset:
             return 0, ERROR
         return self.regs[name], OKAY
+
+    def _table_refused(self, word):
+        if self.swath_in_progress:
+            return True
+        return word % 2 == 1 and (self.staged is None or self.staged[0] != word - 1)
 
     def _write_table(self, word, value):
         if self.in_core_reset:

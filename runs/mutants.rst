@@ -152,3 +152,107 @@ it, and no test was added for this mutant. Survivor 106 is the divider's
 sign, as above.
 
 Not run: the lane's mutant check, coverage and the gate-level simulations.
+
+Register slice and reset window (runs ``tb_lane`` and ``tb_top``)
+-----------------------------------------------------------------
+
+The RTL now drives ``m_axis`` from a register slice with a skid entry, and
+the lane has lost its unread ``lane_index`` and ``test_mode`` ports. The
+twelve bench runs passed on that RTL unchanged before any test was added.
+Both levels were then run on the working tree with the tests below, one
+after the other:
+
+.. code-block:: text
+
+   signoff run signoff/trc_lane.toml --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/tb_lane
+   signoff run signoff/trc_top.toml --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/tb_top
+
+Both ended SIGNOFF PARTIAL with the five checks passed. From the top's run:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 83 s
+   PASS  coverage     3 of 3 items passed, 89 s
+   PASS  mutants      2 of 2 items passed, 633 s
+           note: survivor 106 (control): rtl/top/trc_divider.sv:126: u_drift_loop.g_axis[0].u_divider.start stuck at 1 as the condition of 'if (start) begin', in the logic of u_drift_loop.g_axis[0].u_divider.negative
+   21,all,caught,test=core_reset,"rtl/top/trc_reg_block.sv:94: 'reset_age != '0' stuck at 0, in the logic of u_control.u_reg_block.responder_rst"
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - previous record
+     - ``tb_lane``, ``tb_top``
+     - bar
+   * - lane, all modules
+     - 28 of 30, 2 set aside
+     - 28 of 30, 2 set aside (12 and 15), survivors 23 and 25
+     - 26 of 30
+   * - lane, control logic
+     - 20 of 20
+     - 20 of 20
+     - 14 of 20
+   * - top, all modules
+     - 29 of 30, 1 proved equivalent, survivor 21
+     - 30 of 30, 1 proved equivalent
+     - 26 of 30
+   * - top, control logic
+     - 19 of 20, survivor 106
+     - 19 of 20, survivor 106
+     - 14 of 20
+   * - coverage, lines and branches
+     - lane 100% and 100%, top 99.7% and 99.3%
+     - lane 100% and 100%, top 99.7% (1,061 of 1,064) and 99.3% (449 of 452)
+     - 90%
+
+Neither draw holds a mutant of the register slice, so we applied seven by
+hand in a scratch copy. Four were caught by the previous ``stalls``
+already: a skid entry that is never filled, a queue popped while the skid
+entry is full, an output valid taken from the pop alone and output data
+taken from the queue head alone. ``tlast`` loaded on every cycle was caught
+by the previous ``core_reset`` only. Two passed all twelve previous runs:
+``tlast`` loaded from the queue head and not from the skid entry, and an
+output that loads only while ``m_axis_tready`` is high, so that ``tvalid``
+waits for ``tready``. All seven fail the new ``stalls``.
+
+Tests added
+~~~~~~~~~~~
+
+- ``stalls``: ``m_axis_tready`` toggling every cycle over two back-to-back
+  swaths of 16 lines (624 records), held low from line 4 of an 8-line
+  swath until well after its trailer is queued, and a trailer held at the
+  output while the next swath's records queue behind it. The records are
+  checked exactly, in order per lane. The bench now also checks that
+  ``tlast`` holds while the output is stalled and fails a phase in which the
+  output stalls fewer cycles than the case asks for.
+- ``core_reset``: a ``QUANT`` write at each ``hclk`` edge from -4 to 1 of a
+  four-cycle reset and -4 to -1 of a one-cycle reset, read back after the
+  reset, and a table write at the same edges with a swath streaming, after
+  which ``STATUS`` is read. ``rst_n`` falls at four fixed placements against
+  ``hclk`` and ``clk``, and the expected answers come from the model's rule,
+  which is the table of the interface (*getafe-trc interface*, section
+  "Resets").
+
+Survivor 21, applied by hand, passes the previous ``core_reset`` and
+``reset_start`` and fails the new ``core_reset`` eight times. The responder
+is ready again one cycle after a short reset, so a write that the slave ends
+with ERROR is still taken before the lanes are reset:
+
+.. code-block:: text
+
+   BENCH FAIL: register 0014 read 00000c0c, expected 00000a0a under mask ffffffff (QUANT write at hclk edge -1, rst_n falling 221 ps after edge 0 and sampled 62 ps later, for 1 cycles) at 49496.900 ns
+   BENCH FAIL: register 0024 read 00000001, expected 00000000 under mask 0000011f (table write at hclk edge -1, rst_n falling 221 ps after edge 0 and sampled 62 ps later, for 1 cycles) at 50210.900 ns
+
+Survivors left
+~~~~~~~~~~~~~~
+
+- Lane 23 and lane 25, the east edge mask of pixel 0 of the last word and
+  the line number loaded on every cycle, for the reasons given above. The
+  inputs that reach the first are outside the range, and the second differs
+  only after a short line or a ``tuser[0]`` inside a swath.
+- Top 106, the divider's sign loaded on every step. The numerator loads once
+  a message, and messages stand at least a compared line apart.
+
+Not run: the other checks of both levels and the gate-level simulations.
+The table rule for accesses from edge 0 on after a reset of fewer than four
+cycles is left open by the interface and has no test.

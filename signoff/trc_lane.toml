@@ -68,9 +68,3 @@ reason = "flops become scan flops after the floorplan and the chains are stitche
 scheme = "static"
 from = ["lane_edge"]
 reason = "tied to constants by the top for each lane instance"
-
-# UNREAD PORTS
-[[allow]]
-what = "unread_input"
-names = ["lane_index", "test_mode"]
-reason = "the lane's function depends neither on its index nor on test mode; the top ties lane_index for each instance, and test_mode is part of every partition's test interface"

@@ -442,19 +442,24 @@ module trc_tb;
   // sent in the cycles before it arrives are still matched to their swath.
   bit          held_valid;
   logic [63:0] held_data;
+  logic        held_last;
+  longint      stalled_cycles;
 
   always @(posedge clk) begin
     if (monitor_on) begin
       if (held_valid && reset_age > 12) begin
         if (!m_axis_tvalid) fail("m_axis_tvalid fell without a transfer");
         else if (m_axis_tdata !== held_data) fail("m_axis_tdata changed while m_axis_tready was low");
+        else if (m_axis_tlast !== held_last) fail("m_axis_tlast changed while m_axis_tready was low");
       end
       if (core_low_cycles > 8 && m_axis_tvalid) fail("m_axis_tvalid high during a core reset");
+      if (m_axis_tvalid && !m_axis_tready) stalled_cycles++;
       if (m_axis_tvalid && m_axis_tready) take_record(m_axis_tdata, m_axis_tlast);
       if (rst_n && reset_age == 12) close_aborted();
     end
     held_valid <= m_axis_tvalid && !m_axis_tready;
     held_data <= m_axis_tdata;
+    held_last <= m_axis_tlast;
   end
 
   // OUTPUT BACKPRESSURE
@@ -470,6 +475,12 @@ module trc_tb;
     return state;
   endfunction
 
+  // A fixed pattern holds m_axis_tready high for ready_high_cycles and then
+  // low for ready_low_cycles, from the step that sets it on
+  int          ready_high_cycles;
+  int          ready_low_cycles;
+  int          ready_count;
+
   always @(negedge clk) begin
     if (ready_low_percent > 0) begin
       if (ready_run > 0) begin
@@ -479,6 +490,9 @@ module trc_tb;
         m_axis_tready <= (ready_state % 100) >= ready_low_percent;
         ready_run <= int'((ready_state >> 8) % ready_max_run);
       end
+    end else if (ready_low_cycles > 0) begin
+      m_axis_tready <= ready_count < ready_high_cycles;
+      ready_count <= (ready_count + 1) % (ready_high_cycles + ready_low_cycles);
     end
   end
 
@@ -867,6 +881,7 @@ module trc_tb;
   task automatic hold_trailer(input int limit);
     int waited;
     ready_low_percent = 0;
+    ready_low_cycles = 0;
     waited = 0;
     forever begin
       @(negedge clk);
@@ -887,6 +902,7 @@ module trc_tb;
   // rst_n falls, or before it for a negative offset
   task automatic reset_ready(input int low_cycles, input int offset);
     ready_low_percent = 0;
+    ready_low_cycles = 0;
     if (offset < 0) begin
       @(negedge clk);
       m_axis_tready = 1'b1;
@@ -955,6 +971,75 @@ module trc_tb;
       fail($sformatf("register %h read %h under a core reset at %0d ps, expected %h under mask %h", address, value,
                      delay_ps, expected, mask));
     end
+  endtask
+
+  // RESET AT A FIXED PHASE
+  // Times are kept in whole picoseconds, so that the core reset can be placed
+  // at the same phase to both clocks on every run.
+  longint clk_edge_ps;
+
+  // $realtime is copied into a real first, since the sign-off simulator
+  // rounds it to whole nanoseconds inside a larger expression.
+  function automatic longint now_ps();
+    real now;
+    now = $realtime;
+    return longint'(now * 1000.0);
+  endfunction
+
+  always @(posedge clk) clk_edge_ps = now_ps();
+
+  // Write whose address phase is sampled at hclk edge address_edge, with
+  // rst_n falling fall_ps after hclk edge 0 and the first clk edge after the
+  // fall first_ps later. The reset is sampled by low_cycles clk edges.
+  task automatic reset_write(input logic [15:0] address, input logic [31:0] data, input int address_edge,
+                             input int fall_ps, input int first_ps, input int low_cycles, output int response);
+    localparam int LEAD = 8;
+    longint clk_ps;
+    longint lag;
+    longint target;
+    int searched;
+    logic [31:0] unused;
+    clk_ps = 2 * longint'(period_ns * 500.0);
+    response = ABORTED;
+    if (address_edge < 1 - LEAD || fall_ps <= 0 || fall_ps >= HCLK_PS || first_ps <= 0 || first_ps > clk_ps
+        || low_cycles < 1) begin
+      fail($sformatf("reset_write at edge %0d, fall %0d ps, first clk edge %0d ps, %0d cycles cannot be placed",
+                     address_edge, fall_ps, first_ps, low_cycles));
+      return;
+    end
+
+    // hclk edge 0 is found LEAD edges ahead, by the time from the last clk
+    // edge that it will have
+    target = (clk_ps - (fall_ps + first_ps) % clk_ps) % clk_ps;
+    ahb_acquire();
+    searched = 0;
+    forever begin
+      @(posedge hclk);
+      lag = (now_ps() - clk_edge_ps + LEAD * HCLK_PS) % clk_ps;
+      if (lag == target) break;
+      searched++;
+      if (searched > clk_ps) begin
+        fail($sformatf("no hclk edge lies %0d ps after a clk edge", target));
+        ahb_lock = 1'b0;
+        return;
+      end
+    end
+
+    fork
+      begin
+        repeat (LEAD + address_edge) @(negedge hclk);
+        ahb_transfer(1'b1, address, data, 2, 1'b1, unused, response);
+      end
+      begin
+        #((LEAD * HCLK_PS + fall_ps) / 1000.0);
+        rst_n = 1'b0;
+        core_reset_count++;
+        repeat (low_cycles) @(posedge clk);
+        @(negedge clk);
+        rst_n = 1'b1;
+      end
+    join
+    ahb_lock = 1'b0;
   endtask
 
   task automatic ahb_reset_write(input int low_cycles, input logic [15:0] address, input logic [31:0] data);
@@ -1060,6 +1145,23 @@ module trc_tb;
           end
           $display("select %h: read %h after %s, alternative %0d", first[15:0], data,
                    response_name(interrupted_response), alternative);
+        end
+        "reset_write": begin
+          void'($sscanf(text, "%s %h %h %d %d %d %d %d", key, first, second, values[0], values[1], values[2], values[3],
+                        values[4]));
+          reset_write(first[15:0], second, values[0], values[1], values[2], values[3], response);
+          $display("write %h to %h at hclk edge %0d, rst_n falling %0d ps after edge 0: %s", second, first[15:0],
+                   values[0], values[1], response_name(response));
+          check_response($sformatf("write %h to %h at hclk edge %0d of a core reset", second, first[15:0], values[0]),
+                         response, values[4]);
+        end
+        "stalled": begin
+          void'($sscanf(text, "%s %d", key, values[0]));
+          if (stalled_cycles < values[0]) begin
+            fail($sformatf("m_axis stalled in %0d cycles, fewer than %0d", stalled_cycles, values[0]));
+          end
+          $display("m_axis stalled in %0d cycles", stalled_cycles);
+          stalled_cycles = 0;
         end
         "hreset": begin
           void'($sscanf(text, "%s %d %h %h", key, values[0], first, second));
@@ -1189,6 +1291,7 @@ module trc_tb;
           void'($sscanf(text, "%s %d", key, values[0]));
           @(negedge clk);
           ready_low_percent = 0;
+          ready_low_cycles = 0;
           m_axis_tready = values[0][0];
         end
         "ready_random": begin
@@ -1197,6 +1300,18 @@ module trc_tb;
           ready_max_run = values[2] > 0 ? values[2] : 1;
           ready_run = 0;
           ready_low_percent = values[0];
+          ready_low_cycles = 0;
+        end
+        "ready_pattern": begin
+          void'($sscanf(text, "%s %d %d", key, values[0], values[1]));
+          if (values[0] < 1 || values[1] < 1) begin
+            fail($sformatf("ready_pattern %0d %0d needs runs of one cycle or more", values[0], values[1]));
+          end else begin
+            ready_low_percent = 0;
+            ready_high_cycles = values[0];
+            ready_low_cycles = values[1];
+            ready_count = 0;
+          end
         end
         "rst": begin
           void'($sscanf(text, "%s %d", key, values[0]));
@@ -1254,6 +1369,11 @@ module trc_tb;
     monitor_on = 1'b0;
     m_axis_tready = 1'b1;
     ready_low_percent = 0;
+    ready_low_cycles = 0;
+    ready_high_cycles = 1;
+    ready_count = 0;
+    stalled_cycles = 0;
+    clk_edge_ps = 0;
     ready_state = 32'h1;
     ready_run = 0;
     ready_max_run = 1;

@@ -3,10 +3,8 @@ module trc_lane (
   input  logic         clk,
   input  logic         rst,
   input  logic         scan_en,
-  input  logic         test_mode,
   input  logic [3:0]   scan_in,
   output logic [3:0]   scan_out,
-  input  logic [2:0]   lane_index,
   input  logic [1:0]   lane_edge,
 
   // STREAM

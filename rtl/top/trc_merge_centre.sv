@@ -53,6 +53,8 @@ module trc_merge_centre #(
   logic [63:0] fifo_head;
   logic        load_output;
   logic        fifo_pop;
+  logic        skid_valid;
+  logic [63:0] skid_data;
   logic        transfer;
 
   // INPUT QUEUES
@@ -160,21 +162,40 @@ module trc_merge_centre #(
     .credit     (fifo_credit)
   );
 
-  // M_AXIS REGISTER
+  // M_AXIS REGISTER SLICE
+  // m_axis_tready reaches only the load enable of the output and skid
+  // registers. The queue is popped while the skid entry is empty, and a
+  // record popped in a stalled cycle waits in the skid entry.
+  assign fifo_pop = !skid_valid && fifo_head_valid;
   assign load_output = !m_axis_tvalid || m_axis_tready;
-  assign fifo_pop = load_output && fifo_head_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      skid_valid <= 1'b0;
+    end else if (load_output) begin
+      skid_valid <= 1'b0;
+    end else if (fifo_pop) begin
+      skid_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!skid_valid) begin
+      skid_data <= fifo_head;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       m_axis_tvalid <= 1'b0;
     end else if (load_output) begin
-      m_axis_tvalid <= fifo_head_valid;
+      m_axis_tvalid <= skid_valid || fifo_pop;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (fifo_pop) begin
-      m_axis_tdata <= fifo_head;
+    if (load_output) begin
+      m_axis_tdata <= skid_valid ? skid_data : fifo_head;
     end
   end
 
@@ -182,8 +203,8 @@ module trc_merge_centre #(
   always_ff @(posedge clk) begin
     if (rst) begin
       m_axis_tlast <= 1'b0;
-    end else if (fifo_pop) begin
-      m_axis_tlast <= fifo_head[63];
+    end else if (load_output) begin
+      m_axis_tlast <= skid_valid ? skid_data[63] : fifo_pop && fifo_head[63];
     end
   end
 

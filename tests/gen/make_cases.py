@@ -10,7 +10,7 @@ import numpy as np
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT))
 
-from model.trc_model import Engine, encode_shift_register  # noqa: E402
+from model.trc_model import Engine, ResetWindow, encode_shift_register  # noqa: E402
 
 CASES = ROOT / 'tests' / 'cases'
 HEADER = '// Written by tests/gen/make_cases.py from the reference model.'
@@ -339,8 +339,8 @@ class Case:
         return path
 
 
-def assert_lossless(name, result):
-    """At full rate, flagged beats of all lanes stay under one per cycle in every 32-cycle window."""
+def assert_lossless(name, result, rate=1.0):
+    """Flagged beats of all lanes stay under the output's rate (records a cycle) in every 32-cycle window."""
     counts = {}
     for lane_records in result.records:
         for record in lane_records:
@@ -354,7 +354,14 @@ def assert_lossless(name, result):
     for cycle, count in counts.items():
         timeline[cycle] += count
     window = np.convolve(timeline, np.ones(32, dtype=np.int64), mode='valid')
-    assert window.max() < 32, f'{name}: {window.max()} flagged beats in 32 cycles'
+    assert window.max() < 32 * rate, f'{name}: {window.max()} flagged beats in 32 cycles'
+
+
+def assert_queued(name, result, lines):
+    """The records of the given compared lines fit each lane's 16-entry queue."""
+    for lane, records in enumerate(result.records):
+        count = sum(1 for record in records if (record >> 44) & 0xFFFF in lines)
+        assert count <= 16, f'{name}: lane {lane} makes {count} records on lines {sorted(lines)}'
 
 
 def total_records(result):
@@ -472,8 +479,82 @@ def case_stalls():
         case.step('wait 5 0')
         case.step('ready 1')
         case.step('drain 3000')
+    output_stalls(case)
     case.step('counters 7')
     return case
+
+
+def output_stalls(case):
+    """Lossless swaths checked record by record while m_axis_tready toggles or is held low.
+
+    First m_axis_tready toggles every cycle over two back-to-back swaths of
+    16 lines. Then it is held low from line 4 of an 8-line swath until well
+    after the stream ends, so that the last records and the trailer wait
+    behind a stalled record. Last, a trailer is held at the output with tlast
+    while the next swath's first records queue behind it, and is released
+    with m_axis_tready toggling.
+    """
+    table = random_table(13, 40, 70)
+    toggled = [ramps((4, -2, -6, 2), 2, 2, salt, defect_list(seed, 16, 4, (1000, 2400))) for salt, seed in
+               ((95, 395), (96, 396))]
+    ending = ramps((0, 0, 0, 0), 2, 0, 97, defect_list(397, 8, 2, (1000, 2400), first=4, last=5))
+    held = ramps((0, 0, 0, 0), 2, 0, 98, defect_list(398, 6, 3, (1000, 2400)))
+    following = ramps((0, 0, 0, 0), 2, 0, 99, defect_list(399, 6, 2, (1000, 2400)))
+    cells = set()
+    for image in toggled:
+        cells |= cells_used(image.lines(16), 0x0B0B)
+    for image in (ending, held, following):
+        cells |= cells_used(image.lines(8), 0x0B0B)
+    case.load_table(table, cells)
+
+    # toggling, half rate
+    case.step('phase m_axis_tready toggling every cycle')
+    case.step('stalled 0')
+    case.step('ready_pattern 1 1')
+    for index, image in enumerate(toggled):
+        case.image(image)
+        result, _ = case.run(image, 16)
+        assert_lossless(case.name, result, rate=0.5)
+        assert total_records(result) > 250
+        case.expect(result, 16)
+        case.stream(16, chain=index == 0)
+    case.step('drain 8000')
+    case.step('stalled 250')
+
+    # held low across the swath end
+    case.step('phase m_axis_tready low across a swath end')
+    case.step('ready 1')
+    case.image(ending)
+    result, _ = case.run(ending, 8)
+    assert_queued(case.name, result, range(1, 6))
+    assert total_records(result) > 12
+    case.expect(result, 8)
+    case.stream(8)
+    case.step('wait 4 0')
+    case.step('ready 0')
+    case.join()
+    case.step('idle 300')
+    case.step('ready 1')
+    case.step('drain 3000')
+    case.step('stalled 250')
+
+    # trailer held with the next swath queued behind it
+    case.step('phase trailer held at the output')
+    case.swath(held, 6)
+    case.step('hold_trailer 4000')
+    case.image(following)
+    result, _ = case.run(following, 6)
+    assert_queued(case.name, result, range(1, 4))
+    assert total_records(result) > 12
+    case.expect(result, 6)
+    case.stream(6)
+    case.join()
+    case.step('idle 200')
+    case.step('ready_pattern 1 1')
+    case.step('drain 3000')
+    case.step('stalled 400')
+    case.step('ready 1')
+    case.step('phase')
 
 
 def case_table():
@@ -787,7 +868,61 @@ def case_core_reset():
     case.read_all()
     case.step('counters 7')
     transfers_at_reset(case)
+    accesses_before_reset(case)
     return case
+
+
+# rst_n falls FALL ps after hclk edge 0 and is first sampled FIRST ps later.
+# Each placement stands at least 30 ps from every edge that would change an
+# outcome in the window, and together they visit every row of the table.
+RESET_PLACEMENTS = ((221, 62), (401, 382), (1361, 362), (1841, 462))
+
+
+def accesses_before_reset(case):
+    """Register and table writes with their address phase in the last hclk cycles before rst_n falls.
+
+    For each placement of the fall against both clocks, a QUANT write at hclk
+    edges -4 to 1 of a four-cycle reset and -4 to -1 of a one-cycle reset is
+    answered as the model's rule gives and then read back. A table write at
+    the same edges, with a swath streaming, sets TABLE_REFUSED exactly when
+    the rule has it taken before the lanes are reset.
+    """
+    program(case, quant=0x0B0B, scale=0, ctrl=0)
+    image = ramps((0, 0, 0, 0), 2, 0, 36, defect_list(736, 16, 1, (1000, 2000)))
+    case.load_table(random_table(17, 20, 120), cells_used(image.lines(16), 0x0B0B))
+    cut, _ = case.run(image, 16, engine=copy.deepcopy(case.eng))
+    case.image(image)
+    case.write(STATUS, STICKY_BITS, expect=OKAY)
+    for fall, first in RESET_PLACEMENTS:
+        for low, edges in ((4, range(-4, 2)), (1, range(-4, 0))):
+            for edge in edges:
+                window = ResetWindow(edge, fall, first, low)
+                case.step(f'phase QUANT write at hclk edge {edge}, rst_n falling {fall} ps after edge 0 '
+                          f'and sampled {first} ps later, for {low} cycles')
+                case.step('watchdog 4000')
+                case.write(QUANT, 0x0A0A, expect=OKAY)
+                answer = OKAY if case.eng.ahb_write_at_core_reset(QUANT, 0x0C0C, window) == 'OKAY' else ERROR
+                case.step(f'reset_write {QUANT:x} c0c {edge} {fall} {first} {low} {answer}')
+                case.step('idle 30')
+                case.read(QUANT)
+
+                case.step(f'phase table write at hclk edge {edge}, rst_n falling {fall} ps after edge 0 '
+                          f'and sampled {first} ps later, for {low} cycles')
+                case.step('watchdog 6000')
+                case.expect(cut, 16, INTERRUPTED)
+                case.stream(16)
+                case.step('wait 1 0')
+                case.eng.swath_in_progress = True
+                answer = OKAY if case.eng.ahb_write_at_core_reset(TABLE, 0x00300030, window) == 'OKAY' else ERROR
+                case.step(f'reset_write {TABLE:x} 300030 {edge} {fall} {first} {low} {answer}')
+                case.join()
+                case.step('drain 1000')
+                case.step('idle 30')
+                case.read(STATUS, mask=STICKY_BITS | BUSY)
+                case.write(STATUS, STICKY_BITS, expect=OKAY)
+    case.step('phase')
+    case.write(QUANT, 0x0B0B, expect=OKAY)
+    case.step('counters 7')
 
 
 def transfers_at_reset(case):

@@ -8,7 +8,8 @@ import pytest
 sys.path.insert(0, str(Path(__file__).resolve().parents[2]))
 
 from model.trc_model import (
-    AXES, BUSY, Engine, LINE_ERROR, REGISTERS, RESET_VALUES, TABLE_BASE, TABLE_REFUSED,
+    AXES, BUSY, CLK_PERIOD_PS, Engine, HCLK_PERIOD_PS, LINE_ERROR, REGISTERS, RESET_VALUES, TABLE_BASE,
+    TABLE_REFUSED, TAKEN_AT_RESET, TAKEN_BEFORE, ResetWindow,
     align_line, decode_flag, decode_record, decode_shift_data, decode_shift_register,
     encode_broadcast, encode_flag_marker, encode_flag_record, encode_grad_message,
     encode_record, encode_shift_data, encode_shift_register, encode_trailer, interpolate,
@@ -588,6 +589,124 @@ def test_counters_and_resets():
         assert engine.ahb_read(offset) == (RESET_VALUES[name], 'OKAY')
     assert (engine.tables == 0x0303).all()
     assert not engine.irq
+
+
+# ACCESSES AROUND A CORE RESET
+
+def window_outcomes(edge, fall, low=4):
+    """Every (response, taken) of an access at hclk edge `edge` over the clk phases."""
+    return {ResetWindow(edge, fall, first, low).outcome() for first in range(1, CLK_PERIOD_PS + 1)}
+
+
+SERVED = ('OKAY', TAKEN_BEFORE)
+ANSWER_LOST = ('ERROR', TAKEN_BEFORE)
+AT_RESET = ('ERROR', TAKEN_AT_RESET)
+REFUSED = ('ERROR', None)
+
+# The interface's table: (hclk edge, first fall in ps, last fall in ps, outcomes)
+INTERFACE_TABLE = [
+    (-3, 1, 855, {SERVED, ANSWER_LOST}),
+    (-3, 856, 1999, {SERVED}),
+    (-2, 1, 714, {AT_RESET}),
+    (-2, 715, 1999, {SERVED, ANSWER_LOST, AT_RESET}),
+    (-1, 1, 1286, {REFUSED}),
+    (-1, 1287, 1999, {REFUSED, AT_RESET}),
+]
+
+
+def interface_row(edge, fall):
+    if edge <= -4:
+        return {SERVED}
+    if edge >= 0:
+        return {REFUSED}
+    for row_edge, first, last, outcomes in INTERFACE_TABLE:
+        if row_edge == edge and first <= fall <= last:
+            return outcomes
+    raise AssertionError(f'no row for edge {edge} at {fall} ps')
+
+
+@pytest.mark.parametrize('edge', range(-6, 2))
+def test_reset_window_matches_interface_table(edge):
+    seen = {}
+    for fall in range(1, HCLK_PERIOD_PS, 3):
+        outcomes = window_outcomes(edge, fall)
+        allowed = interface_row(edge, fall)
+        assert outcomes <= allowed, (edge, fall, outcomes)
+        seen.setdefault(frozenset(allowed), set()).update(outcomes)
+    # every outcome of a row occurs somewhere in it
+    for allowed, outcomes in seen.items():
+        assert outcomes == allowed, (edge, outcomes)
+
+
+def test_reset_window_short_reset_before_edge_0():
+    for edge in range(-5, 0):
+        for fall in range(1, HCLK_PERIOD_PS, 7):
+            for low in (1, 2, 3):
+                assert window_outcomes(edge, fall, low) <= interface_row(edge, fall)
+
+
+def test_reset_window_by_hand():
+    # clk edges after the fall at 783, 1497 and 2211 ps. The request rises at
+    # hclk edge 0 and is taken at 69 + 2 * 714 = 1497, the second edge.
+    assert ResetWindow(-2, 401, 382).outcome() == AT_RESET
+    # one hclk edge earlier it is taken at 69, with no hclk edge before 1497,
+    # and two edges earlier at -2073, before hclk edges -1 and 0
+    assert ResetWindow(-3, 401, 382).outcome() == ANSWER_LOST
+    assert ResetWindow(-4, 401, 382).outcome() == SERVED
+    # taken at 1723, the first edge after a fall at 1361, with hclk edge 2 after 2437
+    assert ResetWindow(-2, 1361, 362).outcome() == SERVED
+    # request at hclk edge 0 before the first clk edge after the fall at 283
+    assert ResetWindow(-2, 221, 62).outcome() == AT_RESET
+    assert ResetWindow(-1, 221, 62).outcome() == REFUSED
+    assert ResetWindow(-1, 221, 62, low_cycles=1).outcome() == REFUSED
+
+
+def test_reset_window_placement_errors():
+    for args in ((0, 0, 100), (0, 2000, 100), (0, 500, 0), (0, 500, 715), (2, 500, 100)):
+        with pytest.raises(ValueError):
+            ResetWindow(*args)
+    with pytest.raises(ValueError):
+        ResetWindow(0, 500, 100, low_cycles=0)
+    # a short reset can let a later access be served after it
+    with pytest.raises(ValueError):
+        ResetWindow(0, 221, 62, low_cycles=1).outcome()
+
+
+def test_write_at_core_reset():
+    engine = Engine(LANES)
+    quant = REGISTERS['QUANT']
+
+    # served before the reset
+    assert engine.ahb_write_at_core_reset(quant, 0x0505, ResetWindow(-4, 221, 62)) == 'OKAY'
+    assert read(engine, 'QUANT') == 0x0505
+    # taken at the reset: the write stays although the answer is ERROR
+    assert engine.ahb_write_at_core_reset(quant, 0x0606, ResetWindow(-2, 221, 62)) == 'ERROR'
+    assert read(engine, 'QUANT') == 0x0606
+    # refused
+    assert engine.ahb_write_at_core_reset(quant, 0x0707, ResetWindow(-1, 221, 62)) == 'ERROR'
+    assert read(engine, 'QUANT') == 0x0606
+
+    # table writes during a swath are refused up to the reset, and the reset ends the swath
+    for edge, refused in ((-4, True), (-2, True), (-1, False)):
+        write(engine, 'STATUS', TABLE_REFUSED)
+        engine.swath_in_progress = True
+        assert engine.ahb_write_at_core_reset(TABLE_BASE, 0x0101_0101, ResetWindow(edge, 221, 62)) == 'ERROR'
+        assert read(engine, 'STATUS') == (TABLE_REFUSED if refused else 0)
+        assert engine.staged is None
+
+    # an even word staged before the reset is lost with it
+    assert engine.ahb_write_at_core_reset(TABLE_BASE, 0x0101_0101, ResetWindow(-4, 221, 62)) == 'OKAY'
+    assert table_write(engine, 1, 0x0202_0202) == 'ERROR'
+    write(engine, 'STATUS', TABLE_REFUSED)
+
+    # a pair completed at the reset is lost, one completed before it stays
+    assert table_write(engine, 0, 0x0101_0101) == 'OKAY'
+    assert engine.ahb_write_at_core_reset(TABLE_BASE + 4, 0x0202_0202, ResetWindow(-2, 221, 62)) == 'ERROR'
+    assert not engine.tables.any()
+    assert table_write(engine, 0, 0x0101_0101) == 'OKAY'
+    assert engine.ahb_write_at_core_reset(TABLE_BASE + 4, 0x0202_0202, ResetWindow(-4, 221, 62)) == 'OKAY'
+    assert (engine.tables[:, :4] == [0x0101, 0x0101, 0x0202, 0x0202]).all()
+    assert read(engine, 'STATUS') == 0
 
 
 # SPEED
