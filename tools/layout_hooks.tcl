@@ -17,3 +17,11 @@ proc hold_net_layers {net layers max_length} {
 proc wiring_faults {} {
   return [check_wiring]
 }
+
+# REPAIR EFFORT
+# The router's timing repair weighs each step's area against the slack that
+# it gains. On a routed block a last ECO pass may spend more area per
+# picosecond, since only a few cells change.
+proc eco_repair_effort {} {
+  set_opt_config -area_per_period 20
+}
