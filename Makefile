@@ -38,18 +38,18 @@ $(LANE_DIR)/lane_count: FORCE
 	echo $(NUM_LANES) | cmp -s - $@ || echo $(NUM_LANES) > $@
 
 $(LANE_DIR)/1_floorplan.odb: $(LANE_DIR)/synth.v $(LANE_DIR)/lane_count constraints/trc_lane.sdc \
-		$(LANE_FLOW)/floorplan.tcl $(LANE_FLOW)/macros.tcl $(LANE_FLOW)/libraries.tcl
+		$(LANE_FLOW)/floorplan.tcl $(LANE_FLOW)/macros.tcl $(LANE_FLOW)/facing_pins.tcl $(LANE_FLOW)/libraries.tcl
 	$(call layout,$(LANE_FLOW)/floorplan.tcl,$(LANE_DIR)/1_floorplan.log)
 	grep -E '^(OUTLINE|TIES)' $(LANE_DIR)/1_floorplan.log
 
 $(LANE_DIR)/2_grid.odb: $(LANE_DIR)/1_floorplan.odb $(LANE_FLOW)/grid.tcl
 	$(call layout,$(LANE_FLOW)/grid.tcl,$(LANE_DIR)/2_grid.log)
 
-$(LANE_DIR)/3_scan.odb: $(LANE_DIR)/2_grid.odb $(LANE_FLOW)/scan_swap.tcl
-	$(call layout,$(LANE_FLOW)/scan_swap.tcl,$(LANE_DIR)/3_scan.log)
+$(LANE_DIR)/3_scan.odb: $(LANE_DIR)/2_grid.odb flow/common/scan_swap.tcl
+	LEVEL_DIR=$(LANE_DIR) $(call layout,flow/common/scan_swap.tcl,$(LANE_DIR)/3_scan.log)
 
 $(LANE_DIR)/4_place.odb: $(LANE_DIR)/3_scan.odb constraints/trc_lane.sdc \
-		$(LANE_FLOW)/place.tcl $(LANE_FLOW)/scan_stitch.tcl $(LANE_FLOW)/libraries.tcl
+		$(LANE_FLOW)/place.tcl $(LANE_FLOW)/scan_stitch.tcl $(LANE_FLOW)/facing_pins.tcl $(LANE_FLOW)/libraries.tcl
 	$(call layout,$(LANE_FLOW)/place.tcl,$(LANE_DIR)/4_place.log)
 	grep -E '^(PLACE|worst slack|tns)' $(LANE_DIR)/4_place.log
 

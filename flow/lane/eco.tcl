@@ -91,11 +91,10 @@ set lengths_before [wire_lengths]
 # The markers sit at M4 pins 24 nm beside a 96 nm supply bar of the macro,
 # which wants 72 nm to other metal. No M5 track crosses the pins of the
 # unmirrored macros: the nearest lie 16 nm outside the edge and 8 nm behind
-# the pin. Where a supply strap takes the M6 tracks over the pin and the
-# neighbours' vias hem in the outer track, the router drops in from the inner,
-# and that via with its patch for minimum area runs 84 nm into the macro,
-# beside the bar. A blockage from 40 nm (the end-to-end spacing) behind the
-# pin up to the macro obstruction leaves the pin open only from outside.
+# the pin. The router drops in from the inner track, and the via's M4 patch
+# for minimum area runs up to 60 nm into the macro, beside the bar. An M4
+# blockage from the pin's inner edge 88 nm into the macro, and an M5 blockage
+# over the inner tracks beside the pin, leave the pin open only from outside.
 set_routing_layers -signal M2-M6 -clock M4-M6
 set blockages {}
 set blocked_pins {}
@@ -144,16 +143,19 @@ for {set round 1} {$round <= 3 && [llength $markers]} {incr round} {
     set pin [$iterm getBBox]
     set outline [[$iterm getInst] getBBox]
     set layer [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
+    set m5 [[$block getDataBase] getTech]
+    set m5 [$m5 findLayer M5]
     if {[$pin xMin] == [$outline xMin]} {
-      set x1 [expr {[$pin xMax] + 40}]
+      set x1 [$pin xMax]
       set x2 [expr {[$pin xMax] + 88}]
     } elseif {[$pin xMax] == [$outline xMax]} {
       set x1 [expr {[$pin xMin] - 88}]
-      set x2 [expr {[$pin xMin] - 40}]
+      set x2 [$pin xMin]
     } else {
       error "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] is not on a side edge"
     }
     lappend blockages [odb::dbObstruction_create $block $layer $x1 [$pin yMin] $x2 [$pin yMax]]
+    lappend blockages [odb::dbObstruction_create $block $m5 $x1 [expr {[$pin yMin] - 150}] $x2 [expr {[$pin yMax] + 150}]]
     puts [format "ECO round %d: blockage behind %s/%s at %.3f %.3f" $round \
       [string map {\\ {}} [[$iterm getInst] getName]] [[$iterm getMTerm] getName] \
       [expr {double([$pin xMin]) / $dbu}] [expr {double([$pin yMin]) / $dbu}]]
@@ -174,6 +176,50 @@ for {set round 1} {$round <= 3 && [llength $markers]} {incr round} {
 
 # The blockages only steer the router, so the database leaves without them.
 foreach blockage $blockages { odb::dbObstruction_destroy $blockage }
+
+# TIMING REPAIR
+# Slew and setup misses left on the extracted wires are mended by the
+# repair's usual moves. Only the new and resized cells may move, and their
+# nets are routed again.
+set slacks_routed [report_slacks routed $lane_dir/6_eco.spef]
+set masters {}
+foreach inst [$block getInsts] { dict set masters [$inst getName] [$inst getMaster] }
+# The scan flops may take another threshold here, since every flop is one.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* ICG*}
+eco_repair_effort
+repair_design
+repair_timing -setup -setup_margin 2
+set resized {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [$inst getMaster]} { lappend resized $inst }
+}
+puts "ECO [llength $resized] cells added or resized by timing repair"
+if {[llength $resized]} {
+  global_route -start_incremental
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $resized $inst] < 0} {
+      lappend locked $inst
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  foreach inst $resized {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        lappend rerouted [$net getName]
+      }
+    }
+  }
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer M2 -top_routing_layer M6 \
+    -output_drc $lane_dir/6_eco_drc.rpt -verbose 1
+  set markers [read_markers $lane_dir/6_eco_drc.rpt]
+}
 
 # CHECKS
 set unrouted {}

@@ -172,8 +172,10 @@ set halo_low [expr {$r_bottom + $store_height + 1.0}]
 set halo_high [expr {$bank_bottom - 1.0}]
 set_io_pin_constraint -pin_names [get_ports {west_*}] -region left:$halo_low-$halo_high
 set_io_pin_constraint -pin_names [get_ports {east_*}] -region right:$halo_low-$halo_high
-set_io_pin_constraint -pin_names [get_ports {rst scan_en test_mode lane_* shift_* grad_* flag_* lut_* cfg_* stat_*}] -region top:*
+set_io_pin_constraint -pin_names [get_ports {rst scan_en lane_* shift_* grad_* flag_* lut_* cfg_* stat_*}] -region top:*
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2
+
+source flow/lane/facing_pins.tcl
 
 write_db $lane_dir/1_floorplan.odb
 write_def $lane_dir/1_floorplan.def

@@ -32,6 +32,7 @@ puts [format "PLACE density %.2f" $density]
 global_placement -density $density -random_seed 1
 source flow/lane/scan_stitch.tcl
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2
+source flow/lane/facing_pins.tcl
 
 # TIMING-DRIVEN PLACEMENT
 # Every switching port gets a buffer of its own, as the top's wires and the
@@ -39,6 +40,9 @@ place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2
 global_placement -timing_driven -density $density -random_seed 1
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+# Every port keeps a buffer of its own, which timing repair would otherwise
+# take out where it sees no gain in it.
+set_dont_touch [get_cells -quiet -regexp {(input|output)[0-9]+}]
 repair_design
 detailed_placement
 estimate_parasitics -placement

@@ -1,5 +1,5 @@
-set top_dir $::env(TOP_DIR)
-read_db $top_dir/2_grid.odb
+set level_dir $::env(LEVEL_DIR)
+read_db $level_dir/2_grid.odb
 set db [ord::get_db]
 set block [ord::get_db_block]
 
@@ -9,6 +9,9 @@ if {$scan_enable eq "NULL"} {
   set scan_enable [odb::dbNet_create $block scan_en]
   [$block findBTerm scan_en] connect $scan_enable
 }
+# Where the floorplan has put a buffer at the port, the flops hang behind it.
+set port_buffer [$block findInst port_buffer_scan_en]
+if {$port_buffer ne "NULL"} { set scan_enable [[$port_buffer findITerm Y] getNet] }
 
 # FLOP SWAP
 # Each DFFHQNx<n> becomes the SDFHx<n> of its threshold flavour under the same
@@ -44,5 +47,5 @@ foreach inst [$block getInsts] {
 if {[llength $plain]} { error "flops without a scan twin: [lrange $plain 0 9]" }
 puts "SCAN swapped $swapped flops"
 
-write_db $top_dir/3_scan.odb
-write_def $top_dir/3_scan.def
+write_db $level_dir/3_scan.odb
+write_def $level_dir/3_scan.def
