@@ -49,7 +49,8 @@ set row_height 0.27
 set channel 6.0
 set edge [snap_up [expr {$channel / 2}] $track]
 set lane_pitch [snap_up [expr {$lane_width + $channel}] $track]
-set south_margin 2.16                    ;# eight rows, stream pins drop straight up into the lanes
+set south_margin 2.16                    ;# eight rows' height, port buffers for the stream and lane scan
+set south_rows_bottom 0.54               ;# two rows' height for the south pins
 set halo 0.54                            ;# two rows between the lanes' north edge and the strip
 # The strip carries about 700 signal nets across its middle once placed, and
 # a 12 um strip overflowed global routing there (12,000 gcell edges short at
@@ -69,7 +70,7 @@ puts [format "FLOORPLAN die %.3f x %.3f um, aspect %.2f, strip %.3f to %.3f um" 
   $die_width $die_height [expr {$die_width / $die_height}] $strip_bottom $strip_top]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $core_left $lane_bottom $core_right $strip_top]
+  -core_area [list $core_left $south_rows_bottom $core_right $strip_top]
 source $platform/openRoad/make_tracks.tcl
 
 # LAYERS
@@ -95,8 +96,10 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
   -halo_width_x [expr {$channel / 2}] -halo_width_y $halo
 
 # BLOCKAGES
-# Standard cells go into the strip only. The channels carry the halo wires and
-# the grid, and repair must not drop buffers beside the lanes.
+# Standard cells go into the strip only, but for the port buffers, which are
+# placed by script below. The channels carry the halo wires and the grid, and
+# repair must not drop buffers beside the lanes. The south margin's blockage
+# gives way to blockages between the port buffers once they are placed.
 create_blockage -region [list 0 0 $die_width $lane_bottom]
 foreach x $lane_x {
   create_blockage -region [list $x $lane_bottom [expr {$x + $lane_width}] $strip_bottom]
@@ -140,10 +143,28 @@ set top_bits [list "scan_in\[[expr {4 * $lane_count}]\]" "scan_in\[[expr {4 * $l
   "scan_out\[[expr {4 * $lane_count}]\]" "scan_out\[[expr {4 * $lane_count + 1}]\]"]
 set_io_pin_constraint -pin_names [get_ports {m_axis_* rst_n}] \
   -region top:[expr {$middle - 40}]-[expr {$middle + 40}]
-set_io_pin_constraint -pin_names [get_ports [concat {scan_en test_mode} $top_bits]] -region top:*
+# scan_en enters at the root of its spine, which runs both ways along the
+# strip from just west of the defect stream's pins.
+set spine_root [expr {$middle - 48.0}]
+place_pin -pin_name scan_en -layer M5 -location [list $spine_root $die_height] -force_to_die_boundary
+set_io_pin_constraint -pin_names [get_ports [concat test_mode $top_bits]] -region top:*
 set_io_pin_constraint -pin_names [get_ports {hclk hresetn hsel haddr* htrans* hwrite hsize* hburst* hprot* hwdata* hready hrdata* hreadyout hresp irq}] \
   -region left:[expr {$strip_bottom - 12}]-[expr {$die_height - 1}]
 place_pins -hor_layers {M4 M6} -ver_layers M5 -corner_avoidance 2
+
+# PORT BUFFERS
+# Every port that switches gets a buffer beside its pin: the stream and lane
+# scan ports in the rows under the lanes, the others in the strip's nearest
+# rows. scan_en is held by case analysis, which buffer_ports skips, and its
+# buffer drives the spine. test_mode is read by nothing and gets none.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -net scan_en -buffer_name port_buffer_scan_en -net_name scan_en_buffered
+# insert_buffer numbers the names that it is given, and later stages find the
+# buffer by its name.
+set scan_port_buffer [[lindex [[$block findNet scan_en] getITerms] 0] getInst]
+$scan_port_buffer rename port_buffer_scan_en
+[[$scan_port_buffer findITerm Y] getNet] rename scan_en_buffered
+source flow/top/port_buffers.tcl
 
 write_db $top_dir/1_floorplan.odb
 write_def $top_dir/1_floorplan.def

@@ -15,15 +15,19 @@ set_voltage_domain -power VDD -ground VSS
 
 # BUMP ARRAY
 # VDD and VSS bumps each stand on a 40 um square pitch, the VSS array shifted
-# by half a pitch in both directions. The array is centred on the die and kept
-# on the M9 track pitch, with every 16 um pad inside the die.
+# by half a pitch in both directions. The array is centred across the die and
+# kept on the M9 track pitch, with every 16 um pad inside the die. It stands
+# 4 um north of centre, so that the VDD row nearest the strip lies 14 um
+# under it instead of 18 um: centred, the strip's cells dropped 2.03% on VDD.
 set bump_pitch 40.0
 set pad 16.0
 set half [expr {$bump_pitch / 2}]
 set columns [expr {int(floor(($die_width - $pad) / $half)) + 1}]
 set rows [expr {int(floor(($die_height - $pad) / $half)) + 1}]
 set first_x [expr {0.08 * round(($die_width - ($columns - 1) * $half) / 2 / 0.08)}]
-set first_y [expr {0.08 * round(($die_height - ($rows - 1) * $half) / 2 / 0.08)}]
+set north_shift 4.0
+set first_y [expr {0.08 * round((($die_height - ($rows - 1) * $half) / 2 + $north_shift) / 0.08)}]
+if {$first_y + ($rows - 1) * $half + $pad / 2 > $die_height} { error "the bump rows leave the die" }
 set bumps {}
 for {set row 0} {$row < $rows} {incr row} {
   for {set column [expr {$row % 2}]} {$column < $columns} {incr column 2} {
@@ -37,14 +41,16 @@ puts [format "GRID bumps %d VDD and %d VSS, %d columns by %d rows at %.0f um, fi
 
 # CORE GRID
 # Rails in the strip, M7 straps across the whole die for the lanes' M6 pins and
-# the strip's rails, and an M8/M9 mesh under the bumps. M8 and M9 straps are
-# 2.0 um wide, the most that M8 allows: at 1.6 um the strip's VDD dropped
-# 2.2%. Denser M7 straps would help the rails too, but every M7 strap puts a
-# column of via landings across the strip's M6 tracks, which the clock trunk
-# must jog around. M9 straps alternate every 4 um, so a pad centred on a
-# strap of the other net covers two straps of its own. The M9 offset puts
-# that alternation under the bump columns.
-set m9_width 2.0
+# the strip's rails, and an M8/M9 mesh under the bumps. M8 straps are 2.0 um
+# wide, the most that M8 allows, 1.0 um apart, and M9 straps 3.0 um wide:
+# with both at 2.0 um and 2.0 um apart the strip's cells dropped 2.12% on
+# VDD and 2.01% on VSS. The M8 offset puts a VSS strap over the strip's
+# lowest rows and a VDD strap over its highest, where the drop was worst. Denser M7 straps would help the rails too, but every
+# M7 strap puts a column of via landings across the strip's M6 tracks, which
+# the clock trunk must jog around. M9 straps alternate every 4 um, so a pad
+# centred on a strap of the other net covers two straps of its own. The M9
+# offset puts that alternation under the bump columns.
+set m9_width 3.0
 set m9_pitch 8.0
 set m9_offset [expr {fmod($first_x - $m9_pitch / 2 - $core_left, $m9_pitch)}]
 if {$m9_offset < 0} { set m9_offset [expr {$m9_offset + $m9_pitch}] }
@@ -52,7 +58,7 @@ define_pdn_grid -name top
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 2.0 -pitch 8.0 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 5.5
 add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing [expr {$m9_pitch / 2 - $m9_width}] \
   -pitch $m9_pitch -offset $m9_offset -starts_with POWER
 add_pdn_connect -grid top -layers {M1 M2}

@@ -11,30 +11,51 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # DENSITY
-# Rows exist in the strip alone, so the free area is the rows' area. The
-# target leaves 12 points for repair and for the trunk buffers.
+# The free area is the strip's rows. The rows under the lanes hold only the
+# fixed port buffers. The target leaves 12 points for repair and for the
+# trunk buffers.
+set lanes_top 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { set lanes_top [expr {max($lanes_top, [[$inst getBBox] yMax])}] }
+}
 set free_area 0.0
 foreach row [$block getRows] {
   set box [$row getBBox]
+  if {[$box yMin] < $lanes_top} continue
   set free_area [expr {$free_area + double([$box dx]) * [$box dy]}]
 }
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![$master isBlock]} {
-    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
-  }
+  if {[$master isBlock] || ([$inst isFixed] && [[$inst getBBox] yMin] < $lanes_top)} continue
+  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
 }
 set density [expr {min(0.85, $cell_area / $free_area + 0.12)}]
 puts [format "PLACE strip %.0f um2, cells %.0f um2, density %.2f" \
   [expr {$free_area / $dbu / $dbu}] [expr {$cell_area / $dbu / $dbu}] $density]
 
 # FIRST PLACEMENT AND SCAN CHAINS
+source flow/top/anchors.tcl
 global_placement -density $density -random_seed 1
 source flow/top/scan_stitch.tcl
 
+# HALO NETS
+# The halo nets join facing lane pins straight across a 6 um channel. A
+# buffer on one would stand in the strip, 150 um away at most, so repair
+# leaves them as they are.
+set halo_nets {}
+foreach net [$block getNets] {
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 2 || [llength [$net getBTerms]]} continue
+  if {[lsearch -exact -not [lmap iterm $iterms { [[$iterm getInst] getMaster] isBlock }] 1] >= 0} continue
+  $net setDoNotTouch 1
+  lappend halo_nets $net
+}
+puts "PLACE [llength $halo_nets] halo nets kept from repair"
+
 # TIMING-DRIVEN PLACEMENT
 global_placement -timing_driven -density $density -random_seed 1
+foreach inst $anchored { $inst setPlacementStatus PLACED }
 estimate_parasitics -placement
 repair_design
 detailed_placement

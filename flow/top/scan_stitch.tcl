@@ -107,30 +107,78 @@ foreach clock {clk hclk} {
     incr position
   }
 
-  # The RTL ties the top's scan_out bits low; that tie is cut off and the chain's last QN drives the port.
+  # The RTL ties the top's scan_out bits low. The tie, and the port buffer
+  # that the floorplan put behind it, are taken out, and a new port buffer
+  # takes the chain's last QN to the port.
   set tied_net [$scan_out getNet]
+  $tied_net setDoNotTouch 0
   $scan_out disconnect
-  $scan_out connect $previous_net
-  if {$tied_net ne "NULL" && [llength [$tied_net getBTerms]] == 0} {
+  while {$tied_net ne "NULL" && ![llength [$tied_net getBTerms]]} {
     set readers 0
     foreach iterm [$tied_net getITerms] { if {[$iterm isInputSignal]} { incr readers } }
-    if {$readers == 0} {
-      foreach iterm [$tied_net getITerms] { odb::dbInst_destroy [$iterm getInst] }
-      odb::dbNet_destroy $tied_net
+    if {$readers} break
+    set upstream "NULL"
+    foreach iterm [$tied_net getITerms] {
+      set inst [$iterm getInst]
+      set input [$inst findITerm A]
+      if {$input ne "NULL" && [$input getNet] ne "NULL"} { set upstream [$input getNet] }
+      $inst setDoNotTouch 0
+      odb::dbInst_destroy $inst
     }
+    odb::dbNet_destroy $tied_net
+    set tied_net $upstream
   }
+  set port_net [odb::dbNet_create $block "scan_out_${bit}_port"]
+  $scan_out connect $port_net
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "port_buffer_scan_out_$bit"]
+  [$buffer findITerm A] connect $previous_net
+  [$buffer findITerm Y] connect $port_net
+
+  # The scan input gets its port buffer in front of the chain's first SI.
+  set first_net [$scan_in getNet]
+  set buffered [odb::dbNet_create $block "scan_in_${bit}_buffered"]
+  foreach iterm [$first_net getITerms] {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "port_buffer_scan_in_$bit"]
+  [$buffer findITerm A] connect $first_net
+  [$buffer findITerm Y] connect $buffered
   puts "SCAN chain $bit ($clock): [llength [dict get $chains $clock]] flops"
 }
 close $listing
+global_connect
 
 # TOP SCAN PINS
-# Each chain's ports go onto the north edge above its first and last flop.
+# Each chain's ports go onto the north edge above its first and last flop, or
+# the nearest spot 0.2 um clear of the other north pins.
 set die_height [expr {[[$block getDieArea] yMax] / double($dbu)}]
+set taken {}
+foreach bterm [$block getBTerms] {
+  if {[string match scan_in* [$bterm getName]] || [string match scan_out* [$bterm getName]]} continue
+  foreach bpin [$bterm getBPins] {
+    set box [$bpin getBBox]
+    if {[$box yMax] >= [[$block getDieArea] yMax]} { lappend taken [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] }
+  }
+}
+proc clear_of {x taken} {
+  foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8} {
+    set candidate [expr {$x + 0.2 * $step}]
+    set free 1
+    foreach other $taken {
+      if {abs($other - $candidate) < 0.2} { set free 0 }
+    }
+    if {$free} { return $candidate }
+  }
+  error "no free north pin spot near $x um"
+}
 foreach clock {clk hclk} {
   set bit [dict get $chain_bits $clock]
   set order [dict get $chains $clock]
   foreach {port inst} [list "scan_in\[$bit\]" [lindex $order 0] "scan_out\[$bit\]" [lindex $order end]] {
-    set x [expr {[lindex [centre $inst] 0] / double($dbu)}]
+    set x [clear_of [expr {[lindex [centre $inst] 0] / double($dbu)}] $taken]
+    lappend taken $x
     place_pin -pin_name $port -layer M5 -location [list $x $die_height] -force_to_die_boundary
   }
 }
+source flow/top/port_buffers.tcl

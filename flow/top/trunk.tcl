@@ -23,9 +23,13 @@ for {set index 0} {$index < $lane_count} {incr index} {
 set lane_pitch [expr {([lindex $pin_x end] - [lindex $pin_x 0]) / ($lane_count - 1)}]
 
 # STRIP
+# The strip's rows lie above the lanes; the rows under them hold port buffers.
+set lanes_top 0
+foreach inst [dict values $lanes] { set lanes_top [expr {max($lanes_top, [microns [[$inst getBBox] yMax]])}] }
 set strip_bottom inf
 set strip_top 0
 foreach row [$block getRows] {
+  if {[microns [[$row getBBox] yMin]] < $lanes_top} continue
   set strip_bottom [expr {min($strip_bottom, [microns [[$row getBBox] yMin]])}]
   set strip_top [expr {max($strip_top, [microns [[$row getBBox] yMax]])}]
 }
@@ -212,9 +216,11 @@ global_connect
 # Placement repair strings scan_en along the strip through chains of small
 # buffers, whose last stages leave SE pins over the slew limit. Those buffers
 # are taken out and a tree is built by position instead: 24 loads a leaf and
-# 12 buffers a branch, under one root at the port. Repair must keep its hands
-# off the tree afterwards, or it strings the chains again.
-set scan_net [[$block findBTerm scan_en] getNet]
+# 12 buffers a branch, under one root at the port buffer. Repair must keep its
+# hands off the tree afterwards, or it strings the chains again.
+set scan_port_buffer [$block findInst port_buffer_scan_en]
+if {$scan_port_buffer eq "NULL"} { error "scan_en has no port buffer" }
+set scan_net [[$scan_port_buffer findITerm Y] getNet]
 set scan_loads {}
 set scan_buffers {}
 set frontier [list $scan_net]
@@ -285,9 +291,8 @@ set scan_inputs [scan_level $scan_inputs 12 120 BUFx8_ASAP7_75t_R branch]
 set scan_inputs [scan_level $scan_inputs 12 120 BUFx16f_ASAP7_75t_R section]
 
 # The sections hang on a spine of repeaters that runs both ways from the
-# port, one repeater beside each section buffer.
-set scan_port_box [[$block findBTerm scan_en] getBBox]
-set scan_port_x [expr {([$scan_port_box xMin] + [$scan_port_box xMax]) / 2}]
+# port buffer, one repeater beside each section buffer.
+set scan_port_x [pin_x [$scan_port_buffer findITerm Y]]
 set scan_inputs [lsort -command by_x $scan_inputs]
 set west [lreverse [lmap iterm $scan_inputs { expr {[pin_x $iterm] < $scan_port_x ? $iterm : [continue]} }]]
 set east [lmap iterm $scan_inputs { expr {[pin_x $iterm] >= $scan_port_x ? $iterm : [continue]} }]
@@ -385,19 +390,12 @@ foreach inst [$block getInsts] {
 set_dont_touch [get_cells $clock_cells]
 puts "TRUNK [llength $clock_cells] hand-built clock cells kept as they are"
 
-# STRAIGHT PORT NETS
-# Stream and lane scan ports run straight from the south edge into the lanes,
-# and the strip holds the only rows. A buffer on such a net would pull it up
-# across the lane on M7 and back, so repair leaves these nets alone. Their
-# hold is the lane's, which times them against the same mean arrival.
-set straight {}
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [llength [$net getITerms]] != 1} continue
-  if {[[[[lindex [$net getITerms] 0] getInst] getMaster] getName] eq "trc_lane"} { lappend straight [$net getName] }
-}
-set_dont_touch [get_nets $straight]
-puts "TRUNK [llength $straight] port nets straight into the lanes kept as they are"
+# PORT BUFFERS
+# The port buffers were placed beside their pins and fixed at the floorplan.
+set port_buffers [llength [lsearch -all -inline -regexp [lmap inst [$block getInsts] {
+  expr {[$inst isDoNotTouch] && [$inst isFixed] ? [$inst getName] : [continue]}
+}] {^(input|output|port_buffer_)}]]
+puts "TRUNK $port_buffers port buffers kept where the floorplan put them"
 
 # TIMING WITH THE TREE
 # The port delays follow the mean register arrival once the tree is built.
