@@ -10,7 +10,7 @@ last_netlist = $(lastword $(wildcard $(1)/4_place.v $(1)/5_cts.v $(1)/5_trunk.v 
 LANE_NETLIST = $(call last_netlist,$(LANE_DIR))
 TOP_NETLIST = $(call last_netlist,$(TOP_DIR))
 
-.PHONY: checks scan-shift-lane scan-shift-top xcheck equiv-lane equiv-top flat-timing flat-timing-ss flat-timing-ff figures
+.PHONY: checks scan-shift-lane scan-shift-top xcheck equiv-lane equiv-top flat-timing figures
 
 checks: scan-shift-lane scan-shift-top xcheck equiv-lane equiv-top flat-timing figures
 
@@ -55,12 +55,15 @@ FLAT_TOP_NETLIST = $(TOP_DIR)/6_final.v
 FLAT_TOP_SPEF = $(TOP_DIR)/6_final.spef
 FLAT_LANE_NETLIST = $(LANE_DIR)/6_final.v
 FLAT_LANE_SPEF = $(LANE_DIR)/6_final.spef
-flat-timing: flat-timing-ss flat-timing-ff
+FLAT_RUNS := ss ff shift-ss shift-ff
+.PHONY: $(addprefix flat-timing-,$(FLAT_RUNS))
+flat-timing: $(addprefix flat-timing-,$(FLAT_RUNS))
 
-flat-timing-ss flat-timing-ff: flat-timing-%:
+$(addprefix flat-timing-,$(FLAT_RUNS)): flat-timing-%:
 	mkdir -p $(CHECKS_DIR)
 	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_LANE_NETLIST=$(FLAT_LANE_NETLIST) \
-		FLAT_LANE_SPEF=$(FLAT_LANE_SPEF) FLAT_CORNER=$(if $(filter ss,$*),SS,FF) \
+		FLAT_LANE_SPEF=$(FLAT_LANE_SPEF) FLAT_CORNER=$(if $(findstring ss,$*),SS,FF) \
+		FLAT_MODE=$(if $(findstring shift,$*),shift,func) \
 		$(call layout,scripts/flat_timing.tcl,$(CHECKS_DIR)/flat_timing_$*.log) \
 		|| (grep '^FLAT' $(CHECKS_DIR)/flat_timing_$*.log; false)
 	grep '^FLAT' $(CHECKS_DIR)/flat_timing_$*.log

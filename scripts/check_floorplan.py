@@ -35,6 +35,9 @@ CHANNEL_UM = (5.95, 10.0)          # plain channels between lanes, 6 um planned
 ASPECT_RANGE = (5.5, 6.5)
 STRIP_HEIGHT_UM = (15.9, 16.5)
 STRIP_UTILIZATION_RANGE = (30.0, 75.0)
+HALO_PINS = 113                    # pins on each side of a lane, east_in and east_out
+HALO_JOG_UM = 0.01
+SOUTH_ROWS_UM = 2.16               # port buffer rows between the die edge and the lanes
 SLVT_SHARE = 28.0
 PIN_OFFSET_UM = 0.05               # a south port against the lane pin above it
 MIDDLE_SPAN_UM = 40.0              # defect stream and core reset around the clock pin
@@ -94,6 +97,8 @@ def read_def(path):
     right = max(int(x) + int(count) * int(step) for x, _, count, step in rows)
     top = max(int(y) for _, y, _, _ in rows) / scale + ROW_HEIGHT_UM
     design["core"] = [left / scale, bottom / scale, right / scale, top]
+    design["rows"] = [(int(x) / scale, int(y) / scale, (int(x) + int(count) * int(step)) / scale, int(y) / scale + ROW_HEIGHT_UM)
+                      for x, y, count, step in rows]
 
     components = {}
     for match in re.finditer(r"^\s*- (\S+) (\S+)(.*?);", parts["COMPONENTS"], re.M | re.S):
@@ -215,6 +220,21 @@ class Netlist:
                     output = self.net_of.get((owner, "Y"))
                     if output:
                         queue.append((output, inverted ^ bool(INVERTERS.match(master))))
+        return found
+
+
+    def through_buffers(self, net):
+        """Pins on a net and on the nets that its buffers drive or that drive its buffers."""
+        found, queue, seen = [], [net], set()
+        while queue:
+            current = queue.pop()
+            if current in seen or current is None:
+                continue
+            seen.add(current)
+            for owner, pin in self.loads[current]:
+                found.append((owner, pin))
+                if BUFFERS.match(self.components.get(owner, {}).get("master", "")):
+                    queue.append(self.net_of.get((owner, "Y" if pin == "A" else "A")))
         return found
 
 
@@ -441,22 +461,46 @@ def check_strip(design, sizes, boxes, report):
     aspect = (die[2] - die[0]) / (die[3] - die[1])
     report("aspect", ASPECT_RANGE[0] <= aspect <= ASPECT_RANGE[1],
            f"die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, {aspect:.2f} to 1 ({ASPECT_RANGE[0]:g} to {ASPECT_RANGE[1]:g})")
-    left, bottom, right, top = design["core"]
     lane_top = max(box[3] for _, box in boxes.values())
-    report("strip", STRIP_HEIGHT_UM[0] <= top - bottom <= STRIP_HEIGHT_UM[1] and bottom >= lane_top,
-           f"rows from {bottom:.2f} to {top:.2f} um above lanes ending at {lane_top:.2f} um")
+    lane_bottom = min(box[1] for _, box in boxes.values())
+    strip_rows = [row for row in design["rows"] if row[1] >= lane_top - 1e-3]
+    south_rows = [row for row in design["rows"] if row[3] <= lane_bottom + 1e-3]
+    other_rows = len(design["rows"]) - len(strip_rows) - len(south_rows)
+    if not strip_rows:
+        report("strip", False, f"no rows above the lanes ending at {lane_top:.2f} um")
+        return
+    left = min(row[0] for row in strip_rows)
+    right = max(row[2] for row in strip_rows)
+    bottom = min(row[1] for row in strip_rows)
+    top = max(row[3] for row in strip_rows)
+    report("strip", STRIP_HEIGHT_UM[0] <= top - bottom <= STRIP_HEIGHT_UM[1] and not other_rows,
+           f"rows from {bottom:.2f} to {top:.2f} um above lanes ending at {lane_top:.2f} um, {other_rows} rows beside the lanes")
+    south_top = max((row[3] for row in south_rows), default=die[1])
+    report("south_rows", bool(south_rows) and south_top <= die[1] + SOUTH_ROWS_UM + 1e-3 and south_top <= lane_bottom + 1e-3,
+           f"{len(south_rows)} rows from {min((row[1] for row in south_rows), default=die[1]):.2f} to {south_top:.2f} um under lanes from {lane_bottom:.2f} um")
 
-    outside, used = [], 0.0
+    # Only the south ports' own buffers may stand in the rows under the lanes.
+    netlist = Netlist(design)
+    port_nets = {pin["net"] for pin in design["pins"].values() if pin["use"] not in ("POWER", "GROUND")}
+    outside, south_cells, used = [], 0, 0.0
     for name, cell in design["components"].items():
         if cell["master"] == LANE or cell["master"].startswith(("FILLER", "DECAP")):
             continue
         if cell["master"] not in sizes:
             outside.append(f"{name} has no LEF size")
             continue
+        height = sizes[cell["master"]][1]
+        if cell["placed"] and cell["y"] + height <= south_top + 1e-3 and cell["y"] >= die[1] - 1e-3:
+            ports = {netlist.net_of.get((name, pin)) for pin in ("A", "Y")} & port_nets
+            if BUFFERS.match(cell["master"]) and ports:
+                south_cells += 1
+                continue
+            if cell["master"].startswith("TAP"):
+                continue
         used += um_area(sizes[cell["master"]])
-        if not cell["placed"] or cell["y"] < bottom - 1e-3 or cell["y"] + sizes[cell["master"]][1] > top + 1e-3:
+        if not cell["placed"] or cell["y"] < bottom - 1e-3 or cell["y"] + height > top + 1e-3:
             outside.append(name)
-    report("cells_in_strip", not outside, f"{len(outside)} cells outside the strip {outside[:3]}")
+    report("cells_in_strip", not outside, f"{len(outside)} cells outside the strip {outside[:3]}, {south_cells} port buffers under the lanes")
     percent = 100.0 * used / ((right - left) * (top - bottom))
     low, high = STRIP_UTILIZATION_RANGE
     report("strip_utilization", low <= percent <= high, f"{percent:.1f}% of the strip's rows ({low:g} to {high:g})")
@@ -488,7 +532,7 @@ def check_top_pins(design, lane, boxes, count, report):
         side = side_of(pin, die)
         if SOUTH.match(base) and name not in top_bits:
             net = netlist.net_of.get(("PIN", name))
-            targets = [(owner, lane_pin) for owner, lane_pin in netlist.loads.get(net, []) if owner in lane_of]
+            targets = [(owner, lane_pin) for owner, lane_pin in netlist.through_buffers(net) if owner in lane_of]
             if side != "south" or len(targets) != 1 or targets[0][1] not in lane["pins"]:
                 wrong.append(f"{name} on {side}, to {targets[:1]}")
                 continue
@@ -504,6 +548,23 @@ def check_top_pins(design, lane, boxes, count, report):
                 wrong.append(f"{name} on {side} at {pin['x']:.2f} um")
     report("pin_sides", not wrong and not unplaced, f"{len(wrong)} pins on the wrong edge or far from the middle {wrong[:3]}, {len(unplaced)} unplaced")
     report("south_pins", not off and checked > 0, f"{checked} ports under their lane pins, {len(off)} off by over {PIN_OFFSET_UM} um {off[:3]}")
+
+    # Halo nets cross each channel from an east pin to the facing west pin.
+    jogs = []
+    for net, members in design["nets"].items():
+        ends = {pin.split("[")[0].split("_")[0]: (owner, pin) for owner, pin in members if owner in lane_of and pin in lane["pins"]}
+        if set(ends) != {"east", "west"} or len(members) != 2:
+            continue
+        (east_lane, east_pin), (west_lane, west_pin) = ends["east"], ends["west"]
+        if lane_of[west_lane][0] != lane_of[east_lane][0] + 1:
+            jogs.append((float("inf"), f"{net} joins lanes {lane_of[east_lane][0]} and {lane_of[west_lane][0]}"))
+            continue
+        east_rect, west_rect = lane["pins"][east_pin], lane["pins"][west_pin]
+        jog = abs((east_rect[1] + east_rect[3]) / 2 - (west_rect[1] + west_rect[3]) / 2)
+        jogs.append((jog, f"{net} {jog:.3f} um"))
+    largest = max(jogs, default=(float("inf"), "no halo nets"))
+    report("halo_jogs", len(jogs) == 2 * HALO_PINS * (count - 1) and largest[0] <= HALO_JOG_UM,
+           f"{len(jogs)} halo nets between facing lanes, largest jog {largest[1]} (at most {HALO_JOG_UM} um)")
     clock = design["pins"].get("clk")
     if clock is None or clock["x"] is None:
         report("clock_pin", False, "clk is missing or unplaced")

@@ -9,6 +9,7 @@ foreach name {TOP_NETLIST TOP_SPEF LANE_NETLIST LANE_SPEF} {
   if {![file isfile $path] || [file size $path] == 0} { error "FLAT_$name: no file $path" }
   dict set inputs $name $path
 }
+set lane_count $::env(NUM_LANES)
 
 set failures {}
 proc judge {name passed text} {
@@ -34,6 +35,63 @@ if {[regexp {^(\d+(?:\.\d+)?) to (\d+(?:\.\d+)?) ps} $budget_text -> budget_low 
   error "cannot read the lane budget from '$budget_text'"
 }
 
+# LANE PORT BUDGETS
+# The lane constraints give each port group a -max and a -min delay against
+# the clock at the lane's reference register (at_mean_arrival). Only the
+# plain form is read. Any other delay line stops the run, because the
+# figures below would no longer mean what the lane was built to.
+set lane_sdc constraints/trc_lane.sdc
+if {[info exists ::env(FLAT_LANE_SDC)]} { set lane_sdc $::env(FLAT_LANE_SDC) }
+if {![file isfile $lane_sdc]} { error "FLAT_LANE_SDC: no file $lane_sdc" }
+set handle [open $lane_sdc]
+set text [regsub -all {\\\n\s*} [read $handle] " "]
+close $handle
+
+set port_sets {}
+set reference_variable ""
+set budgets {}
+set number {[-+]?\d+(?:\.\d+)?}
+set ports {\[get_ports (\{[^][{}]*\}|[^][{}\s]+)\]}
+foreach line [split $text \n] {
+  set line [string trim $line]
+  if {[string index $line 0] eq "#"} continue
+  if {[regexp "^set (\\w+) $ports\$" $line -> name patterns]} {
+    dict set port_sets $name [string trim $patterns "{}"]
+  } elseif {[regexp {^set (\w+) \[at_mean_arrival clk\]$} $line -> name]} {
+    set reference_variable $name
+  }
+  if {![regexp {set_(input|output)_delay} $line]} continue
+
+  set pattern "^set_(input|output)_delay \\{\\*\\}\\\$(\\w+) -(max|min) ($number) (?:\\\$(\\w+)|$ports)\$"
+  if {![regexp $pattern $line -> direction variable side value set_name patterns]} {
+    error "$lane_sdc: cannot read '$line'"
+  }
+  if {$reference_variable eq "" || $variable ne $reference_variable} {
+    error "$lane_sdc: '$line' is not relative to at_mean_arrival clk"
+  }
+  if {$set_name ne ""} {
+    if {![dict exists $port_sets $set_name]} { error "$lane_sdc: no port set $set_name before '$line'" }
+    set group $set_name
+    set patterns [dict get $port_sets $set_name]
+  } else {
+    set patterns [string trim $patterns "{}"]
+    set group $patterns
+  }
+  if {[dict exists $budgets $group direction] && [dict get $budgets $group direction] ne "${direction}"} {
+    error "$lane_sdc: $group takes both input and output delays"
+  }
+  if {[dict exists $budgets $group $side]} { error "$lane_sdc: $group has two -$side delays" }
+  dict set budgets $group direction $direction
+  dict set budgets $group patterns $patterns
+  dict set budgets $group $side [expr {double($value)}]
+}
+if {![dict size $budgets]} { error "$lane_sdc: no port budgets" }
+dict for {group budget} $budgets {
+  foreach side {max min} {
+    if {![dict exists $budget $side]} { error "$lane_sdc: $group has no -$side delay" }
+  }
+}
+
 # DESIGN
 source flow/top/libraries.tcl
 read_liberty $lib_dir/fakeregfile_128x64.lib
@@ -45,7 +103,7 @@ link_design trc_top
 proc lane_index {name} { regexp {u_lane_(\d+)$} $name -> index; return $index }
 set lanes [lsort -command {apply {{a b} { expr {[lane_index $a] - [lane_index $b]} }}} \
   [lmap cell [get_cells -filter "ref_name == trc_lane" *] { get_full_name $cell }]]
-if {![llength $lanes]} { error "the top netlist places no trc_lane" }
+if {[llength $lanes] != $lane_count} { error "the top netlist places [llength $lanes] trc_lane, not $lane_count" }
 read_spef [dict get $inputs TOP_SPEF]
 foreach lane $lanes {
   read_spef -path $lane [dict get $inputs LANE_SPEF]
@@ -143,6 +201,7 @@ foreach clock {clk hclk} {
 # the top's leaf buffer that drives it, so the latency includes the short
 # wire from that buffer.
 set lane_skew_limit 60
+set lane_clock {}
 foreach lane $lanes {
   set times {}
   foreach pin [dict get $sinks clk] {
@@ -161,6 +220,8 @@ foreach lane $lanes {
     if {[partition $pin] eq $lane && [get_property $pin name] eq "CLK"} { lappend registers [arrival $pin] }
   }
   set mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers] - $pin_arrival}]
+  dict set lane_clock $lane [dict create skew [expr {$latest - $earliest}] insertion $latest \
+    first [expr {$earliest - $pin_arrival}] last [expr {$latest - $pin_arrival}] mean $mean]
   set text [format "clock pin %.1f ps, latency %.1f to %.1f ps, register mean %.1f ps (budget %.1f to %.1f ps)" \
     $pin_arrival [expr {$earliest - $pin_arrival}] [expr {$latest - $pin_arrival}] $mean $budget_low $budget_high]
   if {$corner eq "SS"} {
@@ -188,7 +249,7 @@ proc clock_pin_of {pin} {
 }
 foreach lane $lanes {
   foreach pin [get_pins $lane/*] {
-    if {[regexp {/(clk|scan_en|test_mode|scan_in.*|scan_out.*|lane_index.*|lane_edge.*)$} [get_full_name $pin]]} continue
+    if {[regexp {/(clk|scan_en|scan_in.*|scan_out.*|lane_edge.*)$} [get_full_name $pin]]} continue
     set launches {}
     foreach start [get_fanin -to $pin -startpoints_only] {
       if {[get_property $start is_register_clock]} { lappend launches $start }
@@ -218,6 +279,214 @@ foreach lane $lanes {
 if {![dict size $pairs]} { error "no register pairs across partitions" }
 judge partition_skew [expr {abs($worst) <= $partition_skew_limit}] \
   [format "%d register pairs, worst %.1f ps from %s (at most %d)" [dict size $pairs] $worst $worst_pair $partition_skew_limit]
+
+# LANE INSTANCES
+# Worst slacks at this corner of the paths that end inside each instance,
+# and of those that leave it through its output pins.
+proc worst_path {side args} {
+  set path [lindex [find_timing_paths -path_delay $side -sort_by_slack -group_path_count 1 {*}$args] 0]
+  if {$path eq ""} { error "no $side path $args" }
+  set slack [get_property $path slack]
+  if {![string is double -strict $slack]} { error "no slack on the $side path $args" }
+  return $slack
+}
+
+foreach lane $lanes {
+  set cells [get_cells $lane/*]
+  set outputs [get_pins -filter "direction == output" $lane/*]
+  if {![llength $cells] || ![llength $outputs]} { error "no cells or output pins in $lane" }
+  foreach side {max min} {
+    dict set lane_slack $lane $side inside [worst_path $side -to $cells]
+    dict set lane_slack $lane $side leaving [worst_path $side -from $cells -through $outputs]
+  }
+  set latest -1
+  foreach pin [dict get $sinks clk] {
+    if {[partition $pin] eq $lane && [arrival $pin] > $latest} {
+      set latest [arrival $pin]
+      set latest_pin [get_full_name $pin]
+    }
+  }
+  puts [format "FLAT %s lane %s: setup %.2f ps ending inside, %.2f ps leaving; hold %.2f ps ending inside, %.2f ps leaving; latest clock arrival %.1f ps at %s" \
+    $corner $lane {*}[dict values [dict get $lane_slack $lane max]] {*}[dict values [dict get $lane_slack $lane min]] $latest $latest_pin]
+}
+
+set row "FLAT $corner table: %-20s %6s %9s %15s %6s %7s %7s"
+puts [format $row instance skew insertion "latency range" mean setup hold]
+foreach lane $lanes {
+  set clock [dict get $lane_clock $lane]
+  set setup [tcl::mathfunc::min {*}[dict values [dict get $lane_slack $lane max]]]
+  set hold [tcl::mathfunc::min {*}[dict values [dict get $lane_slack $lane min]]]
+  puts [format $row $lane [format %.1f [dict get $clock skew]] [format %.1f [dict get $clock insertion]] \
+    [format "%.1f to %.1f" [dict get $clock first] [dict get $clock last]] [format %.1f [dict get $clock mean]] \
+    [format %.2f $setup] [format %.2f $hold]]
+}
+
+# REFERENCE REGISTERS
+# The register that the lane's own at_mean_arrival picks: of its flops, the
+# one whose clock arrival, midway between early and late, is nearest the
+# mean. Macros are left out, as in the lane.
+proc timed {pin property} {
+  set value [get_property $pin $property]
+  if {$value in {INF -INF ""}} { return "" }
+  if {![string is double -strict $value]} { error "cannot read $property of [get_full_name $pin]: '$value'" }
+  return $value
+}
+
+foreach lane $lanes {
+  set midway {}
+  foreach pin [dict get $sinks clk] {
+    if {[partition $pin] ne $lane || [get_property $pin name] ne "CLK"} continue
+    set early [timed $pin arrival_min_rise]
+    if {$early eq ""} { error "no early clock arrival at [get_full_name $pin]" }
+    lappend midway [list [get_full_name $pin] [expr {($early + [arrival $pin]) / 2}]]
+  }
+  if {![llength $midway]} { error "no registers in $lane" }
+  set mean [expr {[tcl::mathop::+ {*}[lmap item $midway { lindex $item 1 }]] / [llength $midway]}]
+  set ranked [lmap item $midway { list [expr {abs([lindex $item 1] - $mean)}] [lindex $item 0] }]
+  set name [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 1]
+  set pin [get_pins $name]
+  dict set reference $lane [dict create pin $name early [timed $pin arrival_min_rise] late [arrival $pin]]
+  puts [format "FLAT %s reference %s: %s, clock %.1f ps early and %.1f ps late, %.1f ps from the mean of %d registers" \
+    $corner $lane $name [dict get $reference $lane early] [dict get $reference $lane late] \
+    [expr {abs([dict get $reference $lane early] / 2 + [dict get $reference $lane late] / 2 - $mean)}] [llength $midway]]
+}
+
+# PORT MARGINS
+# What the flat run presents at each lane pin, in the terms of the lane's
+# budgets, judged at SS for setup and at FF for hold. A hierarchical pin
+# carries the arrival and slack of the cell that drives it, so the wire
+# from that cell to the pin counts on the far side.
+# The clock pin, scan_en and the tied lane_edge are in no group. Every pin
+# that no group holds must be the clock pin or carry no data arrival.
+set margin_limit 20
+set period [get_property [get_clocks clk] period]
+if {![string is double -strict $period]} { error "no period on clk" }
+foreach {side name sign} {max setup - min hold {}} {
+  with_output_to_variable text { report_checks -path_delay $side -to [get_clocks clk] -format full_clock_expanded }
+  if {![regexp {\n\s*(-?[0-9.]+)\s+-?[0-9.]+\s+clock uncertainty} $text -> value]} { error "cannot read the $name uncertainty of clk" }
+  set uncertainty($name) [expr "${sign}$value"]
+}
+if {$corner eq "SS"} {
+  set side max
+  set check setup
+} else {
+  set side min
+  set check hold
+}
+
+# Inputs take the data arrival, outputs the required time, each transition
+# apart. A pin without one is checked to be tied or unloaded.
+proc port_figure {pin direction side} {
+  set found {}
+  foreach edge {rise fall} {
+    set arrival [timed $pin arrival_${side}_$edge]
+    if {$direction eq "input"} {
+      if {$arrival ne ""} { lappend found $arrival }
+      continue
+    }
+    set slack [timed $pin slack_${side}_$edge]
+    if {$arrival ne "" && $slack ne ""} {
+      lappend found [expr {$side eq "max" ? $arrival + $slack : $arrival - $slack}]
+    }
+  }
+  if {[llength $found]} {
+    return [expr {$side eq "max" ^ $direction eq "output" ? [tcl::mathfunc::max {*}$found] : [tcl::mathfunc::min {*}$found]}]
+  }
+  set name [get_full_name $pin]
+  if {$direction eq "input"} {
+    foreach start [get_fanin -to $pin -flat -startpoints_only] {
+      if {[get_property $start is_register_clock] || [get_property $start is_port]} {
+        error "$name is reached from [get_full_name $start] but has no $side arrival"
+      }
+    }
+  } elseif {[llength [get_fanout -from $pin -flat -endpoints_only]]} {
+    error "$name has loads but no $side required time"
+  }
+  return ""
+}
+
+foreach lane $lanes {
+  set grouped {}
+  set early [dict get $reference $lane early]
+  set late [dict get $reference $lane late]
+  dict for {group budget} $budgets {
+    set direction [dict get $budget direction]
+    set pins {}
+    foreach pattern [dict get $budget patterns] {
+      set found [get_pins $lane/$pattern]
+      if {![llength $found]} { error "no pin $lane/$pattern for $group" }
+      lappend pins {*}$found
+    }
+
+    set worst ""
+    set open 0
+    set other_mode 0
+    foreach pin $pins {
+      set name [get_full_name $pin]
+      if {[get_property $pin direction] ne $direction} { error "$name is no $direction, as $group needs" }
+      if {[dict exists $grouped $name]} { error "$name is in both [dict get $grouped $name] and $group" }
+      dict set grouped $name $group
+      # Scan ports carry data in shift mode alone, and scan_en holds every
+      # other port's data path in that mode. Setup in shift mode has the
+      # 10 ns period and is left to the flat slack, so the scan ports are
+      # judged on hold alone, in both modes.
+      set scan_pin [regexp {/scan_(in|out)} $name]
+      if {($mode eq "shift" && !$scan_pin) || ($scan_pin && $side eq "max")} {
+        incr other_mode
+        continue
+      }
+      set figure [port_figure $pin $direction $side]
+      if {$figure eq ""} {
+        incr open
+        continue
+      }
+      switch $direction,$side {
+        input,max { set delay [expr {$figure - $late}] }
+        input,min { set delay [expr {$figure - $early}] }
+        output,max { set delay [expr {$period - $uncertainty(setup) + $late - $figure}] }
+        output,min { set delay [expr {$early + $uncertainty(hold) - $figure}] }
+      }
+      if {$worst eq "" || ($side eq "max" ? $delay > $worst : $delay < $worst)} {
+        set worst $delay
+        set worst_pin $name
+      }
+    }
+    if {$worst eq "" && $other_mode == [llength $pins]} {
+      puts "FLAT $corner port_margin $lane $group: $check not judged in $mode mode"
+      continue
+    }
+    if {$worst eq ""} { error "no timed pin in $lane for $group" }
+
+    set budget_value [dict get $budget $side]
+    set margin [expr {$side eq "max" ? $budget_value - $worst : $worst - $budget_value}]
+    set untimed [expr {$open ? " ($open tied or unloaded)" : ""}]
+    if {$other_mode} { append untimed " ($other_mode judged in the other mode)" }
+    judge "port_margin $lane $group" [expr {$margin >= $margin_limit}] \
+      [format "%s, %d %ss%s, worst %.1f ps at %s against -%s %.0f ps, margin %.1f ps (at least %d)" \
+        $check [llength $pins] $direction $untimed $worst $worst_pin $side $budget_value $margin $margin_limit]
+  }
+
+  foreach pin [get_pins $lane/*] {
+    set name [get_full_name $pin]
+    if {[dict exists $grouped $name] || $name eq "$lane/clk"} continue
+    foreach edge {rise fall} {
+      if {[timed $pin arrival_${side}_$edge] ne ""} { error "$name carries data but no lane budget" }
+    }
+  }
+}
+
+# WORST PATHS
+foreach {side name} {max setup min hold} {
+  set paths [lrange [find_timing_paths -path_delay $side -sort_by_slack -group_path_count 10 -endpoint_path_count 1] 0 9]
+  if {[llength $paths] < 10} { error "only [llength $paths] $name paths" }
+  set rank 0
+  foreach path $paths {
+    set slack [get_property $path slack]
+    if {![string is double -strict $slack]} { error "no slack on a $name path" }
+    puts [format "FLAT %s %s path %d: %.2f ps at %s from %s" $corner $name [incr rank] $slack \
+      [get_full_name [get_property $path endpoint]] [get_full_name [get_property $path startpoint]]]
+  }
+}
 
 # VERDICT
 if {[llength $failures]} {
