@@ -115,8 +115,7 @@ $(LANE_DIR)/views/trc_lane.lef: $(LANE_DIR)/6_final.odb constraints/trc_lane.sdc
 PICTURE = PICTURE_DEF=$(1) PICTURE_PNG=$(2) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(LANE_FLOW)/picture.tcl \
 	> $(LANE_DIR)/picture.log 2>&1 || (tail -5 $(LANE_DIR)/picture.log; false)
 
-pictures-lane: $(LANE_DIR)/4_place.odb $(LANE_DIR)/6_final.odb
-	$(call PICTURE,$(LANE_DIR)/4_place.def,doc/images/trc_lane_placed.png)
+pictures-lane: $(LANE_DIR)/6_final.odb
 	$(call PICTURE,$(LANE_DIR)/6_final.def,doc/images/trc_lane_routed.png)
 
 # CHECKS
@@ -138,4 +137,5 @@ clean-top:
 include flow/top.mk
 include ci.mk
 include signoff.mk
+include handoff.mk
 include checks.mk

@@ -11,18 +11,3 @@ signoff-lane: final-lane views-lane
 
 signoff-top: signoff-lane gds-top ir-top
 	signoff run signoff/trc_top.toml -j 4 --out build/signoff/trc_top
-
-# HAND-OFF
-# The views that chip integration takes, gathered in one folder.
-HANDOFF_DIR := build/handoff
-
-.PHONY: handoff
-handoff: final-lane views-lane gds-top
-	mkdir -p $(HANDOFF_DIR)
-	cp $(LANE_DIR)/views/trc_lane.lef $(LANE_DIR)/views/trc_lane.v $(LANE_DIR)/views/trc_lane_*.lib \
-		$(LANE_DIR)/views/trc_lane_*.spef $(HANDOFF_DIR)/
-	cp $(LANE_DIR)/6_final.gds $(HANDOFF_DIR)/trc_lane.gds
-	cp $(TOP_DIR)/6_final.gds $(HANDOFF_DIR)/trc_top.gds
-	cp $(TOP_DIR)/6_final.v $(HANDOFF_DIR)/trc_top.v
-	cp $(TOP_DIR)/6_final.spef $(HANDOFF_DIR)/trc_top.spef
-	cp constraints/trc_lane.sdc constraints/trc_top.sdc $(HANDOFF_DIR)/
