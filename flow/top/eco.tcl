@@ -62,7 +62,8 @@ report_slacks ECO padded
 # fixed ones below, and their nets routed again.
 set masters {}
 foreach inst [$block getInsts] { dict set masters [$inst getName] [$inst getMaster] }
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDF* ICG*}
+# The scan flops may take another threshold here, since every flop is one.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* ICG*}
 unset_dont_use [get_lib_cells {*/HB*_ASAP7_75t_*}]
 # Hold repair takes only the endpoints that miss. With a margin it also took
 # the lane stream pins, whose nets are kept from repair, and strung 1,502
@@ -73,7 +74,10 @@ if {[catch {repair_timing -hold -hold_margin 0 -max_buffer_percent 0.5} message]
   puts "ECO hold repair stopped: $message"
 }
 set_dont_use [get_lib_cells {*/HB*_ASAP7_75t_*}]
-repair_timing -setup -setup_margin 2
+# Sign-off's own extraction read the routed top up to 14 ps slower than this
+# one on the long strip wires, so setup is mended to a margin of 15 ps.
+eco_repair_effort
+repair_timing -setup -setup_margin 15
 set repaired {}
 foreach inst [$block getInsts] {
   set name [$inst getName]

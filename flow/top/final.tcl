@@ -9,7 +9,17 @@ source $platform/setRC.tcl
 
 # FILL
 # Plain fillers of every threshold flavour: the placer needs one for each
-# implant. Decaps placed after routing can break spacing to wires.
+# implant. Decaps placed after routing can break spacing to wires. The rows
+# under the lanes are filled too, since their port buffers' wells reach the
+# taps only through fill, so the blockages between the buffers go first.
+set block [ord::get_db_block]
+set lanes_bottom [[$block getDieArea] yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { set lanes_bottom [expr {min($lanes_bottom, [[$inst getBBox] yMin])}] }
+}
+foreach blockage [$block getBlockages] {
+  if {[[$blockage getBBox] yMax] <= $lanes_bottom} { odb::dbBlockage_destroy $blockage }
+}
 filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement

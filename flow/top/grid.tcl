@@ -42,14 +42,19 @@ puts [format "GRID bumps %d VDD and %d VSS, %d columns by %d rows at %.0f um, fi
 # CORE GRID
 # Rails in the strip, M7 straps across the whole die for the lanes' M6 pins and
 # the strip's rails, and an M8/M9 mesh under the bumps. M8 straps are 2.0 um
-# wide, the most that M8 allows, 1.0 um apart, and M9 straps 3.0 um wide:
-# with both at 2.0 um and 2.0 um apart the strip's cells dropped 2.12% on
-# VDD and 2.01% on VSS. The M8 offset puts a VSS strap over the strip's
-# lowest rows and a VDD strap over its highest, where the drop was worst. Denser M7 straps would help the rails too, but every
-# M7 strap puts a column of via landings across the strip's M6 tracks, which
-# the clock trunk must jog around. M9 straps alternate every 4 um, so a pad
-# centred on a strap of the other net covers two straps of its own. The M9
-# offset puts that alternation under the bump columns.
+# wide, the most that M8 allows, 1.0 um apart, and M9 straps 3.0 um wide. The
+# M8 offset puts a VSS strap over the strip's lowest rows and a VDD strap over
+# its highest.
+#
+# Most of the strip's drop lies along its rails, midway between M7 straps of
+# a net, and grows with the square of their pitch: 2.00% at 10.8 um and 1.27%
+# at 7.2 um. Every M7 strap also puts a column of via landings across the
+# strip's M6 tracks, which the clock trunk must jog around, and at 7.2 um the
+# lane clock pins spread 24 ps. The pitch is 9.6 um.
+#
+# M9 straps alternate every 4 um, so a pad centred on a strap of the other net
+# covers two straps of its own. The M9 offset puts that alternation under the
+# bump columns.
 set m9_width 3.0
 set m9_pitch 8.0
 set m9_offset [expr {fmod($first_x - $m9_pitch / 2 - $core_left, $m9_pitch)}]
@@ -57,7 +62,7 @@ if {$m9_offset < 0} { set m9_offset [expr {$m9_offset + $m9_pitch}] }
 define_pdn_grid -name top
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.256 -pitch 9.6 -offset 2.0
 add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 5.5
 add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing [expr {$m9_pitch / 2 - $m9_width}] \
   -pitch $m9_pitch -offset $m9_offset -starts_with POWER
