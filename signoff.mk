@@ -7,7 +7,7 @@
 signoff: signoff-lane signoff-top checks
 
 signoff-lane: final-lane views-lane
-	signoff run signoff/trc_lane.toml -j 4 --out build/signoff/trc_lane
+	signoff run signoff/trc_lane.toml -j 8 --out build/signoff/trc_lane
 
 signoff-top: signoff-lane gds-top ir-top
-	signoff run signoff/trc_top.toml -j 4 --out build/signoff/trc_top
+	signoff run signoff/trc_top.toml -j 8 --out build/signoff/trc_top

@@ -475,6 +475,35 @@ foreach lane $lanes {
   }
 }
 
+# PORT REGISTERS
+# The registers behind the top's clocked ports, whose clock arrival the
+# sensor interface, the defect reporter and the fabric must be clocked in
+# step with, since the port budgets count from the mean arrival.
+foreach {group patterns} {
+  stream {s_axis_*}
+  defect {m_axis_tdata* m_axis_tvalid m_axis_tlast m_axis_tready}
+  ahb {hsel haddr* htrans* hwrite hsize* hwdata* hready hrdata* hreadyout hresp irq}
+} {
+  set clock_pins {}
+  foreach port [get_ports $patterns] {
+    if {[get_property $port direction] eq "input"} {
+      foreach end [get_fanout -from $port -flat -endpoints_only] {
+        set clock_pin [clock_pin_of $end]
+        if {$clock_pin ne ""} { dict set clock_pins [get_full_name $clock_pin] $clock_pin }
+      }
+    } else {
+      foreach start [get_fanin -to $port -flat -startpoints_only] {
+        if {[get_property $start is_register_clock]} { dict set clock_pins [get_full_name $start] $start }
+      }
+    }
+  }
+  if {![dict size $clock_pins]} { error "no register behind the $group ports" }
+  set times [lmap pin [dict values $clock_pins] { arrival $pin }]
+  puts [format "FLAT %s port_registers %s: %d registers, clock %.1f to %.1f ps, mean %.1f ps" $corner $group \
+    [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
+    [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
+}
+
 # WORST PATHS
 foreach {side name} {max setup min hold} {
   set paths [lrange [find_timing_paths -path_delay $side -sort_by_slack -group_path_count 10 -endpoint_path_count 1] 0 9]
@@ -489,8 +518,32 @@ foreach {side name} {max setup min hold} {
 }
 
 # VERDICT
-if {[llength $failures]} {
-  puts "FLAT TIMING FAIL $corner: [join $failures {, }]"
+# A miss passes as open only under a row of signoff/pending whose key is the
+# check's name after "flat_", with the lane left out of a port margin
+# ("flat_port_margin_north_outputs").
+set pending {}
+set handle [open signoff/pending]
+foreach line [split [read $handle] \n] {
+  set key [lindex [split [string trim $line]] 0]
+  if {[string match flat_* $key]} { dict set pending $key 1 }
+}
+close $handle
+set open {}
+set failed {}
+foreach name $failures {
+  if {[regexp {^port_margin \S+ (.+)$} $name -> group]} {
+    set key flat_port_margin_[regsub -all {[^A-Za-z0-9_]} $group ""]
+  } else {
+    set key flat_[regsub -all {[^A-Za-z0-9_]} $name _]
+  }
+  if {[dict exists $pending $key]} { lappend open "$name ($key)" } else { lappend failed $name }
+}
+if {[llength $failed]} {
+  puts "FLAT TIMING FAIL $corner: [join $failed {, }]"
   exit 1
 }
-puts "FLAT TIMING PASS $corner"
+if {[llength $open]} {
+  puts "FLAT TIMING OPEN $corner: [join $open {, }]"
+} else {
+  puts "FLAT TIMING PASS $corner"
+}

@@ -481,10 +481,12 @@ def main():
             scan_bits = range(netlist.ports["scan_in"][1][0] + 1)
             for instance in instances:
                 for chain, (length, inverted) in block_traced.items():
-                    start = netlist.pin_net.get((instance, f"scan_in[{chain}]"))
-                    port = next((bit for bit in scan_bits if netlist.find(f"scan_in[{bit}]") == start), None)
+                    pin = (instance, f"scan_in[{chain}]")
+                    port = next((bit for bit in scan_bits
+                                 if (*pin, 0) in reached(netlist, netlist.find(f"scan_in[{bit}]"))[0]),
+                                None)
                     if port is None:
-                        raise Broken(f"{instance} scan_in[{chain}] does not come straight from a scan_in port")
+                        raise Broken(f"{instance} scan_in[{chain}] does not come from a scan_in port, straight or through buffers")
                     if port in chains:
                         raise Broken(f"scan_in[{port}] feeds both a listed chain and {instance}")
                     chains[port] = [(instance, chain)]
