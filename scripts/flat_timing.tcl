@@ -522,7 +522,9 @@ foreach {side name} {max setup min hold} {
 # check's name after "flat_", with the lane left out of a port margin
 # ("flat_port_margin_north_outputs").
 set pending {}
-set handle [open signoff/pending]
+set pending_file signoff/pending
+if {[info exists ::env(FLAT_PENDING)]} { set pending_file $::env(FLAT_PENDING) }
+set handle [open $pending_file]
 foreach line [split [read $handle] \n] {
   set key [lindex [split [string trim $line]] 0]
   if {[string match flat_* $key]} { dict set pending $key 1 }
