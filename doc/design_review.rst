@@ -1,11 +1,11 @@
 getafe-trc design review
 ========================
 
-The plan was read against the requirements by reviewers who had no part in
-it, and a second time later. Each finding below was worked through on the
-plan, the plan was changed where the case held, and each row names the test
-or run that covers it. Test names are the testbench's runs
-(``+test=NAME``) unless a run record is named.
+The design was read against the requirements twice, independently of the work
+that derived it. Every finding below was worked through on the design, which
+was changed where the case held. Each row names the test or run that covers
+it. Test names are the testbench's runs (``+test=NAME``) unless a run record
+is named.
 
 First review
 ------------
@@ -28,12 +28,12 @@ First review
      - high
      - With four halo lines, the window reads line n-3's east columns while the neighbour's line n+1 lands in that slot.
      - Five-line halo stores that hold their line number, and a read of a slot with another line raises SYNC_ERROR.
-     - ``halo``: dx = +2.5, dy = -0.5 with a line-coded reference, pixels 509 to 511 and 0 to 2 of every lane; RTL assertion on the slot's line.
+     - ``halo``: dx = +2.5, dy = -0.5 with a line-coded reference, pixels 509 to 511 and 0 to 2 of every lane, and an RTL assertion on the slot's line.
    * - R3
      - high
      - Nothing marks the end of a swath, so a clean swath has no ``tlast`` and the last words wait for beats that never come.
      - ``tuser[1]`` ends a swath, the window drains on its own, each lane queues a marker and the top sends one trailer with ``tlast``.
-     - ``swaths``: three swaths, one clean, idle gaps and ``m_axis_tready`` low over the last line; a table write accepted in a gap.
+     - ``swaths``: three swaths, one clean, idle gaps and ``m_axis_tready`` low over the last line, and a table write accepted in a gap.
    * - R4
      - high
      - Core-side copies of the control registers reset with the core and then differ from the values that read back.
@@ -53,7 +53,7 @@ First review
      - medium
      - An update added to the current shift rings at gain 1 and diverges at gain 2.
      - The update is added to the shift with which its line was measured, and the gain is at most 1/2 (see S6).
-     - ``drift``: a 0.5 px step at each gain. The plan's "under 1/64 px within ten lines" holds at gain 1/2 only, since the residual falls by ``1 - gain`` every two lines; at 1/4 and 1/8 the test checks that decay and the settling bound.
+     - ``drift``: a 0.5 px step at each gain. The first goal of "under 1/64 px within ten lines" holds at gain 1/2 only, since the residual falls by ``1 - gain`` every two lines. At 1/4 and 1/8 the test checks that decay and the settling bound.
    * - R8
      - medium
      - Lane 0's tied halo enters the gradient sums and pulls dx toward zero.
@@ -63,12 +63,12 @@ First review
      - medium
      - The first lane outline leaves too little room for 10,000 scan flops at 66%.
      - The outline is derived from the synthesized area.
-     - First synthesis (50,300 cells, 12,248 flops a lane), outline derived for six lanes, routed lane at 67.6%: ``runs/synthesis_lane_count.rst``, ``runs/lane_floorplan_six.rst``, ``runs/lane_routed.rst``.
+     - First synthesis (50,300 cells, 12,248 flops a lane), outline derived for six lanes, routed lane at 67.6% (run records *First synthesis and the lane count*, *Lane floorplan for six lanes* and *The routed lane*).
    * - R10
      - medium
      - The H-tree's branches exist only for eight lanes.
      - The trunk script is generated from ``NUM_LANES`` and pads shorter legs.
-     - Trunk at ``NUM_LANES`` 5, 6 and 7: lane clock pins within 1.5 ps (``runs/top_trunk.rst``). Those trials kept the six-lane outline, so the die aspect at 5 and 7 lanes was not yet shown.
+     - Trunk at ``NUM_LANES`` 5, 6 and 7: lane clock pins within 1.5 ps (*Top clock trunk*). Those trials kept the six-lane outline, so the die aspect at 5 and 7 lanes was not yet shown.
    * - R11
      - medium
      - The latency budget left no room for the 5% late derate.
@@ -78,7 +78,7 @@ First review
      - medium
      - Hold into 1,256 macro inputs per lane nears the 7% hold-buffer cap.
      - SRAM clock pins hang on the register tree about 25 ps early.
-     - Routed lane: hold buffers 3.37% of cell area with hold met at FF (``runs/lane_routed.rst``). The macro clock pins came 7.5 ps ahead of the flops, not 25.
+     - Routed lane: hold buffers 3.37% of cell area with hold met at FF (*The routed lane*). The macro clock pins came 7.5 ps ahead of the flops, not 25.
 
 Second review
 -------------
@@ -100,12 +100,12 @@ Second review
    * - S2
      - medium
      - Top registers delayed to the lane latency miss the 285 ps output budget, and stream inputs need about 600 ps of hold delay.
-     - None in the block: port budgets count from the mean clock arrival at the port registers, so the insertion delay enters neither path. The chip must deliver the sensor and reporter clocks in step with that arrival, as the integration notes state.
+     - None in the block. Port budgets count from the mean clock arrival at the port registers, so the insertion delay enters neither path. The chip must deliver the sensor and reporter clocks in step with that arrival, as the integration notes state.
      - Sign-off timing of the top with its port budgets (not run yet).
    * - S3
      - medium
      - A core reset during a control write leaves the shadow on the old value while the register reads the new one.
-     - No second copy exists: the register is the core-side value, so the engine always runs on what reads back. An interrupted access returns ERROR.
+     - No second copy exists. The register is the core-side value, so the engine always runs on what reads back. An interrupted access returns ERROR.
      - ``core_reset``: rst_n at several points of a write's handshake, then reads compared with the records.
    * - S4
      - medium
@@ -137,16 +137,16 @@ Changes after the reviews
      - test or run
    * - C1
      - high
-     - The first synthesis gave 50,300 cells a lane and 27,600 in the top, so eight lanes would have been 430,000 cells against the planned 316,000.
-     - Six lanes, the count in the accepted range that comes nearest the plan. The swath is 3,072 pixels and the throughput 24 pixels per clock. The lane is wider and shorter.
-     - ``runs/synthesis_lane_count.rst``; testbench ``workload`` measures 24.
+     - The first synthesis gave 50,300 cells a lane and 27,600 in the top, so eight lanes would have been 430,000 cells against the estimated 316,000.
+     - Six lanes, the count in the accepted range that comes nearest the estimate. The swath is 3,072 pixels and the throughput 24 pixels per clock. The lane is wider and shorter.
+     - *First synthesis and the lane count*, and testbench ``workload`` measures 24.
    * - C2
      - high
-     - The 12 um strip overflowed global routing by about 13,900 tracks: about 710 signal and 154 clock nets cross its middle.
+     - The 12 um strip overflowed global routing by about 13,900 tracks, because about 710 signal and 154 clock nets cross its middle.
      - A 16 um strip, die 5.87:1. Placing each hop over its own lane, which would bring the crossing count back toward the RTL's 375, is not done yet.
-     - ``runs/top_groute_strip.rst``.
+     - *Top global route and strip height*.
    * - C3
      - high
      - Synthesis folded the test-mode reset bypass into the reset gates, so ``hresetn`` was timed into ``clk`` registers at -1,135 ps and no case analysis could cut it.
      - The bypass is removed. The synchronous resets stay controllable through the scan chains.
-     - Top sign-off timing of the rebuilt top (``runs/top_rebuild.rst``): no path from ``hresetn`` misses.
+     - Top sign-off timing of the rebuilt top (*Top rebuilt on the current RTL*) shows no path from ``hresetn`` missing.

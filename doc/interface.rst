@@ -1,13 +1,12 @@
 getafe-trc interface
 ====================
 
-This note gives what is seen at the ports and registers of ``trc_top`` and
-``trc_lane``. The algorithm behind the values is in the specification
-(*getafe-trc specification*, section "Function"). Every number that a
-testbench needs is given here once.
+The engine is seen through the ports and registers of ``trc_top`` and
+``trc_lane``. ``NUM_LANES`` is the top's only parameter (5 to 8, 6 as built).
+Lane ``i`` owns swath columns ``512*i`` to ``512*i + 511``.
 
-``NUM_LANES`` is the top's only parameter (5 to 8, 6 as built). Lane ``i``
-owns swath columns ``512*i`` to ``512*i + 511``.
+The algorithm behind the values is in *getafe-trc specification*, section
+"Function". Every number that a testbench needs is given here once.
 
 Top ports
 ---------
@@ -52,7 +51,7 @@ and all AHB ports on the rising edge of ``hclk``.
      - in
      - lanes
      - ``clk``
-     - beat valid, bit ``i`` for lane ``i``; there is no ``tready``
+     - beat valid, bit ``i`` for lane ``i``, with no ``tready``
    * - ``s_axis_tlast``
      - in
      - lanes
@@ -87,7 +86,7 @@ and all AHB ports on the rising edge of ``hclk``.
      - in
      -
      - ``hclk``
-     - AHB-Lite slave inputs; ``hburst`` and ``hprot`` are not used
+     - AHB-Lite slave inputs (``hburst`` and ``hprot`` are not used)
    * - ``hrdata[31:0]``, ``hreadyout``, ``hresp``
      - out
      -
@@ -196,8 +195,8 @@ adds no cycle of latency.
    * - ``31:0``
      - records of the swath dropped in the lanes
 
-The records of one lane leave in the order in which that lane made them:
-line by line, and by word within a line. How the records of different lanes
+The records of one lane leave in the order in which that lane made them,
+line by line and by word within a line. How the records of different lanes
 of one swath interleave is free. Every record of a swath leaves before that
 swath's trailer, and no record of the next swath leaves before it.
 
@@ -211,7 +210,7 @@ window of 32 cycles.
 Every swath ends with exactly one trailer, clean swaths included, unless it
 was skipped as below. A swath whose first beat arrives while the trailers
 of two earlier swaths have not yet been queued in the merge is skipped by
-every lane: its beats are taken into the line stores as usual, but it makes
+every lane. Its beats are taken into the line stores as usual, but it makes
 no records, no drop count and no trailer, and ``STATUS.SWATH_SKIPPED`` is set.
 A trailer that is queued but not yet sent on ``m_axis`` does not count, so
 with ``m_axis_tready`` low a third swath is skipped only once the merge's
@@ -248,12 +247,12 @@ with the core out of reset).
      - ``GAIN``
      - RW
      - ``0x0000_0002``
-     - ``[1:0]`` loop gain ``2^-(GAIN+1)``; a write of 3 stores 2
+     - ``[1:0]`` loop gain ``2^-(GAIN+1)``, and a write of 3 stores 2
    * - ``0x00C``
      - ``INIT_SHIFT_T``
      - RW
      - 0
-     - ``[8:0]`` dx, ``[22:16]`` dy, two's complement in 1/64 pixel; a dx outside -192 to 191 is stored as the nearer limit
+     - ``[8:0]`` dx, ``[22:16]`` dy, two's complement in 1/64 pixel. A dx outside -192 to 191 is stored as the nearer limit.
    * - ``0x010``
      - ``INIT_SHIFT_R``
      - RW
@@ -273,7 +272,7 @@ with the core out of reset).
      - ``LANE_MASK``
      - RW
      - ``0x0000_00FF``
-     - ``[7:0]``: lanes that take table writes; bits at and above ``NUM_LANES`` read 0
+     - ``[7:0]`` lanes that take table writes, with bits at and above ``NUM_LANES`` reading 0
    * - ``0x020``
      - ``MIN_ENERGY``
      - RW
@@ -549,7 +548,7 @@ input and output is a register at the lane boundary, except ``clk``,
      - in
      - 4, 32
      - north
-     - shift broadcast: ``[8:0]`` T dx, ``[15:9]`` T dy, ``[24:16]`` R dx, ``[31:25]`` R dy; ``shift_valid`` bit per axis in that order
+     - shift broadcast: ``[8:0]`` T dx, ``[15:9]`` T dy, ``[24:16]`` R dx, ``[31:25]`` R dy, with a ``shift_valid`` bit per axis in that order
    * - ``grad_valid``, ``grad_data``
      - out
      - 1, 64
@@ -588,7 +587,7 @@ input and output is a register at the lane boundary, except ``clk``,
 
 The halo ports carry the line number ``n`` within the swath. A lane writes a
 neighbour's columns into the slot of their line and checks, when its window
-reads a slot, that the slot holds the line it needs; a mismatch on a side
+reads a slot, that the slot holds the line it needs. A mismatch on a side
 that has a neighbour raises ``stat_sync_error``. Lanes at the swath's ends
 see their outer halo inputs tied to 0 and make no check there.
 
@@ -616,6 +615,6 @@ applied to the line, as ``shift_data`` in ``[31:0]``.
      - largest flagged ``|e|``
      - records dropped in the swath, saturating at 65,535
 
-``flag_ready`` is a credit: the top keeps room for every record that reaches
+``flag_ready`` is a credit. The top keeps room for every record that reaches
 it up to 4 cycles after ``flag_ready`` falls. After sending its end-of-swath
 marker, a lane sends nothing more until ``flag_release``.

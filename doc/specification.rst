@@ -38,7 +38,7 @@ Sizes and rates
    * - SRAMs
      - 16 per lane: 12 ``fakeregfile_128x64``, 4 ``fakeram_256x64``
 
-The planned size was 36,000 cells per lane and 28,000 in the top. The sizes
+The first estimate was 36,000 cells per lane and 28,000 in the top. The sizes
 as synthesized, and the choice of ``NUM_LANES`` that follows from them, are
 recorded in the run records (``runs/``).
 
@@ -101,7 +101,7 @@ beat (``x = 4w``), the gradient sample is
 
 and the lane accumulates, per channel over the line, ``sum(gx*e)``,
 ``sum(gx*gx)``, ``sum(gy*e)`` and ``sum(gy*gy)`` as 48-bit two's complement
-values (they cannot overflow: 128 samples of at most ``2^34``).
+values, which 128 samples of at most ``2^34`` cannot overflow.
 
 Edge mask
 ~~~~~~~~~
@@ -172,8 +172,8 @@ shift of line ``c`` for each axis is
 The update of line ``c`` is added to the shift with which line ``c`` was
 measured, not to the current one, because two lines pass before it takes
 effect. The residual of one axis thus falls by the factor ``1 - gain`` every
-two lines. The gain is at most 1/2: with edges at 45 degrees, where
-``gx = gy`` at every sample, each axis alone sees twice its own error, and a
+two lines. The gain is at most 1/2, because with edges at 45 degrees, where
+``gx = gy`` at every sample, each axis alone sees twice its own error and a
 gain of 1 would ring.
 
 With a quantized shift, a residual below ``1/(2*gain)`` steps of 1/64 pixel
@@ -223,15 +223,15 @@ Top
   own lane's words to the passing stream, one register per hop.
 - **Drift loop** at the centre, with four iterative dividers, and the shift
   broadcast back along the strip with one register slice per hop.
-  Budget from the last lane's message at its port: 16 cycles of reduction,
-  at most 24 of division, 2 of update, 8 of broadcast, 50 of the 64 allowed.
+  From the last lane's message at its port, the loop takes 16 cycles of
+  reduction, at most 24 of division, 2 of update and 8 of broadcast, which is
+  50 of the 64 allowed.
 - **Defect merge.** Each hop holds a small skid queue and inserts its own
   lane's records round-robin with the passing stream. At the centre a
   32-entry queue feeds ``m_axis`` through a register slice with one skid
   entry, so ``m_axis_tready`` reaches only register enables. When every
-  lane's marker has passed, the
-  centre queues the trailer and sends ``flag_release`` to every lane through
-  registers of equal depth.
+  lane's marker has passed, the centre queues the trailer and sends
+  ``flag_release`` to every lane through registers of equal depth.
 - **Registers.** The AHB-Lite slave on ``hclk`` forwards each access to the
   register block in the core domain by a four-phase handshake with held
   address and data. The registers sit beside the slave and are cleared only
@@ -276,9 +276,9 @@ The lanes stand in one row along the south edge with 6 um plain channels
 between them, which hold only the halo wires and the power grid. The top
 strip runs 16 um high along the whole north edge, with the AHB block at its
 west end and the drift loop, the defect merge and the clock entry at its
-middle. The plan's 12 um strip overflowed global routing (run record
-``runs/top_groute_strip.rst``): about 710 signal nets and 154 clock nets
-cross the strip's middle, against about 710 horizontal tracks at 12 um.
+middle. The first 12 um strip overflowed global routing, because about 710
+signal nets and 154 clock nets cross the strip's middle against about 710
+horizontal tracks at 12 um (run record *Top global route and strip height*).
 
 The lane's core area follows from its synthesized cells and the macros at 66%
 utilization. Every flop is counted at the size of its scan flop, and 10% is
@@ -287,26 +287,26 @@ added for the clock tree and for repair and hold buffers:
 ``core = (1.1 x cells + 6,180 um2 of macros) / 0.66``
 
 With six lanes the first synthesis gives 8,480 um2 of cells and a core of
-23,500 um2. The plan's 124 x 153 um lane was sized for eight lanes. With
-fewer lanes the lane is made wider and shorter, so that the die, with its
+23,500 um2. The first lane outline of 124 x 153 um was sized for eight lanes.
+With fewer lanes the lane is made wider and shorter, so that the die, with its
 channels, strip and margins, stays near 6:1. The floorplan script solves for
 that shape from ``NUM_LANES``, which gives a lane of 160.7 x 150.4 um at six
-lanes (run records ``runs/lane_floorplan_six.rst`` and
-``runs/synthesis_lane_count.rst``). That outline was derived for a 12 um
-strip. With the 16 um strip the die is 1,000.3 x 170.4 um (5.87:1).
+lanes (run records *Lane floorplan for six lanes* and *First synthesis and the
+lane count*). That outline was derived for a 12 um strip. With the 16 um strip
+the die is 1,000.3 x 170.4 um (5.87:1).
 
 Inside a lane, the twelve line stores sit in the south half in two rows of
-six, T in the lower row and R above it, as facing pairs (mirrored and plain) with a 4 um pin channel
-in each pair, so the stream's 256 bits climb only a short way from the south
-pins. The floorplan script tells T from R by tracing each store's write data
-back to the stream bits. The four lookup macros sit in the north half as two
-facing pairs, beside the compare and compactor and close to the north pins.
-The datapath fills the band between them. M5 and M6 cross the macros, which
-block M1 to M4 only.
+six, T in the lower row and R above it, as facing pairs (mirrored and plain)
+with a 4 um pin channel in each pair, so the stream's 256 bits climb only a
+short way from the south pins. The floorplan script tells T from R by tracing
+each store's write data back to the stream bits. The four lookup macros sit in
+the north half as two facing pairs, beside the compare and compactor and close
+to the north pins. The datapath fills the band between them. M5 and M6 cross
+the macros, which block M1 to M4 only.
 
-Ports: the stream and the lane scan chains on the south edge, the halo ports
-on the west and east edges, everything else on the north edge with ``clk`` at
-its middle.
+The stream and the lane scan chains have their pins on the south edge and
+the halo ports on the west and east edges. All other pins are on the north
+edge, with ``clk`` at its middle.
 
 The strip's horizontal routing has M2, M4 and M6 only. The RTL's chains along
 it (sum hops, record hops, shift and table broadcasts, control) count about
@@ -330,8 +330,8 @@ Clock tree
 
 ``clk`` enters at the middle of the north edge. The top's trunk is a
 one-dimensional H-tree generated from ``NUM_LANES`` over the next power of two
-of lane slots: with six lanes, eight slots at pitch ``p`` = 166.7 um, and
-branches at 2p, p and p/2 reach every lane's clock pin over 3.5p of wire.
+of lane slots. With six lanes there are eight slots at pitch ``p`` = 166.7 um,
+and branches at 2p, p and p/2 reach every lane's clock pin over 3.5p of wire.
 Shorter legs are padded. Trunk buffers are placed by script, and the trunk
 nets run on M6 and M7 at twice the spacing (M6 allows no double width). The
 top's own registers hang on taps of the same trunk, delayed to the mean
@@ -356,35 +356,66 @@ latency of the lanes' registers.
      - under 7% of standard-cell area, each level and in all
 
 Every latency is an arrival at SS with the 5% late derate, as the flat run
-measures it. The routed lane's registers and SRAM clock pins lie 195.5 to
-247.8 ps after its clock pin in every one of the six instances, so the lane
-budget stands at 190 to 250 ps, and a lane rebuilt later must land inside
-it. SRAM clock pins hang on the register tree, not on a separate
-macro tree, about 25 ps ahead of the register leaves, which covers most of the
-macros' 50 ps input hold without buffers.
+measures it. The lane budget stands at 190 to 250 ps for the mean arrival
+at the lane's registers, and a rebuilt lane must land inside it. In the
+closing build the lane's registers and SRAM clock pins lie 190.9 to 231.4 ps
+after its clock pin, with a register mean of 218.8 to 220.9 ps, in every one
+of the six instances. SRAM clock pins hang on the register tree, not on a
+separate macro tree, about 25 ps ahead of the register leaves, which covers
+most of the macros' 50 ps input hold without buffers.
 
 Port budgets
 ------------
 
 Every lane port is a register at the lane boundary on both sides, so each
-port path is shared between two partitions and the wire between them. Of the
-694 ps left after the setup uncertainty:
+port path is shared between two partitions and the wire between them. The
+first budgets split the 694 ps left after the setup uncertainty by the wire
+between the two registers. Once the flat run measured what the top really
+takes at each lane pin, the lane budgets were set from those arrivals, with
+at least 20 ps added wherever the lane can carry it, so that a rebuilt top
+cannot break the flat timing. Budgets count from the mean clock arrival at
+the registers behind the ports, and are written in ``constraints/trc_lane.sdc``.
 
-- halo ports: the 6 um channel takes about 30 ps, and each lane keeps
-  332 ps, so a port sees 362 ps outside;
-- north ports: the top's hop or broadcast register is at most half a lane
-  pitch along the strip, about 50 ps of wire, and each side keeps 322 ps, so
-  a port sees 372 ps outside;
-- south ports: the top's 320 ps stream budget plus its port buffer and the
-  few um from the die edge, 350 ps outside.
+.. list-table::
+   :header-rows: 1
 
-Budgets count from the mean clock arrival at the registers behind the ports.
+   * - port group
+     - outside, setup (ps)
+     - outside, hold (ps)
+     - how it was set
+   * - south: ``s_axis_*``, ``scan_in``
+     - 390
+     - -15
+     - flat arrivals 364 ps and 7 ps, through the top's port buffer
+   * - ``scan_out``
+     - 350
+     - -35
+     - shift-mode data only, since more hold margin costs the top's
+       func-mode ``scan_out`` budget
+   * - halo outputs ``west_out_*``, ``east_out_*``
+     - 385
+     - -40
+     - flat arrivals 360 ps and -15 ps
+   * - halo inputs ``west_in_*``, ``east_in_*``
+     - 362
+     - 0
+     - flat arrivals within 245 ps and from 37 ps
+   * - north inputs ``rst``, ``shift_*``, ``flag_ready``, ``flag_release``,
+       ``lut_*``, ``cfg_*``
+     - 420
+     - 0
+     - broadcast registers in the strip above the lane pins
+   * - north outputs ``grad_*``, ``flag_*``, ``stat_*``
+     - 372
+     - 0
+     - the first split, because the top's gradient hops add the sums in
+       the cycle that they arrive and take more than the lane can give
+
 The south ports have no register at the top, and the top's registers, which
-time them, reach their mean arrival later at FF than the lanes do. The lane
-therefore keeps hold margin on them: the stream and scan inputs take a
-minimum input delay of -40 ps and the scan outputs a minimum output delay of
--35 ps. Both figures come from the routed tops (see the run record of the
-south port budgets).
+time them, reach their mean arrival later at FF than the lanes do. The
+margins that the closing build leaves at every lane pin, and the groups that
+stay short of 20 ps, are in the run record *Flat timing and clocks of the
+closing build*.
 
 RTL freeze
 ----------

@@ -125,7 +125,7 @@ Equivalence of the top
 The top's final netlist gave the equivalence checker no answer (exit 2 after
 8.6 minutes), with the trunk's 111 clock-gate copies named as registers
 without a partner. Before the proof, each copy is now merged back into its
-original in a copy of the netlist: its gated clock net joins the original's
+original in a copy of the netlist. Its gated clock net joins the original's
 and the copy is dropped. The merge traces each copy's clock, enable and test
 enable back through buffers and inverters and fails where one comes from
 another source than the original's, since only then are the two gates

@@ -11,7 +11,7 @@ Tree latency
 ------------
 
 A first tree with LVT buffers reached 260 to 282 ps in the builder's own
-count and 296 ps derated. The gated branches set the latency: each clock gate
+count and 296 ps derated. The gated branches set the latency, because each clock gate
 (``ICGx1_ASAP7_75t_R``, 37 ps at 2.4 fF) sat about 150 ps down the tree, with
 two levels of its own behind it, and the free branches were padded to match::
 

@@ -41,8 +41,8 @@ threads):
    ECO run time 17 s
 
 The 26 markers (11 metal spacing, 8 end of line, 5 shorts, 2 end-of-line
-keep-out) took eight obstructions and nine nets in one round; 73 nets have
-changed wires, the rest being neighbours that the router moved.
+keep-out) took eight obstructions and nine nets in one round. In all, 73
+nets have changed wires, the rest being neighbours that the router moved.
 
 South input hold
 ----------------

@@ -39,7 +39,7 @@ which is a quadratic in ``w``. From the log of the floorplan::
      - about 1,045 x 170
      - 998.2 x 166.4
 
-The macros keep the plan's arrangement. The twelve line stores stand in the
+The macros keep the arrangement of the first floorplan. The twelve line stores stand in the
 south half in two rows of six, T above the stream band and R above T, as
 facing pairs with a 4 um pin channel. The four lookup banks stand in the
 north half as two facing pairs under the band of north port registers.

@@ -37,8 +37,8 @@ change this:
 * both pin edges of a pair at the same phase to the M5 tracks (kept, since
   it costs nothing);
 * the plain macro one M4 track (48 nm) higher, so that facing pins use
-  different tracks (taken out again: the markers stayed, and the macro rows
-  no longer lined up).
+  different tracks (taken out again, because the markers stayed and the
+  macro rows no longer lined up).
 
 What helps is to route the named nets again from scratch. The route stage
 now takes out the wires of every net that the router's report names and

@@ -113,7 +113,7 @@ that met logic with no buffer between.
 Lane budget
 -----------
 
-We fix the lane's clock budget from this lane: every flop and macro clock
+We fix the lane's clock budget from this lane. Every flop and macro clock
 pin is reached between 190 and 250 ps from the lane clock pin, late at SS
 with the derate. This lane measures 204.7 to 249.5 ps, with the registers at
 a mean of 235.4 ps. The top balances its trunk to the lane pins and hangs its

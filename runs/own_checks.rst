@@ -2,7 +2,7 @@ The project's own checks on the first routed build
 ==================================================
 
 The checks that the sign-off command does not make were run once on the
-first routed lane and the first routed top (the build of ``runs/top_route.rst``,
+first routed lane and the first routed top (the build of the run record *Routed top*,
 before the test-mode reset bypass was removed from the RTL). Each was also
 seen to fail on a bad input, as listed.
 

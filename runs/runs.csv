@@ -53,3 +53,18 @@ lane_v8,lane,final,2.5,0.0,9.5,0,0,9634.3,67.3,"kept; south inputs -40 ps and sc
 signoff_lane_v8,lane,signoff,4.8,0.0,8.6,0,0,9452.6,67.3,"SIGNOFF PASS, 28 checks; IR 0.81%; 164.9 mW"
 signoff_top_v10,top,signoff,-3.9,-4.3,4.0,0,0,6534.2,,"SIGNOFF OPEN after the configuration fixes, 25 checks pass; IR 5.96% and 6.19% with each lane loaded at one node (open, tool); one scan-enable slew and port buffers open; 1001.4 mW"
 ci_clean_clone,both,final,1.5,,3.7,0,0,,,"CI from a clean clone at four threads in 19.9 minutes; same final slacks as the eight-thread build; gates without findings; both levels equal"
+lane_v10,lane,final,5.20,0.0,9.50,0,0,9646.2,67.4,"lane_index and test_mode gone; east halo pins at the height of the facing west pins; hold buffers 3.67%"
+lane_v11,lane,final,2.89,0.0,9.45,0,0,9682.0,67.5,"port budgets from the flat run, scan outputs at -55 ps; ECO setup repair on the extracted wires (2 cells)"
+lane_v12,lane,final,5.19,0.0,9.53,0,0,9719.6,67.7,"scan outputs back at -35 ps; sign-off: 7 pins over the slew limit and one port without a buffer"
+lane_v13,lane,final,3.50,0.0,8.18,0,0,9653.3,67.4,"kept; port buffers kept from repair, slew repair in the ECO; registers 210.4 to 233.3 ps; hold buffers 4.13%"
+top_v11,top,final,-51.4,,8.2,0,0,6717.4,,"port buffers and four rows under the lanes; the stream inputs through the port buffer; hop registers up to 613 um from their lane"
+top_v12,top,final,-38.8,,,0,0,6744.9,,"lane port registers held over their lane pins (1,331)"
+top_v13,top,final,-68.0,,-0.6,0,0,6693.5,,"with the inverters behind QN (2,160 cells); lane scan outputs at -55 ps broke the top's scan_out ports; halo nets buffered in the strip"
+top_v14,top,final,2.8,,5.2,0,0,6652.6,,"halo nets kept from repair; lane clock pins 309.9 to 311.0 ps; own IR 2.03% and 2.01% with M8 and M9 widened"
+top_v15,top,final,3.4,,7.8,0,0,6738.5,,"bump array 4 um north, M8 offset; own IR 1.85% and 2.004%; sign-off hold -2.9 ps on the stream into lane 1"
+exp_m7,top,final,-4.3,,-7.4,0,0,6643.0,,"four threads; M7 straps on 7.2 um; own IR 1.25% and 1.27%; lane clock pins 333.3 to 357.8 ps, spread 24.4 ps; not kept"
+top_v16,top,final,-31.6,,7.8,0,0,6745.3,,"M7 straps on 9.6 um, on lane_v13; own IR 1.68% and 1.57%; drift-loop divider"
+top_v16b,top,final,1.0,,4.4,0,0,6746.3,,"ECO may change a flop's threshold; sign-off setup -9.1 ps on the table-write pipe of lane 5"
+top_v16c,top,final,7.9,,4.2,0,0,6747.1,,"kept; ECO setup margin 15 ps; lane clock pins 310.1 to 312.5 ps; hold buffers 4.84%; sign-off setup -8.5 ps"
+top_v17,top,final,1.8,,6.0,0,0,6728.8,,"pipe stages held between head and lane before placement; lane clock pins 313.7 to 339.5 ps, spread 25.8 ps; not kept"
+top_v18,top,final,6.0,,-0.6,0,0,6633.7,,"pipe stages moved after placement; lane clock pins spread 24.5 ps; not kept"

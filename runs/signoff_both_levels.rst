@@ -102,7 +102,7 @@ instance's netlist and SPEF, one corner a session:
    FLAT TIMING PASS FF
 
 Every lane instance meets the skew and the lane budget. The flat run lists
-700 drivers without parasitics; all are outputs of full and half adders in
+700 drivers without parasitics. All are outputs of full and half adders in
 the lanes and the top (``CON``, ``SN``) that drive nothing. The one setup
 miss runs from the ``m_axis_tready`` port, which takes 285 ps outside, into
 the merge centre's FIFO count, 4 to 9 ps short depending on whether the lanes

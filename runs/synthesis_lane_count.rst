@@ -2,7 +2,7 @@ First synthesis and the lane count
 ==================================
 
 The first synthesis of the lane and the top, at full size, gave far more
-cells than the plan's estimate of 36,000 cells a lane and 28,000 in the top.
+cells than the first estimate of 36,000 cells a lane and 28,000 in the top.
 The lane count was then chosen so that the whole engine comes nearest the
 316,000 cells that the die was sized for.
 

@@ -52,7 +52,7 @@ lanes, where the router parks detours on layers with no tracks. At
 placement, 710 signal nets cross the middle of the strip, and the tree added
 154 clock nets there before the gate copies. A 12 um strip offers about 710
 horizontal tracks at that cut (M2 after its rails, M4 and M6), so the
-placed netlist already fills it. The plan's bound of 400 wires at any cut is
+placed netlist already fills it. The first floorplan's bound of 400 wires at any cut is
 not met by the top's RTL, chiefly by the pad registers of the hops
 (``g_hop.g_pad``, 114 nets), the merge hops (88) and the logic between them.
 
@@ -118,8 +118,9 @@ since a buffer could stand only in the strip, 150 um away.
 What failed or went unchecked
 -----------------------------
 
-* The 16 um strip breaks the plan's 12 um strip and the floorplan check's
-  bound of 11.9 to 12.5 um. Either the plan and the check follow, or the top's
+* The 16 um strip breaks the first floorplan's 12 um strip and the
+  floorplan check's bound of 11.9 to 12.5 um. Either the specification and
+  the check follow, or the top's
   RTL must bring the wires along the strip under 400 at any cut.
 * A run on views without the lane's wires ended at 7.76% hold buffers and is
   not kept.

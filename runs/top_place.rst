@@ -147,7 +147,7 @@ What was not checked
 --------------------
 
 * No routing, extraction or IR drop was run. The grid was not analysed.
-* The lane's halo pins do not face each other exactly: the 820 nets across
+* The lane's halo pins do not face each other exactly. The 820 nets across
   the channels jog up to 17.4 um (median 6.7 um) along them.
 * The whole sign-off run will time the folded bypass path and its
   ``crossings`` check will see it, until the bypass becomes a kept cell.

@@ -84,7 +84,7 @@ Diagnosis
   FF the top's tree runs relatively faster than the lane's, so these miss by
   up to 43 ps. A hold margin on the lane's south inputs, or a top tree that
   keeps its ratio to the lane's across corners, would close them.
-* The scan enable tree is too weak after the clock gate copies: 100 ``SE``
+* The scan enable tree is too weak after the clock gate copies, and 100 ``SE``
   pins see 353 ps of slew. ``scan_en`` needs a buffer tree of its own.
 * Ports without a buffer are the 1,608 stream and lane scan ports, which have
   no rows near the south edge, and the AHB and defect ports.

@@ -87,7 +87,7 @@ Repair buffers them. The hold miss left at FF is on stream ports, which run
 straight into the lanes.
 
 An earlier pass of this run read views that the top's script had written
-from a snapshot of the lane, and those carried no lane wires: the extraction
+from a snapshot of the lane, and those carried no lane wires, because the extraction
 was made but never handed to the timer. Its lane latency (124.0 ps) was too
 short, and its figures are not kept. The script now extracts for timing.
 

@@ -84,7 +84,7 @@ The committed flow met both lane-pin budgets (spread 3.1 ps, latest
 taps load the leg nets with more wire, and the legs of lanes 0 and 3 then
 routed about 50 ps slower than their global routes. A trunk that keeps the
 leg nets free of taps and still times each gate on its own would keep both
-gains; it was not tried.
+gains. It was not tried.
 
 Delay chains for the gates alone
 --------------------------------
