@@ -68,3 +68,5 @@ top_v16b,top,final,1.0,,4.4,0,0,6746.3,,"ECO may change a flop's threshold; sign
 top_v16c,top,final,7.9,,4.2,0,0,6747.1,,"kept; ECO setup margin 15 ps; lane clock pins 310.1 to 312.5 ps; hold buffers 4.84%; sign-off setup -8.5 ps"
 top_v17,top,final,1.8,,6.0,0,0,6728.8,,"pipe stages held between head and lane before placement; lane clock pins 313.7 to 339.5 ps, spread 25.8 ps; not kept"
 top_v18,top,final,6.0,,-0.6,0,0,6633.7,,"pipe stages moved after placement; lane clock pins spread 24.5 ps; not kept"
+signoff_lane_v13,lane,signoff,3.9,0.0,8.2,0,0,9471.6,67.4,"SIGNOFF PASS, 28 checks; IR 0.73%; 164.2 mW; recorded"
+signoff_top_v16c,top,signoff,-8.5,-163.2,4.1,0,0,6704.7,,"SIGNOFF OPEN, 27 checks pass; setup on the table-write pipe of lane 5; IR 4.95% and 5.19% with each lane at one node (tool); 997.9 mW; recorded"
