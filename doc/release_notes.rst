@@ -2,9 +2,29 @@ getafe-trc release 1.0
 ======================
 
 Release 1.0 hands getafe-trc to chip integration from one build: the lane
-``lane_v13`` and the top ``top_v16c``, rebuilt by ``make signoff`` from a
-clean checkout of the release commit. It is not signed off: the lane passes
-the sign-off command, and the top ends OPEN on the items listed below.
+``lane_v13`` and the top ``top_v16c``, rebuilt from a clean checkout of the
+release commit ``eee07db``. It is not signed off: the lane passes the
+sign-off command, also with the release bars, and the top ends OPEN on the
+items listed below, so it cannot pass the release bars.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run on the clean checkout of ``eee07db``
+     - result
+   * - ``make signoff``, lane
+     - SIGNOFF PASS, 28 checks
+   * - ``make signoff``, top
+     - SIGNOFF OPEN, 27 checks pass; ir and slack open
+   * - ``make signoff``, own checks
+     - pass; flat timing open on three port-margin rows
+   * - ``signoff run signoff/trc_lane.toml --release``
+     - SIGNOFF PASS
+   * - ``signoff run signoff/trc_top.toml --release``
+     - FAIL on slack, the open setup miss; the run had not ended when
+       these notes were written
+
+The run record *Sign-off of the closing build* holds the report lines.
 
 What is handed over
 -------------------

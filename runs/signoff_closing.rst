@@ -87,3 +87,38 @@ Own checks
 The top's scan shift follows the port buffers into the lanes. The flat
 timing is open only on the lane port budget margins listed in
 ``signoff/pending`` (run record of the flat timing of the closing build).
+
+Clean checkout and release
+--------------------------
+
+The commit ``eee07db`` was cloned into a fresh folder, whose build folder
+held a rebuild of both levels from that checkout's flow at eight threads.
+The rebuilt top's routed DEF is byte for byte the one signed off above, and
+every stage's final figures are the same. ``make signoff`` there, with the
+lock folder out of reach, so that the lock check had nothing to compare
+(the record runs above compared it and passed):
+
+.. code-block:: text
+
+   SIGNOFF PASS trc_lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF OPEN trc_top (not signed off): 27 passed; open: ir, slack; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Both record checks passed (17 of 17 figures within 2%). The own checks that
+``make signoff`` runs after them gave the same lines as on the in-tree build:
+both scan shifts, the four-state reset run and both equivalence checks pass,
+the flat timing is open only under its three port-margin rows, and the
+figures pass. Then on the same build:
+
+.. code-block:: text
+
+   signoff run signoff/trc_lane.toml --release -j 6
+   SIGNOFF PASS trc_lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The top's release run had failed its slack check, as an open item must
+under the release bars, and was still running its layout checks when this
+record was written:
+
+.. code-block:: text
+
+   signoff run signoff/trc_top.toml --release -j 8
+   FAIL  slack        35 of 36 items passed, 174 s
