@@ -3,13 +3,8 @@ source flow/top/corners.tcl
 read_db $top_dir/6_route.odb
 set trunk_stage eco
 source flow/top/trunk_layers.tcl
-set ::clock_tree_built 1
-read_sdc constraints/trc_top.sdc
-set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set block [ord::get_db_block]
-source flow/top/clock_report.tcl
-source flow/top/trunk_legs.tcl
 
 # EXTRACTED ARRIVALS
 # The legs were padded on global-route estimates, which the routed wires
@@ -20,6 +15,16 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $top_dir/6_eco_before.spef
 read_spef -corner slow $top_dir/6_eco_before.spef
 read_spef -corner fast $top_dir/6_eco_before.spef
+
+# CONSTRAINTS
+# Read after the SPEF, so that the port budgets count from the register
+# nearest the extracted mean arrival, as sign-off takes it. Read before it,
+# they counted from a register 13 ps ahead of that mean.
+set ::clock_tree_built 1
+read_sdc constraints/trc_top.sdc
+set_propagated_clock [all_clocks]
+source flow/top/clock_report.tcl
+source flow/top/trunk_legs.tcl
 report_top_clock ECO extracted
 
 # LEAF CHOICE
@@ -54,7 +59,58 @@ foreach lane [lsort -integer [dict keys $lanes]] {
   puts [format "ECO leg %d: leaf %s, %.1f ps against %.1f ps" $lane [$best getName] [lane_arrival $lane] $target]
 }
 report_top_clock ECO padded
-report_slacks ECO padded
+
+# TAP DELAYS
+# The taps were delayed on placement estimates, and the routed register trees
+# spread their means by 40 ps, which a table-write stage from the west taps
+# to the east ones could not absorb. Each tap comes back within 8 ps of the
+# target, half a delay buffer: a late tap loses the last buffers of its
+# chain, an early one gains buffers beside it.
+set target [tap_target]
+foreach tap_inst [lsort -dictionary [lmap inst [$block getInsts] {
+    expr {[regexp {^clock_(tap|gate_tap)_\d+$} [$inst getName]] ? $inst : [continue]} }]] {
+  set registers [tap_registers [[$tap_inst findITerm Y] getNet]]
+  if {![llength $registers]} continue
+  set tap_input [$tap_inst findITerm A]
+  set before [mean_arrival $registers]
+  $tap_inst setDoNotTouch 0
+  set removed 0
+  while {[mean_arrival $registers] > $target + 8.0} {
+    set delay [net_driver [$tap_input getNet]]
+    if {$delay eq "" || ![string match clock_*_delay* [$delay getName]]} break
+    set delayed [$tap_input getNet]
+    set chain_net [[$delay findITerm A] getNet]
+    $delay setDoNotTouch 0
+    $tap_input disconnect
+    $tap_input connect $chain_net
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $delayed
+    incr removed
+  }
+  set tap [regsub {^clock_} [$tap_inst getName] {}]
+  set added 0
+  while {[mean_arrival $registers] < $target - 8.0 && $added < 4} {
+    lassign [$tap_inst getLocation] x y
+    set dbu [$block getDbUnitsPerMicron]
+    insert_buffer -load_pins [list [sta::db_to_sta_pin $tap_input]] -buffer_cell BUFx2_ASAP7_75t_SL \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name clock_${tap}_eco_delay -net_name clock_${tap}_eco_delayed
+    incr added
+  }
+  $tap_inst setDoNotTouch 1
+  if {$removed || $added} {
+    lappend swapped $tap_inst
+    foreach inst [get_cells -quiet clock_${tap}_eco_delay*] {
+      set delay [sta::sta_to_db_inst $inst]
+      $delay setDoNotTouch 1
+      lappend swapped $delay
+    }
+  }
+  puts [format "ECO tap %s: %d registers, %d delay buffers out, %d in, mean %.1f ps to %.1f ps against %.1f ps" \
+    $tap [llength $registers] $removed $added $before [mean_arrival $registers] $target]
+}
+report_top_clock ECO taps
+report_slacks ECO taps
 
 # TIMING REPAIR
 # The last misses on the extracted wires are mended by hold buffers and by

@@ -2,9 +2,6 @@ set top_dir $::env(TOP_DIR)
 source flow/top/corners.tcl
 source flow/top/clock_report.tcl
 read_db $top_dir/$::env(TOP_ROUTED).odb
-set ::clock_tree_built 1
-read_sdc constraints/trc_top.sdc
-set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 
 # FILL
@@ -37,6 +34,13 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $top_dir/6_final.spef
 read_spef -corner slow $top_dir/6_final.spef
 read_spef -corner fast $top_dir/6_final.spef
+
+# CONSTRAINTS
+# Read after the SPEF, so that the port budgets count from the register
+# nearest the extracted mean arrival, as sign-off takes it.
+set ::clock_tree_built 1
+read_sdc constraints/trc_top.sdc
+set_propagated_clock [all_clocks]
 
 # TIMING
 report_slacks FINAL extracted
