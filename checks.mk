@@ -1,6 +1,4 @@
 # PROJECT CHECKS
-# Checks that the sign-off command does not make. Each reads what the flow has
-# built and fails when an input is missing.
 include tools/equivalence.mk
 
 CHECKS_DIR := build/checks

@@ -1,8 +1,4 @@
 # CONTINUOUS INTEGRATION
-# The sign-off command's function checks, then the flow at full size through
-# detailed routing and the final stage at both levels, the routed gate of each
-# level, the equivalence of each level's last netlist with the RTL, and the
-# early checks on the placed databases.
 SIGNOFF_JOBS := 8
 
 .PHONY: ci ci-model ci-function ci-flow ci-gate ci-gate-lane ci-gate-top ci-equiv ci-early ci-floorplan

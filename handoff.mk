@@ -1,7 +1,6 @@
 # HAND-OFF VIEWS
-# Gathers what chip integration takes from the last build of each level,
-# with a manifest. Nothing is built here, so both levels, the lane's views and
-# both GDS files must be made first (make signoff, or the level targets).
+# Nothing is built here: both levels, the lane's views and both GDS files
+# must be made first.
 HANDOFF_DIR := build/handoff
 HANDOFF_LANE_DIR = $(LANE_DIR)
 HANDOFF_TOP_DIR = $(TOP_DIR)

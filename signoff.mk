@@ -1,7 +1,6 @@
 # SIGN-OFF
-# Rebuilds every level to GDS, runs the sign-off command on the lane and then
-# on the top, and then the project's own checks. One sign-off run at a time,
-# since a whole run of a level takes most of the machine's memory.
+# One sign-off run at a time, since a whole run of a level takes most of the
+# machine's memory. The top takes each lane's power from the lane's run.
 .PHONY: signoff signoff-lane signoff-top
 
 signoff: signoff-lane signoff-top checks

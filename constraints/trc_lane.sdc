@@ -40,35 +40,22 @@ if {![info exists ::timing_model]} {
 set_load 5 [all_outputs]
 
 # PORT BUDGETS
-# Every data port is a register at the lane boundary on both sides, so each
-# port path is shared between two partitions and the wire between them. The
-# budgets give the time outside the lane against its own reference register,
-# taken from the flat run's worst arrivals at the pins of all six instances
-# with at least 20 ps added where the lane can carry it, so that a rebuilt
-# top cannot break the flat timing:
-#   south : stream and scan inputs cross the top's port buffer from the die
-#           edge, 364 ps and 7 ps at the worst pins, so 390 ps and -15 ps.
-#   scan  : the scan outputs leave through the top's port buffers and hold
-#           -34 ps at the worst pin. They keep -35 ps, since the hold buffers
-#           for 20 ps more at FF took 90 ps at SS and the top's scan_out
-#           ports then missed their 350 ps in func mode. They carry data in
-#           shift mode only, where 350 ps is loose against 10 ns.
-#   halo  : the neighbour's port register across a 6 um channel. Outputs
-#           360 ps and -15 ps, so 385 ps and -40 ps. Inputs arrive within
-#           245 ps and no earlier than 37 ps, well inside 362 ps and 0 ps.
-#   north : hop and broadcast registers in the strip above the lane pins.
-#           Inputs get 420 ps and 0 ps. Outputs keep 372 ps and 0 ps: the
-#           top's gradient hops add the sums in the cycle that they arrive,
-#           and took 544 ps and -25 ps, which the lane cannot give.
+# A budget is the time outside the lane against its mean register arrival,
+# taken from the flat run's worst arrivals at all six instances with 20 ps
+# to spare wherever the lane can carry it.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+# Stream and scan inputs, through the top's port buffers
 set south_inputs [get_ports {s_axis_* scan_in*}]
 set_input_delay {*}$outside -max 390 $south_inputs
 set_input_delay {*}$outside -min -15 $south_inputs
+# Scan outputs hold -35 ps only: 20 ps more at FF took 90 ps at SS, which
+# broke the top's func-mode scan_out budget.
 set_output_delay {*}$outside -max 350 [get_ports scan_out*]
 set_output_delay {*}$outside -min -35 [get_ports scan_out*]
 
+# Halo, from and to the neighbour's port register across the channel
 set halo_inputs [get_ports {west_in_* east_in_*}]
 set halo_outputs [get_ports {west_out_* east_out_*}]
 set_input_delay {*}$outside -max 362 $halo_inputs
@@ -76,6 +63,9 @@ set_input_delay {*}$outside -min 0 $halo_inputs
 set_output_delay {*}$outside -max 385 $halo_outputs
 set_output_delay {*}$outside -min -40 $halo_outputs
 
+# Hop and broadcast registers in the strip above the north pins
+# The outputs keep 372 ps and 0 ps without the 20 ps, because the top's
+# gradient hops add the sums in the cycle that they arrive.
 set north_inputs [get_ports {rst shift_* flag_ready flag_release lut_* cfg_*}]
 set north_outputs [get_ports {grad_* flag_valid flag_data* stat_*}]
 set_input_delay {*}$outside -max 420 $north_inputs

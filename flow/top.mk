@@ -1,7 +1,4 @@
 # TOP LAYOUT
-# The lanes are read through the routed lane's own views, one Liberty file a
-# corner and its abstract. Their mean register latency, which the top's
-# registers are aimed at, is measured here on the routed lane.
 TOP_FLOW := flow/top
 LANE_VIEWS := $(LANE_DIR)/views
 LANE_CLOCK_VIEWS := $(LANE_VIEWS)

@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Hold the placed lane or top and the flow's settings to the floorplan and scan targets."""
-
 import argparse
 import glob
 import os
@@ -632,7 +630,7 @@ def check_threshold_share(design, report):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Hold the placed lane or top and the flow's settings to the floorplan and scan targets.")
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--chains", required=True)
     parser.add_argument("--flow", required=True)

@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Hold the routed gate's findings to the open items of the pending list."""
-
 import argparse
 import fnmatch
 import re
@@ -28,7 +26,7 @@ def covers(row, key):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Hold the routed gate's findings to the open items of the pending list.")
     parser.add_argument("--pending", required=True)
     parser.add_argument("logs", nargs="+", help="one gate log for each mode")
     arguments = parser.parse_args()

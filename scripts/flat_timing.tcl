@@ -100,9 +100,12 @@ read_verilog [dict get $inputs LANE_NETLIST]
 read_verilog [dict get $inputs TOP_NETLIST]
 link_design trc_top
 
-proc lane_index {name} { regexp {u_lane_(\d+)$} $name -> index; return $index }
-set lanes [lsort -command {apply {{a b} { expr {[lane_index $a] - [lane_index $b]} }}} \
-  [lmap cell [get_cells -filter "ref_name == trc_lane" *] { get_full_name $cell }]]
+set lanes {}
+foreach cell [get_cells -filter "ref_name == trc_lane" *] {
+  regexp {u_lane_(\d+)$} [get_full_name $cell] -> index
+  lappend lanes [list $index [get_full_name $cell]]
+}
+set lanes [lmap entry [lsort -integer -index 0 $lanes] { lindex $entry 1 }]
 if {[llength $lanes] != $lane_count} { error "the top netlist places [llength $lanes] trc_lane, not $lane_count" }
 read_spef [dict get $inputs TOP_SPEF]
 foreach lane $lanes {
@@ -352,12 +355,8 @@ foreach lane $lanes {
 }
 
 # PORT MARGINS
-# What the flat run presents at each lane pin, in the terms of the lane's
-# budgets, judged at SS for setup and at FF for hold. A hierarchical pin
-# carries the arrival and slack of the cell that drives it, so the wire
-# from that cell to the pin counts on the far side.
-# The clock pin, scan_en and the tied lane_edge are in no group. Every pin
-# that no group holds must be the clock pin or carry no data arrival.
+# A hierarchical pin carries the arrival of the cell that drives it, so the
+# wire from that cell to the pin counts on the far side.
 set margin_limit 20
 set period [get_property [get_clocks clk] period]
 if {![string is double -strict $period]} { error "no period on clk" }

@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Merge the clock trunk's clock-gate copies back into their original gates, in a copy of a netlist."""
-
 import argparse
 import glob
 import gzip
@@ -182,7 +180,7 @@ def gate_names(path):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Merge the clock trunk's clock-gate copies back into their original gates, in a copy of a netlist.")
     parser.add_argument("--netlist", required=True, help="routed netlist")
     parser.add_argument("--synth", required=True, help="synthesized netlist, which names the original gates")
     parser.add_argument("--out", required=True)

@@ -1,6 +1,5 @@
 # CLOCK ARRIVALS
-# Late arrival at the slow corner, derates included, of every register and
-# macro clock pin. Clock gates are no sinks and are left out.
+# Clock gates are no sinks and are left out.
 proc late_arrival {pin} {
   with_output_to_variable text {report_arrival -scene slow -digits 3 $pin}
   if {![regexp {\(clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} { error "no arrival at [get_full_name $pin]" }

@@ -85,16 +85,9 @@ set slacks_before [report_slacks before $lane_dir/6_eco.spef]
 set lengths_before [wire_lengths]
 
 # ROUTING ROUNDS
-# Each round takes the signal nets whose wires touch a marker, blocks the way
-# into the macro behind their macro pins, and routes those nets again.
-#
-# The markers sit at M4 pins 24 nm beside a 96 nm supply bar of the macro,
-# which wants 72 nm to other metal. No M5 track crosses the pins of the
-# unmirrored macros: the nearest lie 16 nm outside the edge and 8 nm behind
-# the pin. The router drops in from the inner track, and the via's M4 patch
-# for minimum area runs up to 60 nm into the macro, beside the bar. An M4
-# blockage from the pin's inner edge 88 nm into the macro, and an M5 blockage
-# over the inner tracks beside the pin, leave the pin open only from outside.
+# The router reaches some unmirrored macro pins from the inner M5 track, and
+# the via's M4 patch then lands beside the macro's supply bar. An M4 and M5
+# blockage behind each marked pin leaves it open only from outside.
 set_routing_layers -signal M2-M6 -clock M4-M6
 set blockages {}
 set blocked_pins {}

@@ -1,7 +1,4 @@
 # FACING HALO PINS
-# Each east pin is moved to the height of the west pin that it meets in the
-# next lane (east_out to west_in, east_in to west_out), so that every halo
-# wire crosses its channel straight.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

@@ -14,12 +14,8 @@ link_design trc_lane
 read_sdc constraints/trc_lane.sdc
 
 # OUTLINE
-# The core holds the synthesized cells, each flop at the size of its scan
-# twin, with 10% more for the clock tree, repair and hold buffers, plus the
-# macros, at 66% utilization. Its width is then chosen so that NUM_LANES lanes
-# in a row, with their channels, the north strip and the die margin, make a
-# die of 6:1. With w the core width, the die width N (w + 2m) + (N - 1) c + 2d
-# equals 6 (A / w + 2m + s + 2d), a quadratic in w.
+# Flops count at the size of their scan twins. The core width solves a
+# quadratic, so that the lanes in a row make a die of 6:1.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]

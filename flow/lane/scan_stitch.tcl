@@ -1,8 +1,6 @@
 # CHAIN PLAN
-# The core is cut into one vertical strip per chain, each with an equal share
-# of the flops. A chain climbs the west half of its strip and comes back down
-# the east half, so it starts and ends near its scan pins on the south edge.
-# Within a half the flops go row band by row band, alternating in x.
+# A chain climbs the west half of its strip and comes back down the east
+# half, so both ends lie near its scan pins on the south edge.
 set chain_count 4
 set band_height 2.16
 

@@ -1,11 +1,7 @@
 # LANE PORT REGISTERS
 # A chain of registers costs the same wire wherever its middle stages sit, so
-# the placer left the hop and broadcast registers of far lanes beside the
-# control block and the merge centre, up to 600 um from the lane pins they
-# meet. Every register whose data pin meets a lane's north pin, straight or
-# through buffers and inverters, is held over the mean
-# x of its lane pins, in the strip's lowest rows, for both global placements,
-# and freed before repair.
+# the placer left far lanes' hop registers up to 600 um from their pins.
+# Each one is held over its lane for both global placements.
 set anchor_rows 12
 set lanes_top 0
 foreach inst [$block getInsts] {

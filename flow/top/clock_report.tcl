@@ -1,7 +1,4 @@
 # CLOCK ARRIVALS
-# Late arrival at the slow corner, derates included, at each lane's clock pin
-# and at the top's own registers. The top's registers are aimed at the lanes'
-# mean pin arrival plus the mean latency inside a lane.
 proc report_top_clock {tag stage} {
   set handle [open $::env(LANE_LATENCY)]
   set lane_latency [string trim [read $handle]]

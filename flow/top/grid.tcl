@@ -14,11 +14,9 @@ global_connect
 set_voltage_domain -power VDD -ground VSS
 
 # BUMP ARRAY
-# VDD and VSS bumps each stand on a 40 um square pitch, the VSS array shifted
-# by half a pitch in both directions. The array is centred across the die and
-# kept on the M9 track pitch, with every 16 um pad inside the die. It stands
-# 4 um north of centre, so that the VDD row nearest the strip lies 14 um
-# under it instead of 18 um: centred, the strip's cells dropped 2.03% on VDD.
+# The array stands 4 um north of centre, so that the VDD row nearest the
+# strip lies 14 um under it instead of 18 um. Centred, the strip's cells
+# dropped 2.03% on VDD.
 set bump_pitch 40.0
 set pad 16.0
 set half [expr {$bump_pitch / 2}]

@@ -1,8 +1,4 @@
 # PORT BUFFER PLACEMENT
-# Each port buffer not yet fixed goes to the free site nearest its pin: south
-# pins take the rows under the lanes, north and west pins the strip's rows.
-# The buffers are fixed and kept from repair, and so are the south nets on
-# both sides of them.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]

@@ -1,9 +1,6 @@
 # CHAIN PLAN
-# The top has one chain per clock domain, on the two scan bits after the
-# lanes' own. Each chain leaves the middle of its flops westward along the
-# north half of the strip, comes back east along the south half and returns
-# west along the north half, so both of its ends and its north pins meet in
-# the middle. Within a half the flops go in 2 um columns, alternating in y.
+# Each chain runs out west and back east along the strip, so both of its
+# ends meet its north pins in the middle.
 set column_width [expr {int(2.0 * $dbu)}]
 set chain_bits [dict create clk [expr {4 * $lane_count}] hclk [expr {4 * $lane_count + 1}]]
 

@@ -1,10 +1,7 @@
 # TRUNK RULE AND LAYERS
-# The database keeps the trunk's rule, but wire estimates read a rule only
-# when it was made in the session, and layers and lengths are not kept at all.
-# A later stage therefore gives the trunk nets a new rule of the same spacing
-# under a name of its own. Every trunk net is held to M6 and M7 and to a
-# length a little over its span, so that the routers take it first and keep
-# the legs of one level straight and equal.
+# Wire estimates read a rule only when it was made in the session, and
+# layers and lengths are not kept in the database, so each stage sets them
+# again.
 source $::env(LAYOUT_HOOKS)
 set trunk_layer_nets {}
 foreach net [[ord::get_db_block] getNets] {
