@@ -1,7 +1,7 @@
 Flat timing and clocks of the closing build
 ===========================================
 
-``make flat-timing`` reads the routed top (``top_v16c``) and six copies of
+``make flat-timing`` reads the routed top (``top_v21``) and six copies of
 the routed lane (``lane_v13``) with their own extracted parasitics, in one
 session for each corner and mode, at SS with the 5% late derate and at FF.
 It judges setup and hold, skew within each lane, insertion from the die
@@ -9,8 +9,8 @@ clock pin, the lane clock-latency budget, skew between communicating
 registers of different partitions and the lane port budget margins. The
 828 drivers without parasitics are the unused sum or carry outputs of full
 adders, which drive no net. The flow's extraction is used here; sign-off's
-own extraction of the top reads 8.5 ps worse on its worst path (run record
-of the closing sign-off).
+own extraction of the top puts its registers' clock about 10 ps later (run
+record of the top's tap delays).
 
 Every lane instance
 -------------------
@@ -27,11 +27,11 @@ Every lane instance
      - setup SS (ps)
      - hold FF (ps)
    * - ``u_lane_0``
-     - 311.8 / 220.0
+     - 311.7 / 220.0
      - 192.9 to 231.4
      - 220.8 / 146.9
      - 38.5 / 34.6
-     - 543.2 / 380.4
+     - 543.1 / 380.4
      - 3.50
      - 8.18
    * - ``u_lane_1``
@@ -43,11 +43,11 @@ Every lane instance
      - 3.50
      - 8.18
    * - ``u_lane_2``
-     - 309.9 / 219.6
+     - 309.8 / 219.6
      - 192.9 to 231.4
      - 220.8 / 146.9
      - 38.5 / 34.6
-     - 541.3 / 380.0
+     - 541.2 / 380.0
      - 3.50
      - 8.18
    * - ``u_lane_3``
@@ -59,7 +59,7 @@ Every lane instance
      - 3.50
      - 8.18
    * - ``u_lane_4``
-     - 311.2 / 228.4
+     - 311.2 / 228.5
      - 190.9 to 229.4
      - 218.8 / 146.4
      - 38.5 / 34.6
@@ -71,18 +71,19 @@ Every lane instance
      - 192.8 to 231.4
      - 220.8 / 146.9
      - 38.5 / 34.6
-     - 542.6 / 379.9
+     - 542.6 / 380.0
      - 3.50
      - 8.18
 
 Limits: skew within a lane 60 ps, insertion 650 ps, lane clock pins within
 360 ps and 20 ps of each other, lane register mean 190 to 250 ps at SS.
-The latest clock pin of the whole block is 571.8 ps at SS (a merge hop's
-register in the top) and 392.9 ps at FF. Skew between communicating
-registers of different partitions is at most 37.8 ps at SS over 3,915
-pairs (limit 120 ps). The setup and hold columns are each instance's worst
-path ending inside it or leaving it; the lane's own interpolator path sets
-setup in all six.
+The latest clock pin of the whole block is 555.0 ps at SS (a merge hop's
+register in the top) and 388.3 ps at FF (a lane's halo store). Skew between
+communicating registers of different partitions is at most 17.5 ps at SS
+and 20.4 ps at FF over 3,915 pairs (limit 120 ps). The setup and hold
+columns are each instance's worst path ending inside it or leaving it; the
+lane's own interpolator path sets setup in all six. The worst hold path of
+the whole block is the top's spine at FF, +6.35 ps.
 
 Clock at the port registers
 ---------------------------
@@ -97,11 +98,11 @@ Clock at the port registers
    * - ``s_axis_*`` (the lanes' input registers)
      - 1,560
      - 526.7 to 542.2, mean 532.3
-     - 361.7 to 381.1, mean 369.2
+     - 361.7 to 381.1, mean 369.1
    * - ``m_axis_*`` (the merge centre's output registers)
      - 101
-     - 515.8 to 550.5, mean 535.5
-     - 353.0 to 376.6, mean 369.1
+     - 525.4 to 536.8, mean 529.5
+     - 361.4 to 367.5, mean 365.5
    * - AHB (on ``hclk``)
      - 87
      - 73.3 to 74.9, mean 74.0
@@ -113,10 +114,9 @@ Verdicts
 .. code-block:: text
 
    FLAT TIMING PASS SS                      (shift mode)
-   FLAT TIMING OPEN SS: port_margin u_lane_0 north_outputs, port_margin u_lane_4 north_inputs,
-                        port_margin g_lane_5.u_lane_5 north_outputs
-   FLAT TIMING OPEN FF: port_margin scan_out* of lanes 0, 3, 4 and 5, north_outputs of all six
-   FLAT TIMING OPEN FF: port_margin scan_out* of lanes 0, 3, 4 and 5 (shift mode)
+   FLAT TIMING OPEN SS: port_margin north_outputs of lanes 0, 1 and 5, port_margin u_lane_4 north_inputs
+   FLAT TIMING OPEN FF: port_margin scan_out* of lanes 0, 1, 2 and 5, north_outputs of all six
+   FLAT TIMING OPEN FF: port_margin scan_out* of lanes 0, 1, 2 and 5 (shift mode)
 
 Setup, hold, skew, insertion, the lane budget and the skew between
 partitions pass in every instance, at both corners and in both modes. The
@@ -131,11 +131,11 @@ Area shares
 .. code-block:: text
 
    PASS hold_share_lane: 4.13% (4992 buffers, 399.1 of 9653.3 um2; under 7)
-   PASS hold_share_top: 4.84% (5410 buffers, 326.4 of 6747.1 um2; under 7)
-   PASS hold_share_all: 4.21% (6 lanes and the top, 2721.3 of 64666.9 um2; under 7)
+   PASS hold_share_top: 4.84% (5410 buffers, 326.3 of 6746.8 um2; under 7)
+   PASS hold_share_all: 4.21% (6 lanes and the top, 2721.2 of 64666.6 um2; under 7)
    PASS slvt_share_lane: 8.0% of 60995 cells (at most 28)
-   PASS slvt_share_top: 18.6% of 41580 cells (at most 28)
-   PASS slvt_share_all: 9.1% of 407550 cells in 6 lanes and the top (at most 28)
+   PASS slvt_share_top: 18.5% of 41573 cells (at most 28)
+   PASS slvt_share_all: 9.1% of 407543 cells in 6 lanes and the top (at most 28)
    PASS lane_utilization: 67.4% of a 158.49 x 148.23 um core (at least 66)
 
 Ten worst paths
@@ -152,14 +152,14 @@ Func mode at SS:
                          -> g_lane_5.u_lane_5/u_front.u_interp.g_channel[0].g_pixel[2].u_top.y[15]/D
    setup  2     3.50 ps  u_lane_0/u_front.u_interp.fraction_x[0][2][4]/QN
                          -> u_lane_0/u_front.u_interp.g_channel[0].g_pixel[2].u_top.y[15]/D
-   setup  3     3.50 ps  u_lane_2/u_front.u_interp.fraction_x[0][2][4]/QN
-                         -> u_lane_2/u_front.u_interp.g_channel[0].g_pixel[2].u_top.y[15]/D
-   setup  4     3.50 ps  u_lane_1/u_front.u_interp.fraction_x[0][2][4]/QN
+   setup  3     3.50 ps  u_lane_1/u_front.u_interp.fraction_x[0][2][4]/QN
                          -> u_lane_1/u_front.u_interp.g_channel[0].g_pixel[2].u_top.y[15]/D
-   setup  5     3.50 ps  u_lane_3/u_front.u_interp.fraction_x[0][2][4]/QN
-                         -> u_lane_3/u_front.u_interp.g_channel[0].g_pixel[2].u_top.y[15]/D
-   setup  6     3.50 ps  u_lane_4/u_front.u_interp.fraction_x[0][2][4]/QN
+   setup  4     3.50 ps  u_lane_2/u_front.u_interp.fraction_x[0][2][4]/QN
+                         -> u_lane_2/u_front.u_interp.g_channel[0].g_pixel[2].u_top.y[15]/D
+   setup  5     3.50 ps  u_lane_4/u_front.u_interp.fraction_x[0][2][4]/QN
                          -> u_lane_4/u_front.u_interp.g_channel[0].g_pixel[2].u_top.y[15]/D
+   setup  6     3.50 ps  u_lane_3/u_front.u_interp.fraction_x[0][2][4]/QN
+                         -> u_lane_3/u_front.u_interp.g_channel[0].g_pixel[2].u_top.y[15]/D
    setup  7     4.05 ps  g_lane_5.u_lane_5/u_front.u_interp.fraction_x[1][1][2]/QN
                          -> g_lane_5.u_lane_5/u_front.u_interp.g_channel[1].g_pixel[1].u_top.y[15]/D
    setup  8     4.05 ps  u_lane_0/u_front.u_interp.fraction_x[1][1][2]/QN
@@ -168,71 +168,71 @@ Func mode at SS:
                          -> u_lane_1/u_front.u_interp.g_channel[1].g_pixel[1].u_top.y[15]/D
    setup 10     4.05 ps  u_lane_2/u_front.u_interp.fraction_x[1][1][2]/QN
                          -> u_lane_2/u_front.u_interp.g_channel[1].g_pixel[1].u_top.y[15]/D
-   hold   1    13.97 ps  u_drift_loop.g_axis[0].u_divider.remainder[33]/QN
-                         -> u_drift_loop.g_axis[0].u_divider.denominator[33]/SI
-   hold   2    16.88 ps  u_drift_loop.g_axis[2].u_divider.remainder[6]/QN
-                         -> u_drift_loop.g_axis[2].u_divider.denominator[7]/SI
-   hold   3    18.03 ps  u_drift_loop.g_axis[0].u_divider.numerator[47]/QN
-                         -> u_drift_loop.g_axis[0].u_divider.numerator[42]/SI
-   hold   4    18.55 ps  u_drift_loop.g_axis[2].u_divider.remainder[8]/QN
-                         -> u_drift_loop.g_axis[2].u_divider.denominator[8]/SI
-   hold   5    22.26 ps  u_loop_control.stage[1][32]/QN
+   hold   1    20.66 ps  u_loop_control.stage[1][32]/QN
                          -> g_hop[1].u_table_write.stage[0]/SI
-   hold   6    23.54 ps  u_drift_loop.g_axis[2].u_divider.remainder[18]/QN
+   hold   2    22.34 ps  g_spine[2].u_slice.stage[0][115]/QN
+                         -> g_spine[2].u_slice.stage[0][102]/SI
+   hold   3    22.81 ps  u_drift_loop.g_axis[2].u_divider.remainder[18]/QN
                          -> u_drift_loop.g_axis[2].u_divider.denominator[18]/SI
-   hold   7    23.70 ps  u_drift_loop.g_axis[3].u_divider.remainder[24]/QN
+   hold   4    23.35 ps  u_drift_loop.g_axis[3].u_divider.remainder[24]/QN
                          -> u_drift_loop.g_axis[3].u_divider.denominator[25]/SI
-   hold   8    25.15 ps  u_drift_loop.g_axis[3].u_divider.remainder[10]/QN
-                         -> u_drift_loop.g_axis[3].u_divider.numerator[18]/SI
-   hold   9    25.25 ps  u_drift_loop.g_axis[2].u_divider.denominator[5]/QN
-                         -> u_drift_loop.g_axis[2].u_divider.numerator[8]/SI
-   hold  10    25.96 ps  u_lane_1/u_compactor.stat_skipped/QN
+   hold   5    24.44 ps  g_spine[2].u_slice.stage[0][87]/QN
+                         -> g_spine[2].u_slice.stage[0][97]/SI
+   hold   6    24.56 ps  u_drift_loop.g_axis[0].u_divider.numerator[47]/QN
+                         -> u_drift_loop.g_axis[0].u_divider.numerator[42]/SI
+   hold   7    25.96 ps  u_lane_1/u_compactor.stat_skipped/QN
                          -> u_lane_1/u_compactor.g_entry[3].entry[1]/SI
+   hold   8    25.96 ps  u_lane_0/u_compactor.stat_skipped/QN
+                         -> u_lane_0/u_compactor.g_entry[3].entry[1]/SI
+   hold   9    25.96 ps  g_lane_5.u_lane_5/u_compactor.stat_skipped/QN
+                         -> g_lane_5.u_lane_5/u_compactor.g_entry[3].entry[1]/SI
+   hold  10    25.96 ps  u_lane_2/u_compactor.stat_skipped/QN
+                         -> u_lane_2/u_compactor.g_entry[3].entry[1]/SI
 
 Func mode at FF:
 
 .. code-block:: text
 
-   setup  1   178.79 ps  m_axis_tready
-                         -> u_merge_centre.ev_trailer_drops[22]/D
-   setup  2   180.66 ps  u_lane_4/u_front.u_interp.g_channel[0].g_pixel[3].u_bottom.base[3]/QN
-                         -> scan_out[17]
-   setup  3   180.77 ps  m_axis_tready
+   setup  1   164.81 ps  m_axis_tready
                          -> u_merge_centre.ev_trailer_drops[31]/D
-   setup  4   180.81 ps  u_lane_3/u_front.u_interp.g_channel[0].g_pixel[3].u_bottom.base[3]/QN
-                         -> scan_out[13]
-   setup  5   181.04 ps  m_axis_tready
+   setup  2   165.05 ps  m_axis_tready
                          -> u_merge_centre.ev_trailer_drops[2]/D
-   setup  6   181.70 ps  m_axis_tready
+   setup  3   165.70 ps  m_axis_tready
                          -> u_merge_centre.ev_trailer_drops[24]/D
-   setup  7   182.50 ps  m_axis_tready
+   setup  4   166.49 ps  m_axis_tready
                          -> u_merge_centre.ev_trailer_drops[27]/D
-   setup  8   182.65 ps  m_axis_tready
+   setup  5   166.66 ps  m_axis_tready
                          -> u_merge_centre.ev_trailer_drops[29]/D
-   setup  9   186.88 ps  u_lane_4/u_front.u_input.input_data[235]/QN
-                         -> scan_out[18]
-   setup 10   187.04 ps  u_lane_3/u_front.u_input.input_data[235]/QN
-                         -> scan_out[14]
-   hold   1     4.19 ps  u_drift_loop.g_axis[0].u_divider.numerator[47]/QN
-                         -> u_drift_loop.g_axis[0].u_divider.numerator[42]/SI
-   hold   2     4.44 ps  u_drift_loop.g_axis[0].u_divider.remainder[33]/QN
-                         -> u_drift_loop.g_axis[0].u_divider.denominator[33]/SI
-   hold   3     4.57 ps  u_drift_loop.g_axis[2].u_divider.remainder[6]/QN
-                         -> u_drift_loop.g_axis[2].u_divider.denominator[7]/SI
-   hold   4     5.55 ps  u_drift_loop.g_axis[2].u_divider.remainder[8]/QN
-                         -> u_drift_loop.g_axis[2].u_divider.denominator[8]/SI
-   hold   5     5.67 ps  u_drift_loop.g_axis[3].u_divider.remainder[10]/QN
-                         -> u_drift_loop.g_axis[3].u_divider.numerator[18]/SI
-   hold   6     6.80 ps  u_drift_loop.g_axis[3].u_divider.remainder[24]/QN
+   setup  6   171.51 ps  m_axis_tready
+                         -> u_merge_centre.ev_trailer_drops[22]/D
+   setup  7   179.96 ps  m_axis_tready
+                         -> u_merge_centre.ev_trailer_drops[3]/D
+   setup  8   180.88 ps  m_axis_tready
+                         -> u_merge_centre.ev_trailer_drops[12]/D
+   setup  9   183.84 ps  m_axis_tready
+                         -> u_merge_centre.ev_trailer/D
+   setup 10   186.53 ps  u_lane_1/u_front.u_interp.g_channel[0].g_pixel[3].u_bottom.base[3]/QN
+                         -> scan_out[5]
+   hold   1     6.35 ps  g_spine[2].u_slice.stage[0][115]/QN
+                         -> g_spine[2].u_slice.stage[0][102]/SI
+   hold   2     6.63 ps  u_drift_loop.g_axis[3].u_divider.remainder[24]/QN
                          -> u_drift_loop.g_axis[3].u_divider.denominator[25]/SI
-   hold   7     7.76 ps  u_merge_centre.u_west.g_entry[3].value[41]/QN
-                         -> u_merge_centre.u_east.g_entry[1].value[16]/SI
-   hold   8     7.77 ps  u_loop_control.stage[1][32]/QN
+   hold   3     6.79 ps  u_loop_control.stage[1][32]/QN
                          -> g_hop[1].u_table_write.stage[0]/SI
-   hold   9     7.78 ps  u_merge_centre.u_west.g_entry[0].value[22]/QN
+   hold   4     7.49 ps  u_drift_loop.g_axis[0].u_divider.numerator[47]/QN
+                         -> u_drift_loop.g_axis[0].u_divider.numerator[42]/SI
+   hold   5     7.77 ps  u_merge_centre.u_west.g_entry[3].value[41]/QN
+                         -> u_merge_centre.u_east.g_entry[1].value[16]/SI
+   hold   6     7.78 ps  u_drift_loop.g_axis[2].u_divider.remainder[18]/QN
+                         -> u_drift_loop.g_axis[2].u_divider.denominator[18]/SI
+   hold   7     7.79 ps  u_merge_centre.u_west.g_entry[0].value[22]/QN
                          -> u_merge_centre.u_east.g_entry[0].value[48]/SI
-   hold  10     7.85 ps  u_merge_centre.u_west.g_entry[0].value[3]/QN
+   hold   8     7.87 ps  u_merge_centre.u_west.g_entry[0].value[3]/QN
                          -> u_merge_centre.u_east.g_entry[0].value[9]/SI
+   hold   9     8.07 ps  g_spine[2].u_slice.stage[0][87]/QN
+                         -> g_spine[2].u_slice.stage[0][97]/SI
+   hold  10     8.10 ps  u_merge_centre.u_fifo.g_entry[26].value[43]/QN
+                         -> u_merge_centre.u_fifo.g_entry[27].value[43]/SI
 
 Shift mode at SS:
 
@@ -246,80 +246,80 @@ Shift mode at SS:
                          -> u_control.u_table_writer.lut_valid[0]/D
    setup  4    85.43 ps  u_control.u_ahb_slave.addr[9]/QN
                          -> u_control.u_table_writer.lut_valid[1]/D
-   setup  5   108.05 ps  u_control.u_ahb_slave.addr[2]/QN
+   setup  5   108.16 ps  u_control.u_ahb_slave.addr[2]/QN
                          -> u_control.u_reg_block.response_rdata[5]/D
-   setup  6   108.18 ps  u_control.u_ahb_slave.addr[2]/QN
+   setup  6   108.45 ps  u_control.u_ahb_slave.addr[2]/QN
                          -> u_control.u_reg_block.response_rdata[8]/D
-   setup  7   109.84 ps  u_control.u_ahb_slave.addr[2]/QN
+   setup  7   109.97 ps  u_control.u_ahb_slave.addr[2]/QN
                          -> u_control.u_reg_block.u_drop_count.count[27]/D
-   setup  8   110.14 ps  u_control.u_ahb_slave.addr[2]/QN
+   setup  8   110.26 ps  u_control.u_ahb_slave.addr[2]/QN
                          -> u_control.u_reg_block.u_drop_count.count[26]/D
-   setup  9   111.52 ps  u_control.u_ahb_slave.addr[2]/QN
+   setup  9   111.50 ps  u_control.u_ahb_slave.addr[2]/QN
                          -> u_control.u_reg_block.u_drop_count.count[3]/D
-   setup 10   112.15 ps  u_control.u_ahb_slave.addr[2]/QN
+   setup 10   112.43 ps  u_control.u_ahb_slave.addr[2]/QN
                          -> u_control.u_reg_block.response_rdata[2]/D
-   hold   1    13.97 ps  u_drift_loop.g_axis[0].u_divider.remainder[33]/QN
-                         -> u_drift_loop.g_axis[0].u_divider.denominator[33]/SI
-   hold   2    16.88 ps  u_drift_loop.g_axis[2].u_divider.remainder[6]/QN
-                         -> u_drift_loop.g_axis[2].u_divider.denominator[7]/SI
-   hold   3    18.03 ps  u_drift_loop.g_axis[0].u_divider.numerator[47]/QN
-                         -> u_drift_loop.g_axis[0].u_divider.numerator[42]/SI
-   hold   4    18.55 ps  u_drift_loop.g_axis[2].u_divider.remainder[8]/QN
-                         -> u_drift_loop.g_axis[2].u_divider.denominator[8]/SI
-   hold   5    22.26 ps  u_loop_control.stage[1][32]/QN
+   hold   1    20.66 ps  u_loop_control.stage[1][32]/QN
                          -> g_hop[1].u_table_write.stage[0]/SI
-   hold   6    23.54 ps  u_drift_loop.g_axis[2].u_divider.remainder[18]/QN
+   hold   2    22.34 ps  g_spine[2].u_slice.stage[0][115]/QN
+                         -> g_spine[2].u_slice.stage[0][102]/SI
+   hold   3    22.81 ps  u_drift_loop.g_axis[2].u_divider.remainder[18]/QN
                          -> u_drift_loop.g_axis[2].u_divider.denominator[18]/SI
-   hold   7    23.70 ps  u_drift_loop.g_axis[3].u_divider.remainder[24]/QN
+   hold   4    23.35 ps  u_drift_loop.g_axis[3].u_divider.remainder[24]/QN
                          -> u_drift_loop.g_axis[3].u_divider.denominator[25]/SI
-   hold   8    25.15 ps  u_drift_loop.g_axis[3].u_divider.remainder[10]/QN
-                         -> u_drift_loop.g_axis[3].u_divider.numerator[18]/SI
-   hold   9    25.25 ps  u_drift_loop.g_axis[2].u_divider.denominator[5]/QN
-                         -> u_drift_loop.g_axis[2].u_divider.numerator[8]/SI
-   hold  10    25.96 ps  u_lane_1/u_compactor.stat_skipped/QN
+   hold   5    24.44 ps  g_spine[2].u_slice.stage[0][87]/QN
+                         -> g_spine[2].u_slice.stage[0][97]/SI
+   hold   6    24.56 ps  u_drift_loop.g_axis[0].u_divider.numerator[47]/QN
+                         -> u_drift_loop.g_axis[0].u_divider.numerator[42]/SI
+   hold   7    25.96 ps  u_lane_1/u_compactor.stat_skipped/QN
                          -> u_lane_1/u_compactor.g_entry[3].entry[1]/SI
+   hold   8    25.96 ps  u_lane_0/u_compactor.stat_skipped/QN
+                         -> u_lane_0/u_compactor.g_entry[3].entry[1]/SI
+   hold   9    25.96 ps  g_lane_5.u_lane_5/u_compactor.stat_skipped/QN
+                         -> g_lane_5.u_lane_5/u_compactor.g_entry[3].entry[1]/SI
+   hold  10    25.96 ps  u_lane_2/u_compactor.stat_skipped/QN
+                         -> u_lane_2/u_compactor.g_entry[3].entry[1]/SI
 
 Shift mode at FF:
 
 .. code-block:: text
 
-   setup  1   392.15 ps  u_control.u_ahb_slave.addr[2]/QN
+   setup  1   392.27 ps  u_control.u_ahb_slave.addr[2]/QN
                          -> u_control.u_reg_block.u_drop_count.count[17]/D
    setup  2   395.49 ps  u_control.u_ahb_slave.addr[6]/QN
                          -> u_control.u_table_writer.lut_valid[3]/D
-   setup  3   396.53 ps  u_control.u_ahb_slave.addr[2]/QN
-                         -> u_control.u_reg_block.u_drop_count.count[26]/D
-   setup  4   396.58 ps  u_control.u_ahb_slave.addr[6]/QN
+   setup  3   396.58 ps  u_control.u_ahb_slave.addr[6]/QN
                          -> u_control.u_table_writer.lut_valid[2]/D
-   setup  5   396.61 ps  u_control.u_ahb_slave.addr[2]/QN
+   setup  4   396.59 ps  u_control.u_ahb_slave.addr[2]/QN
+                         -> u_control.u_reg_block.u_drop_count.count[26]/D
+   setup  5   396.67 ps  u_control.u_ahb_slave.addr[2]/QN
                          -> u_control.u_reg_block.u_drop_count.count[27]/D
-   setup  6   397.70 ps  u_control.u_ahb_slave.addr[2]/QN
+   setup  6   397.73 ps  u_control.u_ahb_slave.addr[2]/QN
                          -> u_control.u_reg_block.u_drop_count.count[3]/D
-   setup  7   398.94 ps  u_control.u_ahb_slave.addr[2]/QN
+   setup  7   399.01 ps  u_control.u_ahb_slave.addr[2]/QN
                          -> u_control.u_reg_block.u_drop_count.count[11]/D
-   setup  8   399.15 ps  u_control.u_ahb_slave.addr[2]/QN
+   setup  8   399.21 ps  u_control.u_ahb_slave.addr[2]/QN
                          -> u_control.u_reg_block.u_drop_count.count[5]/D
-   setup  9   399.65 ps  u_control.u_ahb_slave.addr[2]/QN
+   setup  9   399.70 ps  u_control.u_ahb_slave.addr[2]/QN
                          -> u_control.u_reg_block.u_drop_count.count[8]/D
    setup 10   401.04 ps  u_control.u_ahb_slave.addr[6]/QN
                          -> u_control.u_table_writer.lut_valid[0]/D
-   hold   1     4.19 ps  u_drift_loop.g_axis[0].u_divider.numerator[47]/QN
-                         -> u_drift_loop.g_axis[0].u_divider.numerator[42]/SI
-   hold   2     4.44 ps  u_drift_loop.g_axis[0].u_divider.remainder[33]/QN
-                         -> u_drift_loop.g_axis[0].u_divider.denominator[33]/SI
-   hold   3     4.57 ps  u_drift_loop.g_axis[2].u_divider.remainder[6]/QN
-                         -> u_drift_loop.g_axis[2].u_divider.denominator[7]/SI
-   hold   4     5.55 ps  u_drift_loop.g_axis[2].u_divider.remainder[8]/QN
-                         -> u_drift_loop.g_axis[2].u_divider.denominator[8]/SI
-   hold   5     5.67 ps  u_drift_loop.g_axis[3].u_divider.remainder[10]/QN
-                         -> u_drift_loop.g_axis[3].u_divider.numerator[18]/SI
-   hold   6     6.80 ps  u_drift_loop.g_axis[3].u_divider.remainder[24]/QN
+   hold   1     6.35 ps  g_spine[2].u_slice.stage[0][115]/QN
+                         -> g_spine[2].u_slice.stage[0][102]/SI
+   hold   2     6.63 ps  u_drift_loop.g_axis[3].u_divider.remainder[24]/QN
                          -> u_drift_loop.g_axis[3].u_divider.denominator[25]/SI
-   hold   7     7.76 ps  u_merge_centre.u_west.g_entry[3].value[41]/QN
-                         -> u_merge_centre.u_east.g_entry[1].value[16]/SI
-   hold   8     7.77 ps  u_loop_control.stage[1][32]/QN
+   hold   3     6.79 ps  u_loop_control.stage[1][32]/QN
                          -> g_hop[1].u_table_write.stage[0]/SI
-   hold   9     7.78 ps  u_merge_centre.u_west.g_entry[0].value[22]/QN
+   hold   4     7.49 ps  u_drift_loop.g_axis[0].u_divider.numerator[47]/QN
+                         -> u_drift_loop.g_axis[0].u_divider.numerator[42]/SI
+   hold   5     7.77 ps  u_merge_centre.u_west.g_entry[3].value[41]/QN
+                         -> u_merge_centre.u_east.g_entry[1].value[16]/SI
+   hold   6     7.78 ps  u_drift_loop.g_axis[2].u_divider.remainder[18]/QN
+                         -> u_drift_loop.g_axis[2].u_divider.denominator[18]/SI
+   hold   7     7.79 ps  u_merge_centre.u_west.g_entry[0].value[22]/QN
                          -> u_merge_centre.u_east.g_entry[0].value[48]/SI
-   hold  10     7.85 ps  u_merge_centre.u_west.g_entry[0].value[3]/QN
+   hold   8     7.87 ps  u_merge_centre.u_west.g_entry[0].value[3]/QN
                          -> u_merge_centre.u_east.g_entry[0].value[9]/SI
+   hold   9     8.07 ps  g_spine[2].u_slice.stage[0][87]/QN
+                         -> g_spine[2].u_slice.stage[0][97]/SI
+   hold  10     8.10 ps  u_merge_centre.u_fifo.g_entry[26].value[43]/QN
+                         -> u_merge_centre.u_fifo.g_entry[27].value[43]/SI

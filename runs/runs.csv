@@ -70,3 +70,11 @@ top_v17,top,final,1.8,,6.0,0,0,6728.8,,"pipe stages held between head and lane b
 top_v18,top,final,6.0,,-0.6,0,0,6633.7,,"pipe stages moved after placement; lane clock pins spread 24.5 ps; not kept"
 signoff_lane_v13,lane,signoff,3.9,0.0,8.2,0,0,9471.6,67.4,"SIGNOFF PASS, 28 checks; IR 0.73%; 164.2 mW; recorded"
 signoff_top_v16c,top,signoff,-8.5,-163.2,4.1,0,0,6704.7,,"SIGNOFF OPEN, 27 checks pass; setup on the table-write pipe of lane 5; IR 4.95% and 5.19% with each lane at one node (tool); 997.9 mW; recorded"
+top_v19,top,final,9.6,,6.3,0,0,6746.9,,"ECO taps back within 8 ps of their target, SDC read after the SPEF, 19 stream port buffers to SLVT; sign-off setup +3.5 ps; flat south margin 19.1 ps at lane 4; not kept"
+signoff_top_v19_se,top,signoff,3.5,,6.1,,,,,"slack and electrical only; pass but for the stale pending row"
+lane_v14,lane,final,2.00,0.0,2.12,0,0,9795.7,68.0,"SDC read after the parasitics in every stage, north inputs 460 ps; fewer hold buffers in the stream inputs; not kept"
+top_v20,top,final,-25.4,,-5.3,0,0,6615.3,,"on lane_v14; lane clock pins 25.7 ps apart; m_axis_tready into the merge centre; not kept"
+top_v21,top,final,7.3,,6.3,0,0,6746.8,,"kept; on lane_v13 and the route of top_v16c; ECO taps back within 8 ps of their target, SDC read after the SPEF; lane clock pins 310.0 to 312.5 ps; hold buffers 4.84%"
+signoff_top_v21_se,top,signoff,0.2,,6.1,,,,,"slack and electrical only; stream input of lane 4"
+signoff_lane_v13b,lane,signoff,3.9,0.0,8.2,0,0,9471.6,67.4,"SIGNOFF PASS, 28 checks; the same layout run again before the top's; figures unchanged; recorded"
+signoff_top_v21,top,signoff,0.2,0.0,6.1,0,0,6704.4,,"SIGNOFF OPEN on the IR check only (tool), 28 checks pass; IR 4.95% and 5.19% with each lane at one node; 997.9 mW; recorded"
