@@ -5,9 +5,9 @@ SIGNOFF_JOBS := 8
 
 ci: ci-model ci-function ci-flow ci-gate ci-equiv ci-early ci-floorplan
 
-# The whole flow takes about a quarter of an hour at four threads, so CI
-# leaves the rest of the machine to the sign-off jobs.
-ci: LAYOUT_THREADS = 4
+# The layout runs at the sign-off build's eight threads, at which it repeats
+# exactly, so CI routes the very layout that the sign-off runs judged.
+ci: LAYOUT_THREADS = 8
 
 ci-model:
 	python3 -m pytest -q tests/model
