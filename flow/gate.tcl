@@ -20,6 +20,12 @@ proc counted {items text} {
   return $line
 }
 
+# PARASITICS
+# Read ahead of the constraints, so that the port budgets count from the
+# register nearest the extracted mean arrival, as sign-off takes it.
+read_spef -corner slow $dir/6_final.spef
+read_spef -corner fast $dir/6_final.spef
+
 # CONSTRAINTS
 # A line whose objects match nothing leaves only the timer's warning, so the
 # not-found warnings are let through and the read is logged on its own.
@@ -36,10 +42,6 @@ set handle [open $sdc_log]
 set unmatched [regexp -all -inline -line {^\[WARNING [A-Z]+-\d+\] .*? not found\M} [read $handle]]
 close $handle
 gate sdc:read/$mode [llength $unmatched] [counted $unmatched "SDC objects match nothing"]
-
-# PARASITICS
-read_spef -corner slow $dir/6_final.spef
-read_spef -corner fast $dir/6_final.spef
 
 # UNCONSTRAINED ENDPOINTS
 # Both the setup check and the timer's unconstrained group are read. A port
