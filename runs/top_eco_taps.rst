@@ -115,3 +115,14 @@ repair stopped at its buffer bound. Both levels went back to ``lane_v13``
 and the routed top of ``top_v16c``, and the lane's stages and the top's
 global-route stage still read the SDC first (a known weakness in the
 README).
+
+CI's routed gate
+----------------
+
+CI's gate (``flow/gate.tcl``) also read the SDC before the SPEF. On
+``top_v21`` it then found hold at -1.4 ps at FF on the stream inputs, where
+the final stage reads +6.3 ps, and with the top's slack row gone from the
+pending list it failed. It now reads the SPEF first, and both levels pass
+their gates (30 results, no finding). CI also runs the layout at eight
+threads now, where both levels repeat exactly, so its gate judges the layout
+that the sign-off runs judged.
