@@ -1,5 +1,92 @@
-getafe-trc release 1.0
-======================
+getafe-trc release notes
+========================
+
+Release 1.1
+-----------
+
+Release 1.1 hands getafe-trc to chip integration from the lane ``lane_v13``
+and the top ``top_v21``, rebuilt from a clean checkout of the release commit
+``3ead456``. The lane is the one of release 1.0. The top keeps the routed
+database of 1.0 and ends in a new ECO, which brings the top's clock taps back
+to their target on the extracted wires and reads the constraints after the
+parasitics (run record of the top's tap delays). Its setup miss of 1.0 is
+closed. It is still not signed off, since the sign-off command's IR check of
+the top stays open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run on the clean checkout of ``3ead456``
+     - result
+   * - ``make signoff``, lane
+     - SIGNOFF PASS, 28 checks
+   * - ``make signoff``, top
+     - SIGNOFF OPEN, 28 checks pass; ir open under its ``tool:`` row (see below)
+   * - ``make signoff``, own checks
+     - pass; flat timing open only on three port-margin rows
+   * - ``signoff run signoff/trc_lane.toml --release``
+     - SIGNOFF PASS
+   * - ``signoff run signoff/trc_top.toml --release``
+     - SIGNOFF FAIL, 28 checks pass; ir fails, since the release bars leave
+       nothing open
+
+The run record *Sign-off of the closing build* holds the report lines. The
+hand-off views are the same kinds as in 1.0. ``make handoff`` gathered them
+from the in-tree build at ``3ead456``, whose final DEFs the clean rebuild
+reproduced byte for byte.
+
+Figures of the closing build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - lanes, throughput
+     - 6, 24 pixels per clock per channel
+   * - die
+     - 999.98 x 170.37 um (170,367 um2); lane 160.65 x 150.39 um
+   * - lane sign-off
+     - PASS; setup +3.9 ps, hold +8.2 ps
+   * - top sign-off
+     - OPEN on the IR check only; setup +0.2 ps, hold +6.1 ps
+   * - flat setup and hold, every lane instance
+     - +3.50 ps at SS, +6.35 ps at FF
+   * - die pin to lane clock pins
+     - 309.8 to 312.3 ps at SS
+   * - lane register mean latency
+     - 218.8 to 220.9 ps (budget 190 to 250 ps)
+   * - flat insertion, skew in a lane, skew between partitions
+     - 555.0 ps, 38.5 ps, 20.4 ps
+   * - hold buffers, SLVT, lane utilization
+     - 4.21% in all, 9.1% in all, 67.4%
+   * - static IR drop
+     - lane 0.73%; top 1.60% VDD and 1.57% VSS (own estimate)
+
+What stays open
+~~~~~~~~~~~~~~~
+
+- **The sign-off command's IR check of the top** loads each lane at a single
+  node and reads 4.95% on VDD and 5.19% on VSS. The project's own
+  estimate stands in.
+- **Lane port budget margins.** The north outputs, the scan outputs' hold
+  and lane 4's north inputs (404.5 ps against 420 ps) keep less than the
+  20 ps that the budgets aim for, though the flat timing meets setup and
+  hold everywhere. A rebuild of both levels with a 460 ps north input budget
+  was not kept (run record of the top's tap delays).
+- **Thin setup margin of the top.** The stream input of lane 4 has 0.2 ps in
+  sign-off's extraction and 7.3 ps in the flow's.
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+As for 1.0: no gate-level simulation with back-annotated delays, no dynamic
+IR analysis, and every figure through the typical-only SRAM models is an
+estimate.
+
+Release 1.0
+-----------
 
 Release 1.0 hands getafe-trc to chip integration from one build: the lane
 ``lane_v13`` and the top ``top_v16c``, rebuilt from a clean checkout of the
@@ -27,7 +114,7 @@ items listed below, so it cannot pass the release bars.
 The run record *Sign-off of the closing build* holds the report lines.
 
 What is handed over
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 ``make handoff`` gathers the views from the build into ``build/handoff/``,
 with a manifest of each file's size, checksum and commit:
@@ -46,7 +133,7 @@ The clock and port budgets, the supply and the scan interface are in
 run record *Flat timing and clocks of the closing build*.
 
 Figures of the closing build
-----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -75,7 +162,7 @@ Figures of the closing build
      - lane 0.73%; top 1.68% VDD and 1.57% VSS (own estimate)
 
 What stays open
----------------
+~~~~~~~~~~~~~~~
 
 - **Top setup, -8.5 ps at SS.** The table-write pipe to lane 5 crosses about
   800 um in one stage, because the placer leaves its middle stage beside the
@@ -90,7 +177,7 @@ What stays open
   the lane port budgets).
 
 What was not run
-----------------
+~~~~~~~~~~~~~~~~
 
 - No gate-level simulation with back-annotated delays; the sign-off command's
   own gate-level runs are zero-delay.

@@ -78,3 +78,7 @@ top_v21,top,final,7.3,,6.3,0,0,6746.8,,"kept; on lane_v13 and the route of top_v
 signoff_top_v21_se,top,signoff,0.2,,6.1,,,,,"slack and electrical only; stream input of lane 4"
 signoff_lane_v13b,lane,signoff,3.9,0.0,8.2,0,0,9471.6,67.4,"SIGNOFF PASS, 28 checks; the same layout run again before the top's; figures unchanged; recorded"
 signoff_top_v21,top,signoff,0.2,0.0,6.1,0,0,6704.4,,"SIGNOFF OPEN on the IR check only (tool), 28 checks pass; IR 4.95% and 5.19% with each lane at one node; 997.9 mW; recorded"
+clean_signoff_lane,lane,signoff,3.9,0.0,8.2,0,0,9471.6,67.4,"make signoff on a clean checkout of 3ead456: SIGNOFF PASS, 28 checks; record 17 of 17; final DEF as in-tree"
+clean_signoff_top,top,signoff,0.2,0.0,6.1,0,0,6704.4,,"make signoff on a clean checkout of 3ead456: SIGNOFF OPEN on ir only (tool); record 17 of 17; final DEF as in-tree; own checks pass or open under their rows"
+release_lane,lane,signoff,3.9,0.0,8.2,0,0,9471.6,67.4,"--release on the clean build of 3ead456: SIGNOFF PASS"
+release_top,top,signoff,0.2,0.0,6.1,0,0,6704.4,,"--release on the clean build of 3ead456: SIGNOFF FAIL on ir alone, the open tool row; 28 checks pass"

@@ -92,4 +92,36 @@ build).
 Clean checkout and release
 --------------------------
 
-Not yet run on this build.
+The commit ``3ead456`` was cloned into a fresh folder with an empty build
+folder, and ``make signoff`` ran there: synthesis and layout of both levels
+at eight threads, the sign-off command on the lane and then on the top, and
+the project's own checks. The lock folder lay out of reach, so the lock
+check had nothing to compare (the record runs above compared it and
+passed). The rebuilt lane's and top's final DEFs are byte for byte the ones
+signed off above.
+
+.. code-block:: text
+
+   SIGNOFF PASS trc_lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF OPEN trc_top (not signed off): 28 passed; open: ir; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Both record checks passed (17 of 17 figures within 2%). The own checks gave
+the same lines as on the in-tree build: both scan shifts, the four-state
+reset run and both equivalence checks pass, the flat timing is open only
+under its three port-margin rows, and the figures pass. The later commits
+change only CI's gate, CI's thread count and documents, none of which
+``make signoff`` reads. Then on the same build:
+
+.. code-block:: text
+
+   signoff run signoff/trc_lane.toml --release -j 6
+   SIGNOFF PASS trc_lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+.. code-block:: text
+
+   signoff run signoff/trc_top.toml --release -j 8
+   FAIL  ir           0 of 2 items passed, 1038 s
+   SIGNOFF FAIL trc_top (not signed off): 28 passed; failed: ir; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Under the release bars nothing may stay open, so the IR check's ``tool:``
+row fails the top's release run. Every other check passed.
