@@ -219,13 +219,14 @@ Top
 ---
 
 - **Gradient reduction.** Each lane's nine-word message is added hop by hop
-  along the north strip toward the centre, from both ends. Each hop adds its
-  own lane's words to the passing stream, one register per hop.
+  along the north strip toward the centre, from both ends. Each hop registers
+  its own lane's words as they arrive, so a lane port reaches only a flop,
+  and adds them to the passing stream, one register per hop.
 - **Drift loop** at the centre, with four iterative dividers, and the shift
   broadcast back along the strip with one register slice per hop.
-  From the last lane's message at its port, the loop takes 16 cycles of
+  From the last lane's message at its port, the loop takes 17 cycles of
   reduction, at most 24 of division, 2 of update and 8 of broadcast, which is
-  50 of the 64 allowed.
+  51 of the 64 allowed.
 - **Defect merge.** Each hop holds a small skid queue and inserts its own
   lane's records round-robin with the passing stream. At the centre a
   32-entry queue feeds ``m_axis`` through a register slice with one skid
@@ -408,8 +409,8 @@ the registers behind the ports, and are written in ``constraints/trc_lane.sdc``.
    * - north outputs ``grad_*``, ``flag_*``, ``stat_*``
      - 372
      - 0
-     - the first split, because the top's gradient hops add the sums in
-       the cycle that they arrive and take more than the lane can give
+     - the first split. The top's hops now register the sums as they
+       arrive, but need them held up to 26 ps past the reference at FF
 
 The south ports have no register at the top, and the top's registers, which
 time them, reach their mean arrival later at FF than the lanes do. The

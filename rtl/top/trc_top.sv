@@ -649,7 +649,7 @@ module trc_top #(
     localparam int INNER = IS_WEST ? i + 1 : i - 1;
     localparam int OUTER = IS_WEST ? i - 1 : i + 1;
     localparam int DEPTH_TO_CENTRE = IS_WEST ? WEST - 1 - i : i - WEST;
-    localparam int DELAY = IS_WEST ? i + (NUM_LANES - 2 * WEST) : NUM_LANES - 1 - i;
+    localparam int DELAY = 1 + (IS_WEST ? i + (NUM_LANES - 2 * WEST) : NUM_LANES - 1 - i);
 
     logic        grad_in_valid;
     logic [47:0] grad_in_data;
