@@ -23,7 +23,9 @@ $(LANE_LATENCY): $(LANE_DIR)/6_final.odb constraints/trc_lane.sdc $(TOP_FLOW)/la
 	mkdir -p $(dir $@)
 	LANE_STAGE=6_final LANE_VIEWS=$(dir $@) CORNER=SS \
 		$(call layout,$(TOP_FLOW)/lane_views.tcl,$(dir $@)latency.log)
-	grep '^VIEWS' $(dir $@)latency.log
+	LANE_STAGE=6_final LANE_VIEWS=$(dir $@) CORNER=FF \
+		$(call layout,$(TOP_FLOW)/lane_views.tcl,$(dir $@)latency_ff.log)
+	grep '^VIEWS' $(dir $@)latency.log $(dir $@)latency_ff.log
 
 $(TOP_DIR)/1_floorplan.odb: $(TOP_DIR)/synth.v $(LANE_VIEWS)/trc_lane.lef constraints/trc_top.sdc \
 		$(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/port_buffers.tcl $(TOP_FLOW)/libraries.tcl
@@ -63,11 +65,13 @@ $(TOP_DIR)/6_route.odb: $(TOP_DIR)/6_1_groute.odb $(TOP_FLOW)/route.tcl
 TOP_ROUTED := 6_eco
 eco-top: $(TOP_DIR)/6_eco.odb
 
-$(TOP_DIR)/6_eco.odb: $(TOP_DIR)/6_route.odb $(TOP_TIMING) $(TOP_FLOW)/eco.tcl
+TOP_BUDGETS := $(TOP_FLOW)/port_budgets.tcl flow/common/lane_budgets.tcl constraints/trc_lane.sdc
+
+$(TOP_DIR)/6_eco.odb: $(TOP_DIR)/6_route.odb $(TOP_TIMING) $(TOP_BUDGETS) $(TOP_FLOW)/eco.tcl
 	$(call layout,$(TOP_FLOW)/eco.tcl,$(TOP_DIR)/6_eco.log)
 	grep -E '^ECO' $(TOP_DIR)/6_eco.log
 
-$(TOP_DIR)/6_final.odb: $(TOP_DIR)/$(TOP_ROUTED).odb $(TOP_TIMING) $(TOP_FLOW)/final.tcl
+$(TOP_DIR)/6_final.odb: $(TOP_DIR)/$(TOP_ROUTED).odb $(TOP_TIMING) $(TOP_BUDGETS) $(TOP_FLOW)/final.tcl
 	TOP_ROUTED=$(TOP_ROUTED) $(call layout,$(TOP_FLOW)/final.tcl,$(TOP_DIR)/6_final.log)
 	grep -E '^FINAL' $(TOP_DIR)/6_final.log
 

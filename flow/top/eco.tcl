@@ -28,8 +28,12 @@ source flow/top/trunk_legs.tcl
 report_top_clock ECO extracted
 
 # LEAF CHOICE
-# Every lane's fastest leaf sets the common target, the latest of them, and
-# each lane then takes the leaf that lands nearest to that target.
+# Every lane's fastest leaf sets the common target, the latest of them, at
+# SS. Legs padded by wire reach their lanes later at FF than legs of cells
+# do, and a lane that the top's registers reach early at FF sees its stream
+# inputs early there. Of the leaves that land within 3 ps of the target at
+# SS, each lane takes the one nearest the lanes' median arrival at FF.
+proc lane_arrival_fast {lane} { get_property [sta::db_to_sta_pin [[dict get $::lanes $lane] findITerm clk]] arrival_min_rise }
 set fastest {}
 foreach lane [lsort -integer [dict keys $lanes]] {
   set leaf [$block findInst clock_leaf_$lane]
@@ -38,25 +42,39 @@ foreach lane [lsort -integer [dict keys $lanes]] {
   set best inf
   foreach master $leaf_masters {
     $leaf swapMaster $master
-    set best [expr {min($best, [lane_arrival $lane])}]
+    set arrivals [list [lane_arrival $lane] [lane_arrival_fast $lane]]
+    dict set choices $lane $master $arrivals
+    set best [expr {min($best, [lindex $arrivals 0])}]
   }
   dict set fastest $lane $best
 }
 set target [tcl::mathfunc::max {*}[dict values $fastest]]
+set nearest {}
+foreach lane [lsort -integer [dict keys $lanes]] {
+  set best_gap inf
+  dict for {master arrivals} [dict get $choices $lane] {
+    set gap [expr {abs([lindex $arrivals 0] - $target)}]
+    if {$gap < $best_gap} { dict set nearest $lane $master; set best_gap $gap }
+  }
+}
+set fast_arrivals [lsort -real [lmap lane [dict keys $nearest] {
+  lindex [dict get $choices $lane [dict get $nearest $lane]] 1 }]]
+set fast_target [lindex $fast_arrivals [expr {[llength $fast_arrivals] / 2}]]
 set swapped {}
 foreach lane [lsort -integer [dict keys $lanes]] {
   set leaf [$block findInst clock_leaf_$lane]
-  set best [dict get $original $lane]
+  set best [dict get $nearest $lane]
   set best_gap inf
-  foreach master $leaf_masters {
-    $leaf swapMaster $master
-    set gap [expr {abs([lane_arrival $lane] - $target)}]
+  dict for {master arrivals} [dict get $choices $lane] {
+    if {abs([lindex $arrivals 0] - $target) > 3.0 && $master ne [dict get $nearest $lane]} continue
+    set gap [expr {abs([lindex $arrivals 1] - $fast_target)}]
     if {$gap < $best_gap} { set best $master; set best_gap $gap }
   }
   $leaf swapMaster $best
   $leaf setDoNotTouch 1
   if {$best ne [dict get $original $lane]} { lappend swapped $leaf }
-  puts [format "ECO leg %d: leaf %s, %.1f ps against %.1f ps" $lane [$best getName] [lane_arrival $lane] $target]
+  puts [format "ECO leg %d: leaf %s, %.1f ps against %.1f ps at SS, %.1f ps against %.1f ps at FF" \
+    $lane [$best getName] [lane_arrival $lane] $target [lane_arrival_fast $lane] $fast_target]
 }
 report_top_clock ECO padded
 
@@ -112,6 +130,15 @@ foreach tap_inst [lsort -dictionary [lmap inst [$block getInsts] {
 report_top_clock ECO taps
 report_slacks ECO taps
 
+# LANE PORT BUDGETS
+# The repair below sees each lane port that misses its setup budget through a
+# tightened check, which holds only in this session.
+source flow/top/port_budgets.tcl
+set shortfalls [budget_shortfalls]
+report_shortfalls ECO $shortfalls
+lassign [tighten_for_budgets $shortfalls] paths unmended
+puts "ECO budgets: $paths paths tightened, $unmended shortfalls left to the report"
+
 # TIMING REPAIR
 # The last misses on the extracted wires are mended by hold buffers and by
 # sizing for setup. The cells that this adds or resizes are placed among the
@@ -120,7 +147,10 @@ set masters {}
 foreach inst [$block getInsts] { dict set masters [$inst getName] [$inst getMaster] }
 # The scan flops may take another threshold here, since every flop is one.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* ICG*}
-unset_dont_use [get_lib_cells {*/HB*_ASAP7_75t_*}]
+# The two smallest delay cells only: HB4xp67 takes three times its FF delay
+# at SS, and strung after a lane output it overshot the hold budget by 40 ps
+# at FF and broke the setup budget at SS.
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_*}]
 # Hold repair takes only the endpoints that miss. With a margin it also took
 # the lane stream pins, whose nets are kept from repair, and strung 1,502
 # buffers elsewhere for six endpoints.
@@ -168,6 +198,20 @@ global_route -end_incremental
 set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
   -output_drc $top_dir/6_eco_drc.rpt -verbose 1
+# One call stops after five rounds, and can leave markers that further calls
+# on the same wires take out.
+proc marker_count {file} {
+  set handle [open $file]
+  set count [regexp -all {violation type:} [read $handle]]
+  close $handle
+  return $count
+}
+for {set call 2} {$call <= 4 && [marker_count $top_dir/6_eco_drc.rpt]} {incr call} {
+  puts "ECO route call $call: [marker_count $top_dir/6_eco_drc.rpt] markers left"
+  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+    -output_drc $top_dir/6_eco_drc.rpt -verbose 1
+}
+puts "ECO route markers left: [marker_count $top_dir/6_eco_drc.rpt]"
 puts "ECO [expr {[llength $swapped] - [llength $repaired]}] leaves swapped"
 
 write_db $top_dir/6_eco.odb

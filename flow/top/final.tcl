@@ -46,6 +46,9 @@ set_propagated_clock [all_clocks]
 report_slacks FINAL extracted
 report_top_clock FINAL extracted
 report_hold_cells FINAL
+source flow/top/trunk_legs.tcl
+source flow/top/port_budgets.tcl
+report_shortfalls FINAL [budget_shortfalls]
 report_clock_skew -scenes slow
 report_clock_skew -hold -scenes fast
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {capacitance slew fanout} > $top_dir/6_final.paths

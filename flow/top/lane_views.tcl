@@ -66,6 +66,29 @@ if {$tree_built && $corner eq "SS"} {
   puts [format "VIEWS mean register latency %.1f ps over %d registers" [expr {$total / [llength $pins]}] [llength $pins]]
 }
 
+# REFERENCE REGISTER
+# The lane's port budgets count from the register whose clock arrival, midway
+# between early and late, lies nearest the mean of all registers. Its early
+# and late latency at this corner lets the top judge its own side of each
+# lane port against those budgets.
+if {$tree_built} {
+  set midway {}
+  foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    if {[get_property $pin name] ne "CLK" || [string match ICG* [get_property [$pin instance] ref_name]]} continue
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    lappend midway [list [expr {($early + $late) / 2}] $early $late [get_full_name $pin]]
+  }
+  set mean [expr {[tcl::mathop::+ {*}[lmap item $midway { lindex $item 0 }]] / [llength $midway]}]
+  set ranked [lsort -real -index 0 [lmap item $midway { list [expr {abs([lindex $item 0] - $mean)}] {*}$item }]]
+  lassign [lindex $ranked 0] gap middle early late name
+  set listing [open $views/trc_lane_reference_$suffix.txt w]
+  puts $listing [format "%.2f %.2f" $early $late]
+  close $listing
+  puts [format "VIEWS reference %s at %s: %.1f ps early, %.1f ps late, %.1f ps from the mean of %d registers" \
+    $name $corner $early $late $gap [llength $midway]]
+}
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 puts [format "VIEWS lane %.3f x %.3f um, corner %s" \
