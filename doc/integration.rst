@@ -4,7 +4,7 @@ getafe-trc integration notes
 These notes are for the team that places getafe-trc on the image processor
 die. The ports and registers are in *getafe-trc interface*, and the plan in
 *getafe-trc specification*. Every figure below names the run that made it:
-the closing build is ``lane_v13`` and ``top_v21``, its flat timing is the
+the closing build is ``lane_v13`` and ``top_v26b``, its flat timing is the
 run record *Flat timing and clocks of the closing build*, and its sign-off
 is the run record *Sign-off of the closing build*.
 
@@ -35,31 +35,31 @@ with the 5% late derate and at FF:
      - FF
    * - die pin to each lane clock pin
      - 360 ps, within 20 ps
-     - 309.8 to 312.3 ps
-     - 219.6 to 228.5 ps
+     - 310.3 to 317.2 ps
+     - 218.6 to 231.9 ps
    * - lane clock pin to lane registers, mean (the lane budget)
      - 190 to 250 ps at SS
-     - 218.8 to 220.9 ps
-     - 146.4 to 146.9 ps
+     - 218.9 to 221.1 ps
+     - 146.3 to 147.0 ps
    * - lane clock pin to any lane sink
      -
-     - 190.9 to 231.4 ps
-     - 125.2 to 160.4 ps
+     - 191.0 to 231.7 ps
+     - 125.2 to 160.5 ps
    * - die pin to any flop or SRAM clock pin
      - 650 ps
-     - 555.0 ps
-     - 388.3 ps
+     - 562.0 ps
+     - 391.7 ps
    * - skew within each lane
      - 60 ps
      - 38.5 ps
      - 34.6 ps
    * - skew between communicating registers of different partitions
      - 120 ps
-     - 17.5 ps
-     - 20.4 ps
+     - 18.4 ps
+     - 23.3 ps
 
 The per-instance figures are in the flat timing record. ``hclk`` reaches
-its 96 registers within 74.9 ps at SS.
+its 96 registers within 75.2 ps at SS.
 
 Clock at the port registers
 ---------------------------
@@ -78,16 +78,16 @@ with these arrivals, not with the clock pins:
      - FF (ps)
    * - ``s_axis_*``
      - the lanes' input registers, 1,560
-     - 526.7 to 542.2, mean 532.3
-     - 361.7 to 381.1, mean 369.1
+     - 527.8 to 547.4, mean 535.0
+     - 360.9 to 384.5, mean 370.5
    * - ``m_axis_*``
      - the merge centre's output registers, 101
-     - 525.4 to 536.8, mean 529.5
-     - 361.4 to 367.5, mean 365.5
+     - 525.2 to 532.1, mean 528.9
+     - 358.1 to 370.2, mean 365.7
    * - AHB
      - the slave's registers on ``hclk``, 87
-     - 73.3 to 74.9, mean 74.0
-     - 44.3 to 46.3, mean 45.3
+     - 72.1 to 75.2, mean 74.4
+     - 44.9 to 47.4, mean 46.8
 
 Top port budgets
 ----------------
@@ -141,9 +141,11 @@ beside its pin. The stream and lane scan ports drop straight into the lane
 above them through a ``BUFx2`` in the rows under the lanes, which takes
 31 ps of the 70 ps that the lane's south budget leaves outside the top's
 320 ps. Hold at FF on these ports was checked in the flat run: the
-earliest stream bit reaches its lane 7.1 ps after the lane's reference
-register, 22.1 ps inside the lane's -15 ps, and the latest at SS 354.6 ps
-after it, 35.4 ps inside its 390 ps.
+earliest stream bit reaches its lane 4.1 ps after the lane's reference
+register (lane 3), 19.1 ps inside the lane's -15 ps, and the latest at SS
+356.9 ps after it, 33.1 ps inside its 390 ps. Lanes 3 and 4 keep less than
+the 20 ps that the budgets aim for, because the top's clock reaches them
+8 to 12 ps after the other lanes at FF.
 
 Lane port budgets
 -----------------
@@ -224,10 +226,10 @@ mesh of M9 (3.0 um on 8 um), M8 (2.0 um on 6 um) and M7 (0.544 um on
      - 0.73%
      - sign-off of ``lane_v13``
    * - static IR drop of the top, its 2.0% share
-     - 1.60% on VDD, 1.57% on VSS
-     - ``make ir-top`` on ``top_v21``
+     - 1.76% on VDD, 1.72% on VSS
+     - ``make ir-top`` on ``top_v26b``
    * - lane and top together, 3% per rail
-     - 2.33% on VDD, 2.30% on VSS
+     - 2.49% on VDD, 2.45% on VSS
      -
 
 The sign-off command's own IR check of the top loads each lane as one

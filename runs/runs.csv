@@ -82,3 +82,13 @@ clean_signoff_lane,lane,signoff,3.9,0.0,8.2,0,0,9471.6,67.4,"make signoff on a c
 clean_signoff_top,top,signoff,0.2,0.0,6.1,0,0,6704.4,,"make signoff on a clean checkout of 3ead456: SIGNOFF OPEN on ir only (tool); record 17 of 17; final DEF as in-tree; own checks pass or open under their rows"
 release_lane,lane,signoff,3.9,0.0,8.2,0,0,9471.6,67.4,"--release on the clean build of 3ead456: SIGNOFF PASS"
 release_top,top,signoff,0.2,0.0,6.1,0,0,6704.4,,"--release on the clean build of 3ead456: SIGNOFF FAIL on ir alone, the open tool row; 28 checks pass"
+top_v22,top,final,8.5,0.0,5.8,0,0,6799.8,,"gradient words registered at every hop; ECO pads hold into the hop registers against the lane budgets (2,019 buffers, bound reached, HB4xp67 overshoot); flat: north outputs setup 13.9 ps and hold 19.6 ps margin, scan_out 7.4 ps, south inputs 18.7 ps, north inputs met; hold buffers 5.43%; not kept"
+lane_v15,lane,final,2.66,0.0,2.47,0,0,9704.8,67.7,"north outputs 420 / -50 ps and south inputs -25 ps, constraints read after the parasitics in every stage; hold buffers 5.12%; not kept"
+top_v23,top,final,-28.4,-910.3,-5.7,0,0,6818.2,,"on lane_v15: lane clock pins 290.6 to 356.4 ps after routing, 35.0 ps apart after the ECO; not kept"
+top_v24,top,eco,,,,,59,,,"hold padding with the setup budget as a window, bound 6%: 2,208 buffers, 59 router markers, final extraction stopped (RCX-0577); not kept"
+top_v24_hb12,top,eco,,,,,42,,,"HB1xp67 and HB2xp67 alone, four router calls, with and without the window: 2,422 buffers at the bound, 46 and 42 markers; not kept"
+top_v26,top,eco,14.8,,,,0,,,"no hold padding into registers; scan_out ports tightened: 201 buffers strung elsewhere, scan_out unmended; not kept"
+top_v26b,top,final,9.4,0.0,5.7,0,0,6675.5,,"closing build: setup shortfalls at lane pins repaired against the budgets, leaf chosen for FF balance too; hold buffers 3.66%; flat north inputs 34.7 ps, north outputs setup 32.7 ps, hold -26.0 ps, scan_out 3.3 ps, south inputs 19.1 ps margin"
+top_v26c,top,final,5.8,0.0,5.8,0,0,6675.4,,"leaf up to 6 ps after the SS target: lanes 3 and 4 unchanged at FF, lane 0 5 ps later; not kept"
+flat_v26b_ss,flat,flat,3.50,0.0,23.12,,,,,"FLAT TIMING PASS SS, func; insertion 562.0 ps; partition skew 18.4 ps"
+flat_v26b_ff,flat,flat,184.27,0.0,5.70,,,,,"func at FF: port margins open under their rows (north outputs hold, scan_out, south inputs); insertion 391.7 ps; partition skew 23.3 ps"
