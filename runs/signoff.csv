@@ -16,16 +16,16 @@ trc_lane,timed_endpoints,52528
 trc_lane,wire_length_um,388898
 trc_top,bench_measured_cycles,6144
 trc_top,bench_pixels_per_clock,24
-trc_top,cell_area_um2,6704.44
+trc_top,cell_area_um2,6633.13
 trc_top,core_area_um2,168381
 trc_top,die_area_um2,170367
 trc_top,excepted_endpoints,1448
 trc_top,exceptions,10
-trc_top,hold_slack_ns,0.006091
+trc_top,hold_slack_ns,0.004691
 trc_top,max_delays_ns,0.714
 trc_top,period_ns,0.714
-trc_top,power_mw,997.901
-trc_top,setup_slack_ns,0.000239
-trc_top,synth_cells,23675
-trc_top,timed_endpoints,48318
-trc_top,wire_length_um,565417
+trc_top,power_mw,998.456
+trc_top,setup_slack_ns,0.001764
+trc_top,synth_cells,24037
+trc_top,timed_endpoints,49478
+trc_top,wire_length_um,552223
