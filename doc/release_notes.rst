@@ -1,6 +1,87 @@
 getafe-trc release notes
 ========================
 
+Release 1.2
+-----------
+
+Release 1.2 hands getafe-trc to chip integration from the lane ``lane_v13``
+and the top ``top_v26b``, rebuilt from an empty build folder at ``725a0f1``
+and recorded at ``9f922a8``, whose clean checkout ran ``make signoff``. The
+lane is the one of 1.0 and 1.1. The top changes in two ways:
+
+- Every gradient hop registers its own lane's words before its adder, so a
+  lane's ``grad_`` port reaches only a flop. The reduction takes one more
+  cycle, and the new shift reaches the lanes 51 cycles after a line's last
+  gradient sum, against the 64 allowed.
+- The top's ECO judges every lane pin against the lane budgets as the flat
+  run does, repairs a setup shortfall through a max delay on its paths, and
+  chooses each lane's leaf for the clock arrival at FF as well as at SS.
+
+It is still not signed off: the sign-off command's IR check of the top stays
+open under its ``tool:`` row, and three of the flat run's lane port margins
+stay under 20 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - ``signoff run signoff/trc_lane.toml --record``
+     - SIGNOFF PASS, 28 checks; setup +3.9 ps, hold +8.2 ps
+   * - ``signoff run signoff/trc_top.toml --record``
+     - SIGNOFF OPEN, 28 checks pass; ir open under its ``tool:`` row;
+       setup +1.8 ps, hold +4.7 ps
+   * - own checks
+     - pass; flat timing PASS at SS, open at FF only under three
+       port-margin rows
+
+The clean checkout's results are in the run record *Sign-off of the closing
+build*. The hand-off views are the same kinds as in 1.0.
+
+Figures of the closing build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - flat setup and hold, every lane instance
+     - +3.50 ps at SS, +5.70 ps at FF
+   * - die pin to lane clock pins
+     - 310.3 to 317.2 ps at SS
+   * - lane register mean latency
+     - 218.9 to 221.1 ps (budget 190 to 250 ps)
+   * - flat insertion, skew in a lane, skew between partitions
+     - 562.0 ps, 38.5 ps, 23.3 ps
+   * - hold buffers, SLVT
+     - lane 4.13%, top 3.66%, all 4.09%; SLVT 8.7% in all
+   * - static IR drop
+     - lane 0.73%; top 1.76% VDD and 1.72% VSS (own estimate)
+   * - top power at TT on the workload
+     - 998.5 mW
+
+What stays open
+~~~~~~~~~~~~~~~
+
+- **The sign-off command's IR check of the top**, which loads each lane at a
+  single node, reads 4.95% on VDD and 5.19% on VSS again with version 1.6d.
+  The project's own estimate stands in.
+- **Lane port budget margins** at FF: the north outputs' hold (-26.0 ps at
+  lane 4), the scan outputs' hold (3.3 ps at lane 0) and the stream inputs'
+  hold of lanes 3 and 4 (19.1 ps). The flat timing meets setup and hold in
+  every lane instance. Widened lane budgets under an ECO that balances the
+  trunk's legs both ways closed the first and the last in a trial build
+  (``top_v28``), which then broke the top's func-mode budget on the scan
+  outputs (run record of the lane port margins).
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+As for 1.0: no gate-level simulation with back-annotated delays, no dynamic
+IR analysis, and every figure through the typical-only SRAM models is an
+estimate.
+
 Release 1.1
 -----------
 

@@ -92,3 +92,11 @@ top_v26b,top,final,9.4,0.0,5.7,0,0,6675.5,,"closing build: setup shortfalls at l
 top_v26c,top,final,5.8,0.0,5.8,0,0,6675.4,,"leaf up to 6 ps after the SS target: lanes 3 and 4 unchanged at FF, lane 0 5 ps later; not kept"
 flat_v26b_ss,flat,flat,3.50,0.0,23.12,,,,,"FLAT TIMING PASS SS, func; insertion 562.0 ps; partition skew 18.4 ps"
 flat_v26b_ff,flat,flat,184.27,0.0,5.70,,,,,"func at FF: port margins open under their rows (north outputs hold, scan_out, south inputs); insertion 391.7 ps; partition skew 23.3 ps"
+signoff_lane_v13c,lane,signoff,3.9,0.0,8.2,0,0,9471.6,67.4,"SIGNOFF PASS, 28 checks, on lane_v13 rebuilt from an empty build folder; figures unchanged; recorded"
+signoff_top_v26b,top,signoff,1.8,0.0,4.7,0,0,6633.1,,"SIGNOFF OPEN on the IR check only (tool), 28 checks pass; IR 4.95% and 5.19% again with signoff 1.6d; 998.5 mW; recorded"
+lane_v16,lane,final,6.36,0.0,7.04,0,0,9924.7,68.5,"north outputs -50 ps hold, south inputs -25 ps; hold buffers 4.31%; register mean latency 230.2 ps on its views; not kept"
+top_v27,top,final,-9.1,-86.3,7.9,0,0,6700.0,,"on lane_v16 with the committed flow: lane clock pins 47.1 ps apart at global route, 28.4 ps after the ECO; flat SS setup -9.13 ps; flat FF north outputs 13.7 ps, scan outputs -5.8 ps, south inputs 30.1 ps; not kept"
+top_v27b,top,final,3.4,0.0,4.3,0,0,6699.7,,"ECO swaps every cell of a lane's leg: 5.6 ps apart in the ECO, 15.5 ps after its routes; flat SS +3.38 ps; FF north outputs 18.6 ps, scan outputs 8.6 ps, south inputs 27.6 ps; not kept"
+top_v27c,top,final,3.4,0.0,7.7,0,0,6699.7,,"and a trim by threshold flavour on the routed wires: 9.4 ps apart; flat SS +3.35 ps, FF hold +8.29 ps; north outputs 15.6 ps, scan outputs 9.4 ps, south inputs 29.9 ps; not kept"
+lane_v17,lane,final,2.05,0.0,8.72,0,0,9660.1,67.4,"north outputs -60 ps, scan outputs -55 ps, south inputs -25 ps; hold buffers 4.44%; not kept"
+top_v28,top,final,-65.1,-2468.5,-1.4,0,0,6718.5,,"on lane_v17 with the ECO of top_v27c: flat FF north outputs 33.1 ps, south inputs 25.0 ps, scan outputs 17.8 ps; func-mode scan_out ports -60.9 ps at SS (lane clock-to-output 526.6 ps against the top's 350 ps); not kept"

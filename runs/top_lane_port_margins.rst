@@ -141,6 +141,223 @@ Flat margins at the worst lane (20 ps asked), from ``make flat-timing``:
 On ``top_v26b`` the flow's final stage reads +9.4 ps setup and +5.7 ps hold
 with 3.66% hold buffers (``top_v21``: +7.3 ps, +6.3 ps, 4.84%), and the
 flat run +3.50 ps and +5.70 ps. The sign-off figures are in the run record
-of the closing build's sign-off. Not run: a lane rebuilt to the widened
-budgets under a top whose trunk legs are routed ahead of the strip, which
-is what the north outputs' row waits for.
+of the closing build's sign-off.
+
+A rebuilt lane under a rebalanced trunk
+---------------------------------------
+
+These runs were made in a separate checkout beside the closing build, with
+the changes given at the end, at eight threads, and flat-timed by
+``make flat-timing-ss flat-timing-ff`` there. None is in the committed flow,
+since the closing build's record and clean-checkout runs were already under
+way on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - lane clock pins, final
+     - flat, worst lane (20 ps asked)
+   * - ``lane_v16``, ``top_v27``
+     - lane budgets: north outputs -50 ps hold, south inputs -25 ps; the
+       committed top flow
+     - 316.8 to 345.2 ps (28.4 ps apart)
+     - SS setup -9.13 ps; north outputs 13.7 ps, scan outputs -5.8 ps,
+       south inputs 30.1 ps
+   * - ``top_v27b``
+     - ECO: every cell of a lane's leg may take another buffer
+     - 316.8 to 332.3 ps (15.5 ps)
+     - SS setup +3.38 ps, FF hold +8.29 ps; north outputs 18.6 ps, scan
+       outputs 8.6 ps, south inputs 27.6 ps
+   * - ``top_v27c``
+     - ECO: then a trim by threshold flavour on the routed wires
+     - 316.8 to 326.3 ps (9.4 ps)
+     - SS setup +3.35 ps, FF hold +8.29 ps; north outputs 15.6 ps, scan
+       outputs 9.4 ps, south inputs 29.9 ps
+   * - ``lane_v17``, ``top_v28``
+     - lane budgets: north outputs -60 ps, scan outputs -55 ps, south
+       inputs -25 ps; ECO of ``top_v27c``
+     - 317.4 to 333.1 ps (15.7 ps)
+     - FF: north outputs 33.1 ps, south inputs 25.0 ps, scan outputs
+       17.8 ps; SS setup -60.89 ps at the top's scan_out ports, north
+       inputs 14.4 ps
+
+``lane_v16`` meets its widened budgets (+6.36 ps setup, +7.04 ps hold,
+4.31% hold buffers), but its cells grew to 9,924.7 um2 (67.4% to 68.5%
+utilization) and its registers' mean latency from 217.0 to 230.2 ps on its
+views. ``lane_v17`` came out at 9,660.1 um2 (67.4%), +2.05 ps and +8.72 ps,
+with 4.44% hold buffers.
+
+We traced each lane's clock path through the trunk on the final databases
+of ``top_v26b`` and ``top_v27`` (a timer session of our own at SS). The
+trunk's wires differ by at most 10 um between the two tops. What differs
+is the padding of the global-route stage: on ``top_v27`` the east branch
+(``clock_trunk_2_slot_4``, 210 um with 36 to 38 ps of slew) came out late on
+the global routes, the lane pins lay 47.1 ps apart there, and the stage put
+two BUFx2 delay buffers into the legs of lanes 0 and 5 and one into lane
+2's. After detailed routing the east branch was no longer late, and those
+three lanes arrived 27 to 33 ps after the others:
+
+.. code-block:: text
+
+   output arrivals at SS, ps
+   top_v27   clock_trunk_3_slot_1 265.3, clock_leaf_0 (BUFx4 L) 290.9, clock_pad_09781 316.7, clock_pad_09782 344.9
+   top_v27   clock_trunk_3_slot_2 281.9, clock_leaf_1 (BUFx4 R) 316.6
+   top_v26b  clock_trunk_3_slot_1 258.3, clock_leaf_0 (BUFx8 R) 288.5, clock_pad_09717 317.3
+
+The committed ECO may only swap each lane's leaf, and its target is the
+latest of the lanes' fastest leaves, so a lane behind two delay buffers
+sets the target for all. ``top_v27b`` lets the ECO swap every cell of a
+leg, the delay buffers too, which brought the lanes within 5.6 ps in the
+ECO's session. The cells that moved were then routed again, which moved
+their lanes by up to 13 ps. ``top_v27c`` adds a last step on the routed
+and extracted wires in which each leg cell may only change its threshold
+flavour, whose footprint and pins are the same in the kit's LEF, so no wire
+changes. That held the lanes within 9.4 ps.
+
+With the legs balanced, the north outputs' and stream inputs' rows close
+once the lane's budgets are widened (``top_v28``: 33.1 and 25.0 ps). The
+scan outputs' row does not: ``lane_v17`` holds its scan outputs 55 ps past
+its reference at FF, which takes its clock-to-output at SS to 526.6 ps,
+and the top's func-mode output budget of 350 ps on the core ``scan_out``
+ports then fails by up to 60.9 ps:
+
+.. code-block:: text
+
+   u_lane_2/clk 326.11 -> u_lane_2/scan_out[1] 852.71 -> output1767/Y 893.94 -> scan_out[9] 894.38
+   required 829.32 (output external delay 350.00): slack -65.06 (flow's extraction)
+
+Our plan times the scan ports in shift mode only, where the period is
+10 ns, while ``constraints/trc_top.sdc`` also gives the core ``scan_out``
+ports 350 ps in func mode. The next closing build needs that func-mode
+budget settled first (shift mode alone, with a written reason for the
+func-mode exception), then the lane budgets of ``lane_v17`` and the ECO of
+``top_v27c``, and the north inputs' margin of lane 4 (14.4 ps on
+``top_v28``) looked at again.
+
+The changes, as run
+~~~~~~~~~~~~~~~~~~~
+
+Lane budgets of ``lane_v17`` (``constraints/trc_lane.sdc``; ``lane_v16``
+had -50 ps on the north outputs and kept -35 ps on the scan outputs):
+
+.. code-block:: tcl
+
+   set_input_delay {*}$outside -min -25 $south_inputs
+   set_output_delay {*}$outside -min -55 [get_ports scan_out*]
+   set_output_delay {*}$outside -min -60 $north_outputs
+
+ECO of ``top_v27c`` and ``top_v28`` (``flow/top/eco.tcl``): the section
+LEAF CHOICE was replaced by the lines below, and the section LEG TRIM was
+added after the last router call.
+
+.. code-block:: tcl
+
+   # Each cell of a lane's own leg, its leaf and the delay buffers under it, may
+   # take another buffer, so that a leg padded on the global routes can also
+   # come back earlier. The common target is the latest of the lanes' fastest
+   # arrivals at SS. Each lane is brought to it cell by cell, and of the leaves
+   # that land within 3 ps of it, each lane takes the one nearest the lanes'
+   # median arrival at FF, since legs padded by wire reach their lanes later at
+   # FF than legs of cells do.
+   proc leg_cells {lane} {
+     set cells {}
+     set iterm [[dict get $::lanes $lane] findITerm clk]
+     while {1} {
+       set driver [net_driver [$iterm getNet]]
+       if {$driver eq ""} break
+       set cells [linsert $cells 0 $driver]
+       if {[$driver getName] eq "clock_leaf_$lane"} break
+       set iterm [$driver findITerm A]
+     return $cells
+   proc settle_leg {lane goal} {
+     foreach round {1 2} {
+       foreach cell [leg_cells $lane] {
+         set best [$cell getMaster]
+         set best_gap inf
+         foreach master $::leaf_masters {
+           $cell swapMaster $master
+           set gap [expr {abs([lane_arrival $lane] - $goal)}]
+           if {$gap < $best_gap} { set best $master; set best_gap $gap }
+         }
+         $cell swapMaster $best
+       }
+     }
+   }
+   set original {}
+   set fastest {}
+     foreach cell [leg_cells $lane] {
+       $cell setDoNotTouch 0
+       dict set original $cell [$cell getMaster]
+     settle_leg $lane 0.0
+     dict set fastest $lane [lane_arrival $lane]
+   set target [tcl::mathfunc::max {*}[dict values $fastest]]
+   foreach lane [lsort -integer [dict keys $lanes]] { settle_leg $lane $target }
+   set fast_arrivals [lsort -real [lmap lane [dict keys $lanes] { lane_arrival_fast $lane }]]
+     set best [$leaf getMaster]
+     foreach master $leaf_masters {
+       $leaf swapMaster $master
+       if {abs([lane_arrival $lane] - $target) > 3.0} continue
+       set gap [expr {abs([lane_arrival_fast $lane] - $fast_target)}]
+     foreach cell [leg_cells $lane] {
+       $cell setDoNotTouch 1
+       if {[$cell getMaster] ne [dict get $original $cell]} { lappend swapped $cell }
+     }
+     puts [format "ECO leg %d: %s, %.1f ps against %.1f ps at SS, %.1f ps against %.1f ps at FF" \
+       $lane [join [lmap cell [leg_cells $lane] { [$cell getMaster] getName }] " > "] \
+       [lane_arrival $lane] $target [lane_arrival_fast $lane] $fast_target]
+
+   # LEG TRIM
+   # The leg cells that moved above were routed again, which moved their lanes by
+   # up to 13 ps. On the extracted wires each leg cell may now take another
+   # threshold flavour of its own size, whose footprint and pins are the same, so
+   # no wire changes. The target is the arrival that every lane can reach, or the
+   # middle of the gap where none is.
+   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+   write_spef $top_dir/6_eco_trim.spef
+   read_spef -corner slow $top_dir/6_eco_trim.spef
+   read_spef -corner fast $top_dir/6_eco_trim.spef
+   proc flavours {master} {
+     set name [$master getName]
+     set found {}
+     foreach flavour {R L SL} {
+       set other [[ord::get_db] findMaster [regsub {_(R|L|SL)$} $name _$flavour]]
+       if {$other ne "NULL"} { lappend found $other }
+     }
+     return $found
+   }
+   proc trim_leg {lane goal} {
+     foreach round {1 2} {
+       foreach cell [leg_cells $lane] {
+         set best [$cell getMaster]
+         set best_gap inf
+         foreach master [flavours $best] {
+           $cell swapMaster $master
+           set gap [expr {abs([lane_arrival $lane] - $goal)}]
+           if {$gap < $best_gap} { set best $master; set best_gap $gap }
+         }
+         $cell swapMaster $best
+       }
+     }
+   }
+   report_top_clock ECO routed
+   set earliest {}
+   set latest {}
+   foreach lane [lsort -integer [dict keys $lanes]] {
+     foreach cell [leg_cells $lane] { $cell setDoNotTouch 0 }
+     trim_leg $lane 0.0
+     lappend earliest [lane_arrival $lane]
+     trim_leg $lane 1000.0
+     lappend latest [lane_arrival $lane]
+   }
+   set low [tcl::mathfunc::max {*}$earliest]
+   set high [tcl::mathfunc::min {*}$latest]
+   set goal [expr {($low + $high) / 2.0}]
+   foreach lane [lsort -integer [dict keys $lanes]] {
+     trim_leg $lane $goal
+     foreach cell [leg_cells $lane] { $cell setDoNotTouch 1 }
+     puts [format "ECO trim leg %d: %s, %.1f ps against %.1f ps" $lane \
+       [join [lmap cell [leg_cells $lane] { [$cell getMaster] getName }] " > "] [lane_arrival $lane] $goal]
+   }
+   report_top_clock ECO trimmed
