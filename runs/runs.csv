@@ -100,3 +100,4 @@ top_v27b,top,final,3.4,0.0,4.3,0,0,6699.7,,"ECO swaps every cell of a lane's leg
 top_v27c,top,final,3.4,0.0,7.7,0,0,6699.7,,"and a trim by threshold flavour on the routed wires: 9.4 ps apart; flat SS +3.35 ps, FF hold +8.29 ps; north outputs 15.6 ps, scan outputs 9.4 ps, south inputs 29.9 ps; not kept"
 lane_v17,lane,final,2.05,0.0,8.72,0,0,9660.1,67.4,"north outputs -60 ps, scan outputs -55 ps, south inputs -25 ps; hold buffers 4.44%; not kept"
 top_v28,top,final,-65.1,-2468.5,-1.4,0,0,6718.5,,"on lane_v17 with the ECO of top_v27c: flat FF north outputs 33.1 ps, south inputs 25.0 ps, scan outputs 17.8 ps; func-mode scan_out ports -60.9 ps at SS (lane clock-to-output 526.6 ps against the top's 350 ps); not kept"
+top_v29,top,final,-11.9,-175.3,-1.1,0,0,6994.1,,"as top_v28 with the core scan_out ports untimed for setup in func mode: placed afresh, hold buffers 5.09%, lane pins 16.8 ps apart; flat SS setup -11.92 ps (merge centre); FF north outputs 26.3 ps, south inputs 24.6 ps, scan outputs 16.2 ps, halo outputs 14.4 ps; not kept"

@@ -182,6 +182,12 @@ way on it.
      - FF: north outputs 33.1 ps, south inputs 25.0 ps, scan outputs
        17.8 ps; SS setup -60.89 ps at the top's scan_out ports, north
        inputs 14.4 ps
+   * - ``top_v29``
+     - as ``top_v28``, and the top's core ``scan_out`` ports without a
+       setup check in func mode
+     - 328.6 to 345.4 ps (16.8 ps)
+     - SS setup -11.92 ps in the merge centre; FF: north outputs 26.3 ps,
+       south inputs 24.6 ps, scan outputs 16.2 ps, halo outputs 14.4 ps
 
 ``lane_v16`` meets its widened budgets (+6.36 ps setup, +7.04 ps hold,
 4.31% hold buffers), but its cells grew to 9,924.7 um2 (67.4% to 68.5%
@@ -230,11 +236,19 @@ ports then fails by up to 60.9 ps:
 
 Our plan times the scan ports in shift mode only, where the period is
 10 ns, while ``constraints/trc_top.sdc`` also gives the core ``scan_out``
-ports 350 ps in func mode. The next closing build needs that func-mode
-budget settled first (shift mode alone, with a written reason for the
-func-mode exception), then the lane budgets of ``lane_v17`` and the ECO of
-``top_v27c``, and the north inputs' margin of lane 4 (14.4 ps on
-``top_v28``) looked at again.
+ports 350 ps in func mode. ``top_v29`` dropped that func-mode setup check
+(a false path to those ports in func mode, with its reason in the SDC).
+With the new constraints the top was placed afresh: its hold buffers rose
+from 3.36% to 5.09%, the lane pins came 16.8 ps apart after the ECO, the
+merge centre's FIFO read missed setup by 11.9 ps, and the scan outputs'
+margin reached only 16.2 ps at lane 1, whose clock pin came 17 ps ahead of
+the latest. The north outputs' and stream inputs' rows stayed closed.
+
+So the scan outputs' row waits on two things: the func-mode budget of the
+core scan outputs settled in the constraints, and a top that holds its lane
+clock pins within a few ps after the ECO's routes, which the flavour trim
+did on ``top_v27c`` (9.4 ps) but not on ``top_v28`` and ``top_v29``,
+where a lane with one cell in its leg had no flavour left to move.
 
 The changes, as run
 ~~~~~~~~~~~~~~~~~~~
@@ -248,7 +262,17 @@ had -50 ps on the north outputs and kept -35 ps on the scan outputs):
    set_output_delay {*}$outside -min -55 [get_ports scan_out*]
    set_output_delay {*}$outside -min -60 $north_outputs
 
-ECO of ``top_v27c`` and ``top_v28`` (``flow/top/eco.tcl``): the section
+The func-mode exception of ``top_v29`` (``constraints/trc_top.sdc``, after
+the scan ports' delays):
+
+.. code-block:: tcl
+
+   # The tester reads the core scan outputs in shift mode only. In func mode
+   # they carry each chain's last flop, which nothing outside reads, so their
+   # setup is not timed there.
+   if {$mode eq "func"} { set_false_path -setup -to $core_scan_out }
+
+ECO of ``top_v27c`` to ``top_v29`` (``flow/top/eco.tcl``): the section
 LEAF CHOICE was replaced by the lines below, and the section LEG TRIM was
 added after the last router call.
 
