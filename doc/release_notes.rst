@@ -35,8 +35,11 @@ stay under 20 ps.
      - pass; flat timing PASS at SS, open at FF only under three
        port-margin rows
 
-The clean checkout's results are in the run record *Sign-off of the closing
-build*. The hand-off views are the same kinds as in 1.0.
+``make signoff`` on the clean checkout of ``9f922a8`` gave the same
+verdicts, passed both record checks and rebuilt both final DEFs byte for
+byte. The run record *Sign-off of the closing build* holds the report
+lines. The hand-off views are the same kinds as in 1.0; ``make handoff``
+gathered them from the in-tree build of the same layouts.
 
 Figures of the closing build
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -101,3 +101,5 @@ top_v27c,top,final,3.4,0.0,7.7,0,0,6699.7,,"and a trim by threshold flavour on t
 lane_v17,lane,final,2.05,0.0,8.72,0,0,9660.1,67.4,"north outputs -60 ps, scan outputs -55 ps, south inputs -25 ps; hold buffers 4.44%; not kept"
 top_v28,top,final,-65.1,-2468.5,-1.4,0,0,6718.5,,"on lane_v17 with the ECO of top_v27c: flat FF north outputs 33.1 ps, south inputs 25.0 ps, scan outputs 17.8 ps; func-mode scan_out ports -60.9 ps at SS (lane clock-to-output 526.6 ps against the top's 350 ps); not kept"
 top_v29,top,final,-11.9,-175.3,-1.1,0,0,6994.1,,"as top_v28 with the core scan_out ports untimed for setup in func mode: placed afresh, hold buffers 5.09%, lane pins 16.8 ps apart; flat SS setup -11.92 ps (merge centre); FF north outputs 26.3 ps, south inputs 24.6 ps, scan outputs 16.2 ps, halo outputs 14.4 ps; not kept"
+clean_signoff_lane_9f922a8,lane,signoff,3.9,0.0,8.2,0,0,9471.6,67.4,"make signoff on a clean checkout of 9f922a8: SIGNOFF PASS, 28 checks; record 17 of 17; final DEF as in-tree"
+clean_signoff_top_9f922a8,top,signoff,1.8,0.0,4.7,0,0,6633.1,,"make signoff on a clean checkout of 9f922a8: SIGNOFF OPEN on ir only (tool); record 17 of 17; final DEF as in-tree; own checks pass or open under their rows"

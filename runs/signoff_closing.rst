@@ -113,3 +113,22 @@ synthesis and layout of both levels at eight threads, the sign-off command
 on the lane and then on the top, and the project's own checks. The lock
 folder lay out of reach there, so its lock check had nothing to compare
 (the record runs above compared it and passed).
+
+.. code-block:: text
+
+   SIGNOFF PASS trc_lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF OPEN trc_top (not signed off): 28 passed; open: ir; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Both record checks passed (17 of 17 figures within 2% of the record
+above), and the IR check gave 4.9493% and 5.1887% again. The rebuilt
+lane's and top's final DEFs are byte for byte those of the record runs
+(MD5 ``c0cdce49...`` and ``728c4387...``), and ``make ir-top`` read 1.76%
+and 1.72% again. The own checks gave the lines above: both scan shifts, the
+four-state reset run and both equivalence checks pass, the flat timing
+passes at SS in both modes and is open at FF only under its three
+port-margin rows, and the figures pass. The later commits change only
+documents and run records, none of which ``make signoff`` reads.
+
+Not run on this build: the ``--release`` runs. Under the release bars
+nothing may stay open, so the top's run would fail on its IR row, as it did
+for release 1.1.
