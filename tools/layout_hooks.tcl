@@ -18,6 +18,25 @@ proc wiring_faults {} {
   return [check_wiring]
 }
 
+# Nets that hold a fault of the wiring check, each named once. The verbose
+# list gives one line a fault: its kind, the net, the layer and the point.
+# A count that disagrees with the lines stops the caller.
+proc wiring_fault_nets {} {
+  with_output_to_variable listing { set count [check_wiring -verbose] }
+  set nets {}
+  set faults 0
+  foreach line [split $listing \n] {
+    if {[regexp {^(\w[\w ]*) (\S+) (\S+) \([-0-9.]+, [-0-9.]+\)$} $line -> kind net layer]} {
+      incr faults
+      if {[lsearch -exact $nets $net] < 0} { lappend nets $net }
+    }
+  }
+  if {$faults != $count} {
+    error "wiring check: $count faults counted, $faults read from its list"
+  }
+  return $nets
+}
+
 # REPAIR EFFORT
 # The router's timing repair weighs each step's area against the slack that
 # it gains. On a routed block a last ECO pass may spend more area per
