@@ -212,6 +212,22 @@ for {set call 2} {$call <= 4 && [marker_count $top_dir/6_eco_drc.rpt]} {incr cal
     -output_drc $top_dir/6_eco_drc.rpt -verbose 1
 }
 puts "ECO route markers left: [marker_count $top_dir/6_eco_drc.rpt]"
+
+# WIRING FAULTS
+# The router can close a ring on a net that it routed again here (top_v26b
+# kept one on a scan enable leaf). Such a net loses its wire and is routed
+# once more.
+set faulty [wiring_fault_nets]
+puts "ECO [llength $faulty] nets with wiring faults: $faulty"
+if {[llength $faulty]} {
+  global_route -start_incremental
+  foreach name $faulty { odb::dbWire_destroy [[$block findNet $name] getWire] }
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+    -output_drc $top_dir/6_eco_drc.rpt -verbose 1
+  puts "ECO route markers left: [marker_count $top_dir/6_eco_drc.rpt]"
+  puts "ECO wiring faults left: [wiring_faults]"
+}
 puts "ECO [expr {[llength $swapped] - [llength $repaired]}] leaves swapped"
 
 write_db $top_dir/6_eco.odb
