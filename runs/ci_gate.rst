@@ -174,6 +174,39 @@ The proof then passed on the merged netlist (``make equiv-top``):
    MERGE FAIL: u_merge_centre.u_east.g_entry[2].u_gate.u_icg_lane_4 ENA comes from net5939, its original's from _13147_, and their logic differs where _09969_=0, _09154_=0, _09153_=0
    MERGE FAIL: u_merge_centre.u_east.g_entry[2].u_gate.u_icg_lane_4 ENA comes from net5939, its original's from _13147_, and their cones can't be compared, remap13855 is a NOR2x1_ASAP7_75t_Q, which has no cell in $FLOW_HOME/platforms/asap7/lib/NLDM/*_SS_*.lib*
 
+A ring left by the top's ECO
+----------------------------
+
+CI failed on the commit that named the closing build ``top_v26b``, at the
+top's routed gate. The router's wiring check found one ring on a scan enable
+leaf net, in the M2 wires that the ECO's detailed route had laid again:
+
+.. code-block:: text
+
+   Loop scan_enable_leaf_340_out M2 (756.297, 154.485)
+   [INFO DRT-9905] check_wiring: 1 faults.
+   GATE FAILED trc_top:routing:opens: 1 faults in the router's wiring check
+
+The check found nothing on ``6_route.odb``, so the ring came from the ECO's
+route. The sign-off command's routing check had passed the same build. The
+ECO now reads the check's list after its last detailed route, takes the wire
+off each net that it names and routes those nets once more. On the closing
+lane ``lane_v13`` the top was rebuilt from the ECO stage at eight threads as
+``top_v30``:
+
+.. code-block:: text
+
+   ECO 1 nets with wiring faults: scan_enable_leaf_340_out
+   ECO route markers left: 0
+   ECO wiring faults left: 0
+   GATE 30 results, 0 findings, 0 listed, 0 failed
+
+Every ``FINAL`` figure of ``top_v30`` equals that of ``top_v26b`` (setup
++9.4 ps and hold +23.1 ps at SS, hold +5.7 ps at FF, lane clock pins 7.0 ps
+apart, 3.66% hold buffers). The final DEFs differ only in the wires of 17
+of 43,232 nets, the rerouted net and 16 nets near it. The
+lane's routed gate had no finding on the same commit.
+
 Not checked
 -----------
 

@@ -103,3 +103,5 @@ top_v28,top,final,-65.1,-2468.5,-1.4,0,0,6718.5,,"on lane_v17 with the ECO of to
 top_v29,top,final,-11.9,-175.3,-1.1,0,0,6994.1,,"as top_v28 with the core scan_out ports untimed for setup in func mode: placed afresh, hold buffers 5.09%, lane pins 16.8 ps apart; flat SS setup -11.92 ps (merge centre); FF north outputs 26.3 ps, south inputs 24.6 ps, scan outputs 16.2 ps, halo outputs 14.4 ps; not kept"
 clean_signoff_lane_9f922a8,lane,signoff,3.9,0.0,8.2,0,0,9471.6,67.4,"make signoff on a clean checkout of 9f922a8: SIGNOFF PASS, 28 checks; record 17 of 17; final DEF as in-tree"
 clean_signoff_top_9f922a8,top,signoff,1.8,0.0,4.7,0,0,6633.1,,"make signoff on a clean checkout of 9f922a8: SIGNOFF OPEN on ir only (tool); record 17 of 17; final DEF as in-tree; own checks pass or open under their rows"
+top_v30,top,final,9.4,0.0,5.7,0,0,6675.5,,"top_v26b's flow with the ECO's wiring repair: scan_enable_leaf_340_out routed again, 17 of 43232 nets with other wires; every FINAL figure unchanged; CI's routed gate passes"
+signoff_top_v30,top,signoff,1.8,0.0,4.7,0,0,6633.1,,"SIGNOFF OPEN on the IR check only (tool), 28 checks pass; IR 4.95% and 5.19% as before; 998.5 mW; recorded on lane_v13"

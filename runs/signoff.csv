@@ -25,7 +25,7 @@ trc_top,hold_slack_ns,0.004691
 trc_top,max_delays_ns,0.714
 trc_top,period_ns,0.714
 trc_top,power_mw,998.456
-trc_top,setup_slack_ns,0.001764
+trc_top,setup_slack_ns,0.00178
 trc_top,synth_cells,24037
 trc_top,timed_endpoints,49478
 trc_top,wire_length_um,552223
