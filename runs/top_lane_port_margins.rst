@@ -250,6 +250,69 @@ clock pins within a few ps after the ECO's routes, which the flavour trim
 did on ``top_v27c`` (9.4 ps) but not on ``top_v28`` and ``top_v29``,
 where a lane with one cell in its leg had no flavour left to move.
 
+The scan outputs' budget kept, and where their margin comes from
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``lane_v18`` takes the budgets of ``lane_v17`` but keeps the scan outputs
+at -35 ps, so its clock-to-output stays inside the top's func-mode budget.
+It was built with the ECO of ``top_v27c`` and its wiring repair as
+``top_v31``, in the separate checkout at eight threads, and flat-timed at
+SS and FF there. The lane met its budgets (+3.58 ps setup, +7.78 ps hold,
+4.52% hold buffers, 67.5% utilization, register mean latency 230.8 ps on
+its views). The top's ECO held the lane clock pins within 6.7 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - flat, worst lane (20 ps asked)
+     - ``top_v26b`` (closing)
+     - ``top_v31``
+   * - SS setup
+     - +3.50 ps
+     - -4.56 ps (``g_hop[3]`` sum hop to the drift loop's centre)
+   * - FF hold
+     - +5.70 ps
+     - +4.13 ps
+   * - north outputs, hold
+     - -26.0 ps
+     - 32.0 ps
+   * - stream inputs, hold
+     - 19.1 ps
+     - 30.7 ps
+   * - scan outputs, hold
+     - 3.3 ps
+     - 1.8 ps (lanes 0 to 2; lanes 3, 4 and 5: 24.6, 26.3 and 43.3 ps)
+
+The north outputs' and stream inputs' rows close again, but the flow's
+setup at SS misses by 4.6 ps on a strip path that the repair left at
+-6.7 ps, so ``top_v31`` was not kept either.
+
+The scan outputs' margin differs by 41 ps between lanes whose clock pins
+lie within 6.7 ps. We read the hold paths to four core ``scan_out`` ports
+in a flat timer session of our own at FF (``report_checks -path_delay min
+-through`` the lane pin). The top's constraint counts each port's outside
+clock from ``at_mean_arrival clk``, which in the flat session picks a
+register of lane 5 (``g_lane_5.u_lane_5/u_front.last_beat_line[10]``),
+since the lanes' registers are visible there. The reconvergence pessimism
+that the timer gives back then depends on how far the launching lane's
+clock path runs with that register's:
+
+.. code-block:: text
+
+   port           launching lane   clock reconvergence pessimism   required   slack
+   scan_out[1]    lane 0           -2.5 ps                         394.6 ps   34.9 ps
+   scan_out[8]    lane 2           -2.5 ps                         394.6 ps   42.1 ps
+   scan_out[17]   lane 4           -16.7 ps                        380.4 ps   59.3 ps
+   scan_out[23]   lane 5           -36.3 ps                        360.7 ps   82.4 ps
+
+Lanes 0 to 2 share only the trunk's root with the reference, so their
+margins carry the full early and late derate of both trunk branches, about
+34 ps more than lane 5. Their figure is the one that an outside clock,
+which shares no branch with any lane, would give. Closing the row
+therefore needs about 18 ps more delay on the top's side of lanes 0 to 2's
+scan outputs at FF, or a lane hold budget for them that stays within the
+top's func-mode output budget at SS. Neither was tried.
+
 The changes, as run
 ~~~~~~~~~~~~~~~~~~~
 
