@@ -311,7 +311,11 @@ margins carry the full early and late derate of both trunk branches, about
 which shares no branch with any lane, would give. Closing the row
 therefore needs about 18 ps more delay on the top's side of lanes 0 to 2's
 scan outputs at FF, or a lane hold budget for them that stays within the
-top's func-mode output budget at SS. Neither was tried.
+top's func-mode output budget at SS. Neither was tried. The same flat
+session at SS gives those ports 65.0 ps (lane 0) and 80.3 ps (lane 2) of
+setup slack in func mode against the 350 ps budget, and the delay cells
+take about 2.7 times their FF delay at SS, so 18 ps at FF would cost about
+49 ps of that slack.
 
 The changes, as run
 ~~~~~~~~~~~~~~~~~~~
