@@ -4,7 +4,7 @@ getafe-trc integration notes
 These notes are for the team that places getafe-trc on the image processor
 die. The ports and registers are in *getafe-trc interface*, and the plan in
 *getafe-trc specification*. Every figure below names the run that made it:
-the closing build is ``lane_v13`` and ``top_v26b``, its flat timing is the
+the closing build is ``lane_v13`` and ``top_v30``, its flat timing is the
 run record *Flat timing and clocks of the closing build*, and its sign-off
 is the run record *Sign-off of the closing build*.
 
@@ -227,7 +227,7 @@ mesh of M9 (3.0 um on 8 um), M8 (2.0 um on 6 um) and M7 (0.544 um on
      - sign-off of ``lane_v13``
    * - static IR drop of the top, its 2.0% share
      - 1.76% on VDD, 1.72% on VSS
-     - ``make ir-top`` on ``top_v26b``
+     - ``make ir-top`` on ``top_v30``
    * - lane and top together, 3% per rail
      - 2.49% on VDD, 2.45% on VSS
      -

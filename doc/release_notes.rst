@@ -1,6 +1,34 @@
 getafe-trc release notes
 ========================
 
+Release 1.2.1
+-------------
+
+Release 1.2.1 differs from 1.2 in the top's wires alone. The top's ECO now
+routes again every net on which the router's wiring check finds a fault.
+On ``top_v26b`` that was one ring in the M2 wires of a scan enable leaf
+net, which CI's routed gate failed. The top is now ``top_v30``, in which 17
+of 43,232 nets have other wires, and the lane is ``lane_v13`` as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - ``signoff run signoff/trc_top.toml --record``
+     - SIGNOFF OPEN, 28 checks pass; ir open under its ``tool:`` row;
+       setup +1.8 ps, hold +4.7 ps
+   * - ``make signoff`` on a clean checkout of ``1fd3fba``
+     - lane SIGNOFF PASS, top SIGNOFF OPEN on ir alone, both record checks
+       pass, both final DEFs as in-tree; own checks pass, flat timing open
+       at FF only under three port-margin rows
+   * - CI's routed gate, top
+     - 30 results, no finding
+
+Every figure of the closing build in 1.2 stands, apart from the flat run's
+sixth hold path at FF (6.34 ps). ``make handoff`` gathered the views from
+the in-tree build of these layouts.
+
 Release 1.2
 -----------
 

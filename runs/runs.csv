@@ -107,3 +107,5 @@ top_v30,top,final,9.4,0.0,5.7,0,0,6675.5,,"top_v26b's flow with the ECO's wiring
 signoff_top_v30,top,signoff,1.8,0.0,4.7,0,0,6633.1,,"SIGNOFF OPEN on the IR check only (tool), 28 checks pass; IR 4.95% and 5.19% as before; 998.5 mW; recorded on lane_v13"
 lane_v18,lane,final,3.58,0.0,7.78,0,0,9673.2,67.5,"north outputs -60 ps, south inputs -25 ps, scan outputs kept at -35 ps; hold buffers 4.52%; register mean latency 230.8 ps on its views; not kept"
 top_v31,top,final,-4.6,-4.8,4.1,0,0,6709.8,,"on lane_v18 with the ECO of top_v27c and the wiring repair: lane pins 6.7 ps apart; flat SS setup -4.56 ps (sum hop to drift centre); FF north outputs 32.0 ps, south inputs 30.7 ps, scan outputs 1.8 ps at lanes 0 to 2 (reconvergence pessimism against a lane 5 reference); not kept"
+clean_signoff_lane_1fd3fba,lane,signoff,3.9,0.0,8.2,0,0,9471.6,67.4,"make signoff on a clean checkout of 1fd3fba: SIGNOFF PASS, 28 checks; record 17 of 17; final DEF as in-tree"
+clean_signoff_top_1fd3fba,top,signoff,1.8,0.0,4.7,0,0,6633.1,,"make signoff on a clean checkout of 1fd3fba: SIGNOFF OPEN on ir only (tool); record 17 of 17; final DEF as in-tree (top_v30); own checks pass or open under their rows"

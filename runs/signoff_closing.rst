@@ -1,17 +1,18 @@
 Sign-off of the closing build
 =============================
 
-The closing build is ``lane_v13`` and ``top_v26b``. The build folder was
-empty when this record was made, so both levels were rebuilt by the
-committed flow of ``725a0f1`` at eight threads. The lane's final DEF came
-out as in every earlier build of ``lane_v13``, and the top's flow figures
-(setup +9.4 ps, hold +5.7 ps, 3.66% hold buffers, lane clock pins 310.5 to
-317.5 ps) are those of ``top_v26b`` in the run record of the lane port
-margins. Both levels were signed off on it with ``--record``
-(``signoff run signoff/trc_lane.toml -j 6 --record``, then
-``signoff run signoff/trc_top.toml -j 8 --record`` once the lane's run had
-finished, since the top takes each lane's power from that run), and the
-project's own checks ran on the same build (``make -k checks``).
+The closing build is ``lane_v13`` and ``top_v30``. ``top_v30`` is the
+earlier closing top ``top_v26b`` with the ECO's wiring repair, which routes
+again the one scan enable net on which CI's routed gate had found a ring
+(run record of CI through detailed routing). The top was rebuilt from its
+ECO stage at eight threads, and every figure of its final stage came out
+as on ``top_v26b``. The lane is the layout of the earlier record: its final
+DEF is byte for byte that of every build of ``lane_v13`` (MD5
+``c0cdce49...``), and its run with ``--record``
+(``signoff run signoff/trc_lane.toml -j 6 --record``, on the build of
+``725a0f1``'s flow) stands for this build. The top was signed off on the
+new layout with ``signoff run signoff/trc_top.toml -j 8 --record``, which
+takes each lane's power from that lane run.
 
 Lane
 ----
@@ -33,26 +34,26 @@ Top
 
 .. code-block:: text
 
-   PASS  slack        36 of 36 items passed, 380 s
-   PASS  gatesim      24 of 24 items passed, 830 s
+   PASS  slack        36 of 36 items passed, 188 s
    OPEN  ir           fail drop/VDD: 4.9493 % (at most 2), 34.6 mV at g_lane_5.u_lane_5 (916.629, 77.037)
                       fail drop/VSS: 5.1887 % (at most 2), 36.3 mV at u_lane_0 (83.349, 76.653)
-   PASS  clocks       16 of 16 items passed, 1377 s
-   PASS  mutants      2 of 2 items passed, 1670 s
-   PASS  drc          3 of 3 items passed, 2591 s
+   PASS  gatesim      24 of 24 items passed, 836 s
+   PASS  clocks       16 of 16 items passed, 1365 s
+   PASS  mutants      2 of 2 items passed, 2006 s
+   PASS  drc          3 of 3 items passed, 3064 s
    SIGNOFF OPEN trc_top (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
 
 .. code-block:: text
 
-   setup/func/SS  0.001764 ns, g_spine[2].u_slice.stage[0][56]$_DFF_P_/QN to g_spine[3].u_slice.stage[0][56]$_DFF_P_/D
+   setup/func/SS  0.00178 ns, g_spine[2].u_slice.stage[0][56]$_DFF_P_/QN to g_spine[3].u_slice.stage[0][56]$_DFF_P_/D
    hold/func/FF   0.004691 ns, u_merge_centre.u_fifo.g_entry[6].value[17]$_DFF_P_/QN to u_merge_centre.u_fifo.g_entry[1].value[17]$_DFF_P_/SI
    figures: synth_cells=24037 die_area_um2=1.7037e+05 cell_area_um2=6633.1 power_mw=998.46
-            setup_slack_ns=0.001764 hold_slack_ns=0.004691 timed_endpoints=49478 exceptions=10
+            setup_slack_ns=0.00178 hold_slack_ns=0.004691 timed_endpoints=49478 exceptions=10
 
-Setup is +1.8 ps at SS, on a slice of the distribution spine, and hold
-+4.7 ps at FF, on a scan shift path inside the merge centre's FIFO. The
-top's figures in ``runs/signoff.csv`` were written by this run; the lane
-rows did not change. The outline is 170,367 um2 against 172,200, and the
+Setup is +1.8 ps at SS, on a slice of the distribution spine (1.764 ps on
+``top_v26b``), and hold +4.7 ps at FF, on a scan shift path inside the
+merge centre's FIFO. Of the top's figures in ``runs/signoff.csv`` only the
+setup slack changed. The outline is 170,367 um2 against 172,200, and the
 levels check finds the lane's own run PASS on the same layout.
 
 The IR check is the only open item, under its ``tool:`` row in
@@ -77,7 +78,7 @@ in the M9 strap at x = 914 um, the one nearest lane 5's centre column. The
 lane draws its current over 28 VDD and 28 VSS straps on M6, spread from
 y = 1.45 to 147.63 um across its full width (``views/trc_lane.lef``). The
 project's estimate, which loads each lane over those pins, reads 1.76% on
-VDD and 1.72% on VSS for the top (``make ir-top`` on ``top_v26b``):
+VDD and 1.72% on VSS for the top (``make ir-top`` on ``top_v30``):
 
 .. code-block:: text
 
@@ -89,6 +90,8 @@ VSS, against the 3% per rail.
 
 Own checks
 ----------
+
+From ``make signoff`` on the clean checkout below:
 
 .. code-block:: text
 
@@ -102,33 +105,33 @@ Own checks
 
 The flat timing is open only on the lane port margins listed in
 ``signoff/pending``. Its figures are those of the run record of the flat
-timing of the closing build, line for line.
+timing of the closing build. CI's routed gate (``make ci-gate-top``) passes
+on the in-tree build at both modes, 30 results without a finding.
 
 Clean checkout
 --------------
 
-The commit ``9f922a8``, which holds the record above, was cloned into a
-fresh folder with an empty build folder, and ``make signoff`` ran there:
-synthesis and layout of both levels at eight threads, the sign-off command
-on the lane and then on the top, and the project's own checks. The lock
-folder lay out of reach there, so its lock check had nothing to compare
-(the record runs above compared it and passed).
+The commit ``1fd3fba``, which holds the top's record above, was cloned into
+a fresh folder with an empty build folder, and ``make signoff`` ran there
+(``HOME=/root``): synthesis and layout of both levels at eight threads, the
+sign-off command on the lane and then on the top, and the project's own
+checks. The lock folder lay out of reach there, so its lock check had
+nothing to compare (the record runs compared it and passed).
 
 .. code-block:: text
 
    SIGNOFF PASS trc_lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
    SIGNOFF OPEN trc_top (not signed off): 28 passed; open: ir; not applicable: lock, frozen, antenna, rebuilt, faults
 
-Both record checks passed (17 of 17 figures within 2% of the record
-above), and the IR check gave 4.9493% and 5.1887% again. The rebuilt
-lane's and top's final DEFs are byte for byte those of the record runs
-(MD5 ``c0cdce49...`` and ``728c4387...``), and ``make ir-top`` read 1.76%
-and 1.72% again. The own checks gave the lines above: both scan shifts, the
-four-state reset run and both equivalence checks pass, the flat timing
-passes at SS in both modes and is open at FF only under its three
-port-margin rows, and the figures pass. The later commits change only
-documents and run records, none of which ``make signoff`` reads.
+Both record checks passed (17 of 17 figures within 2% of the record), and
+the IR check gave 4.9493% and 5.1887% again. The rebuilt lane's and top's
+final DEFs are byte for byte those of the in-tree build (MD5
+``c0cdce49...`` and ``36530adc...``), and the ECO's log there names the
+same rerouted net with no wiring fault left. The own checks gave the lines
+above. The later commits change only documents, run records and the top
+picture, none of which ``make signoff`` reads.
 
-Not run on this build: the ``--release`` runs. Under the release bars
-nothing may stay open, so the top's run would fail on its IR row, as it did
-for release 1.1.
+Not run on this build: the ``--release`` runs, and the lane's sign-off with
+``--record`` afresh (its layout is the one recorded before). Under the
+release bars nothing may stay open, so the top's run would fail on its IR
+row, as it did for release 1.1.
