@@ -204,7 +204,10 @@ lane ``lane_v13`` the top was rebuilt from the ECO stage at eight threads as
 Every ``FINAL`` figure of ``top_v30`` equals that of ``top_v26b`` (setup
 +9.4 ps and hold +23.1 ps at SS, hold +5.7 ps at FF, lane clock pins 7.0 ps
 apart, 3.66% hold buffers). The final DEFs differ only in the wires of 17
-of 43,232 nets, the rerouted net and 16 nets near it. The
+of 43,232 nets, the rerouted net and 16 nets near it. The whole of ``.ci/run`` then ran in a
+clean clone of ``2a20947`` with an empty home folder and passed in 42
+minutes on this machine, both routed gates at 30 results without a finding
+and both levels proved equal. The
 lane's routed gate had no finding on the same commit.
 
 Not checked
