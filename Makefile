@@ -49,7 +49,7 @@ $(LANE_DIR)/3_scan.odb: $(LANE_DIR)/2_grid.odb flow/common/scan_swap.tcl
 	LEVEL_DIR=$(LANE_DIR) $(call layout,flow/common/scan_swap.tcl,$(LANE_DIR)/3_scan.log)
 
 $(LANE_DIR)/4_place.odb: $(LANE_DIR)/3_scan.odb constraints/trc_lane.sdc \
-		$(LANE_FLOW)/place.tcl $(LANE_FLOW)/scan_stitch.tcl $(LANE_FLOW)/facing_pins.tcl $(LANE_FLOW)/libraries.tcl
+		$(LANE_FLOW)/place.tcl $(LANE_FLOW)/port_buffers.tcl $(LANE_FLOW)/scan_stitch.tcl $(LANE_FLOW)/facing_pins.tcl $(LANE_FLOW)/libraries.tcl
 	$(call layout,$(LANE_FLOW)/place.tcl,$(LANE_DIR)/4_place.log)
 	grep -E '^(PLACE|worst slack|tns)' $(LANE_DIR)/4_place.log
 
@@ -60,11 +60,11 @@ final-lane: $(LANE_DIR)/6_final.gds
 views-lane: $(LANE_DIR)/views/trc_lane.lef
 
 $(LANE_DIR)/5_cts.odb: $(LANE_DIR)/4_place.odb constraints/trc_lane.sdc \
-		$(LANE_FLOW)/cts.tcl $(LANE_FLOW)/corners.tcl $(LANE_FLOW)/clock_report.tcl
+		$(LANE_FLOW)/cts.tcl $(LANE_FLOW)/port_buffers.tcl $(LANE_FLOW)/corners.tcl $(LANE_FLOW)/clock_report.tcl
 	$(call layout,$(LANE_FLOW)/cts.tcl,$(LANE_DIR)/5_cts.log)
 	grep -E '^(CTS|CLOCK|HOLD|worst slack|tns)' $(LANE_DIR)/5_cts.log
 
-$(LANE_DIR)/6_1_groute.odb: $(LANE_DIR)/5_cts.odb constraints/trc_lane.sdc $(LANE_FLOW)/groute.tcl
+$(LANE_DIR)/6_1_groute.odb: $(LANE_DIR)/5_cts.odb constraints/trc_lane.sdc $(LANE_FLOW)/groute.tcl $(LANE_FLOW)/port_buffers.tcl
 	$(call layout,$(LANE_FLOW)/groute.tcl,$(LANE_DIR)/6_1_groute.log)
 	grep -E '^(CLOCK|worst slack|tns)|overflow' $(LANE_DIR)/6_1_groute.log
 

@@ -29,6 +29,8 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -skip_vt_swap
 repair_timing -hold -hold_margin 10 -skip_vt_swap
+source flow/lane/port_buffers.tcl
+mend_port_buffers GROUTE
 detailed_placement
 global_route -end_incremental
 

@@ -47,6 +47,8 @@ repair_design
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -skip_vt_swap
+source flow/lane/port_buffers.tcl
+mend_port_buffers PLACE
 detailed_placement
 check_placement
 
