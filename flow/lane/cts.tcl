@@ -80,6 +80,7 @@ proc net_driver {net} {
 }
 
 set macro_drivers {}
+set original {}
 foreach macro [$block getInsts] {
   if {![[$macro getMaster] isBlock]} continue
   foreach iterm [$macro getITerms] {
@@ -108,10 +109,33 @@ foreach buffer $macro_drivers {
       set best_error $error
     }
   }
+  dict set original $buffer [$input getNet]
   $input disconnect
   $input connect $best
 }
 puts "CTS [llength $macro_drivers] buffers drive the macro clock pins"
+estimate_parasitics -placement
+
+# A macro that comes out more than 45 ps before the latest register would
+# stretch the lane's skew past its 60 ps with the routes' spread on top
+# (lane_v20 had one at 42 ps ahead of its branch, 65 ps of skew flat), so
+# its buffer goes back to the net that it hung on.
+set latest [tcl::mathfunc::max {*}[lmap pin [all_registers -clock_pins] {
+  expr {[regexp {^(fake|ICG)} [get_property [$pin instance] ref_name]] ? [continue] : [late_arrival $pin]}
+}]]
+set restored 0
+foreach buffer $macro_drivers {
+  set early inf
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} { set early [expr {min($early, [late_arrival [sta::db_to_sta_pin $iterm]])}] }
+  }
+  if {$early >= $latest - 45.0} continue
+  set input [$buffer findITerm A]
+  $input disconnect
+  $input connect [dict get $original $buffer]
+  incr restored
+}
+puts [format "CTS %d macro buffers back on their own branch, latest register %.1f ps" $restored $latest]
 estimate_parasitics -placement
 report_clock_arrivals macros
 
@@ -167,6 +191,8 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -skip_vt_swap
+source flow/lane/port_buffers.tcl
+mend_port_buffers CTS
 detailed_placement
 
 # HOLD
@@ -176,6 +202,7 @@ set before {}
 foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
 estimate_parasitics -placement
 repair_timing -hold -hold_margin 10 -skip_vt_swap
+mend_port_buffers HOLD
 detailed_placement
 check_placement
 
