@@ -180,6 +180,9 @@ foreach inst [$block getInsts] { dict set masters [$inst getName] [$inst getMast
 # The scan flops may take another threshold here, since every flop is one.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* ICG*}
 eco_repair_effort
+# The repair can also rewire a net without a new cell (net4597 on lane_v20),
+# so the routes are opened before it.
+global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 2
 set resized {}
@@ -187,9 +190,15 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $masters $name] || [dict get $masters $name] ne [$inst getMaster]} { lappend resized $inst }
 }
-puts "ECO [llength $resized] cells added or resized by timing repair"
-if {[llength $resized]} {
-  global_route -start_incremental
+set unwired {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} { lappend unwired [$net getName] }
+}
+puts "ECO [llength $resized] cells added or resized by timing repair, [llength $unwired] nets left without wires: $unwired"
+if {![llength $resized] && ![llength $unwired]} {
+  global_route -end_incremental
+} else {
   set locked {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $resized $inst] < 0} {
@@ -208,6 +217,7 @@ if {[llength $resized]} {
       }
     }
   }
+  set rerouted [concat $rerouted $unwired]
   global_route -end_incremental
   detailed_route -bottom_routing_layer M2 -top_routing_layer M6 \
     -output_drc $lane_dir/6_eco_drc.rpt -verbose 1
