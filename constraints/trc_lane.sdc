@@ -49,7 +49,7 @@ set outside [at_mean_arrival clk]
 # Stream and scan inputs, through the top's port buffers
 set south_inputs [get_ports {s_axis_* scan_in*}]
 set_input_delay {*}$outside -max 390 $south_inputs
-set_input_delay {*}$outside -min -15 $south_inputs
+set_input_delay {*}$outside -min -25 $south_inputs
 # Scan outputs hold -35 ps only: 20 ps more at FF took 90 ps at SS, which
 # broke the top's func-mode scan_out budget.
 set_output_delay {*}$outside -max 350 [get_ports scan_out*]
@@ -64,14 +64,15 @@ set_output_delay {*}$outside -max 385 $halo_outputs
 set_output_delay {*}$outside -min -40 $halo_outputs
 
 # Hop and broadcast registers in the strip above the north pins
-# The outputs keep 372 ps and 0 ps without the 20 ps, because the top's
-# gradient hops add the sums in the cycle that they arrive.
+# The outputs' 372 ps keeps no 20 ps, since the top's hop registers hang on
+# the strip's own clock taps. For the same reason those registers want the
+# outputs held up to about 30 ps past the lane's reference at FF.
 set north_inputs [get_ports {rst shift_* flag_ready flag_release lut_* cfg_*}]
 set north_outputs [get_ports {grad_* flag_valid flag_data* stat_*}]
 set_input_delay {*}$outside -max 420 $north_inputs
 set_input_delay {*}$outside -min 0 $north_inputs
 set_output_delay {*}$outside -max 372 $north_outputs
-set_output_delay {*}$outside -min 0 $north_outputs
+set_output_delay {*}$outside -min -60 $north_outputs
 
 # TIED INPUTS
 # lane_edge is tied to a constant by the top for each lane and never
