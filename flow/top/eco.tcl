@@ -27,54 +27,86 @@ source flow/top/clock_report.tcl
 source flow/top/trunk_legs.tcl
 report_top_clock ECO extracted
 
-# LEAF CHOICE
-# Every lane's fastest leaf sets the common target, the latest of them, at
-# SS. Legs padded by wire reach their lanes later at FF than legs of cells
-# do, and a lane that the top's registers reach early at FF sees its stream
-# inputs early there. Of the leaves that land within 3 ps of the target at
-# SS, each lane takes the one nearest the lanes' median arrival at FF.
+# LEG CHOICE
+# Each cell of a lane's own leg, its leaf and the delay buffers under it, may
+# take another buffer, so that a leg padded on the global routes can also
+# come back earlier. The common target is the latest of the lanes' fastest
+# arrivals at SS. Each lane is brought to it cell by cell, and of the leaves
+# that land within 3 ps of it, each lane takes the one nearest the lanes'
+# median arrival at FF, since legs padded by wire reach their lanes later at
+# FF than legs of cells do.
 proc lane_arrival_fast {lane} { get_property [sta::db_to_sta_pin [[dict get $::lanes $lane] findITerm clk]] arrival_min_rise }
+proc leg_cells {lane} {
+  set cells {}
+  set iterm [[dict get $::lanes $lane] findITerm clk]
+  while {1} {
+    set driver [net_driver [$iterm getNet]]
+    if {$driver eq ""} break
+    set cells [linsert $cells 0 $driver]
+    if {[$driver getName] eq "clock_leaf_$lane"} break
+    set iterm [$driver findITerm A]
+  }
+  return $cells
+}
+# Each cell of the leg takes the buffer that brings the lane nearest the
+# goal. With flavours set, only the threshold flavours of its own size, whose
+# footprint and pins are the same, so that no wire changes.
+proc flavours {master} {
+  set name [$master getName]
+  set found {}
+  foreach flavour {R L SL} {
+    set other [[ord::get_db] findMaster [regsub {_(R|L|SL)$} $name _$flavour]]
+    if {$other ne "NULL"} { lappend found $other }
+  }
+  return $found
+}
+proc settle_leg {lane goal {flavours_only 0}} {
+  foreach round {1 2} {
+    foreach cell [leg_cells $lane] {
+      set best [$cell getMaster]
+      set best_gap inf
+      foreach master [expr {$flavours_only ? [flavours $best] : $::leaf_masters}] {
+        $cell swapMaster $master
+        set gap [expr {abs([lane_arrival $lane] - $goal)}]
+        if {$gap < $best_gap} { set best $master; set best_gap $gap }
+      }
+      $cell swapMaster $best
+    }
+  }
+}
+set original {}
 set fastest {}
 foreach lane [lsort -integer [dict keys $lanes]] {
-  set leaf [$block findInst clock_leaf_$lane]
-  $leaf setDoNotTouch 0
-  dict set original $lane [$leaf getMaster]
-  set best inf
-  foreach master $leaf_masters {
-    $leaf swapMaster $master
-    set arrivals [list [lane_arrival $lane] [lane_arrival_fast $lane]]
-    dict set choices $lane $master $arrivals
-    set best [expr {min($best, [lindex $arrivals 0])}]
+  foreach cell [leg_cells $lane] {
+    $cell setDoNotTouch 0
+    dict set original $cell [$cell getMaster]
   }
-  dict set fastest $lane $best
+  settle_leg $lane 0.0
+  dict set fastest $lane [lane_arrival $lane]
 }
 set target [tcl::mathfunc::max {*}[dict values $fastest]]
-set nearest {}
-foreach lane [lsort -integer [dict keys $lanes]] {
-  set best_gap inf
-  dict for {master arrivals} [dict get $choices $lane] {
-    set gap [expr {abs([lindex $arrivals 0] - $target)}]
-    if {$gap < $best_gap} { dict set nearest $lane $master; set best_gap $gap }
-  }
-}
-set fast_arrivals [lsort -real [lmap lane [dict keys $nearest] {
-  lindex [dict get $choices $lane [dict get $nearest $lane]] 1 }]]
+foreach lane [lsort -integer [dict keys $lanes]] { settle_leg $lane $target }
+set fast_arrivals [lsort -real [lmap lane [dict keys $lanes] { lane_arrival_fast $lane }]]
 set fast_target [lindex $fast_arrivals [expr {[llength $fast_arrivals] / 2}]]
 set swapped {}
 foreach lane [lsort -integer [dict keys $lanes]] {
   set leaf [$block findInst clock_leaf_$lane]
-  set best [dict get $nearest $lane]
+  set best [$leaf getMaster]
   set best_gap inf
-  dict for {master arrivals} [dict get $choices $lane] {
-    if {abs([lindex $arrivals 0] - $target) > 3.0 && $master ne [dict get $nearest $lane]} continue
-    set gap [expr {abs([lindex $arrivals 1] - $fast_target)}]
+  foreach master $leaf_masters {
+    $leaf swapMaster $master
+    if {abs([lane_arrival $lane] - $target) > 3.0} continue
+    set gap [expr {abs([lane_arrival_fast $lane] - $fast_target)}]
     if {$gap < $best_gap} { set best $master; set best_gap $gap }
   }
   $leaf swapMaster $best
-  $leaf setDoNotTouch 1
-  if {$best ne [dict get $original $lane]} { lappend swapped $leaf }
-  puts [format "ECO leg %d: leaf %s, %.1f ps against %.1f ps at SS, %.1f ps against %.1f ps at FF" \
-    $lane [$best getName] [lane_arrival $lane] $target [lane_arrival_fast $lane] $fast_target]
+  foreach cell [leg_cells $lane] {
+    $cell setDoNotTouch 1
+    if {[$cell getMaster] ne [dict get $original $cell]} { lappend swapped $cell }
+  }
+  puts [format "ECO leg %d: %s, %.1f ps against %.1f ps at SS, %.1f ps against %.1f ps at FF" \
+    $lane [join [lmap cell [leg_cells $lane] { [$cell getMaster] getName }] " > "] \
+    [lane_arrival $lane] $target [lane_arrival_fast $lane] $fast_target]
 }
 report_top_clock ECO padded
 
@@ -136,6 +168,7 @@ report_slacks ECO taps
 source flow/top/port_budgets.tcl
 set shortfalls [budget_shortfalls]
 report_shortfalls ECO $shortfalls
+
 lassign [tighten_for_budgets $shortfalls] paths unmended
 puts "ECO budgets: $paths paths tightened, $unmended shortfalls left to the report"
 
@@ -164,6 +197,62 @@ set_dont_use [get_lib_cells {*/HB*_ASAP7_75t_*}]
 # one on the long strip wires, so setup is mended to a margin of 15 ps.
 eco_repair_effort
 repair_timing -setup -setup_margin 15
+
+# USEFUL SKEW
+# A top register whose clock comes far earlier than its launching
+# register's can miss setup where the repair has nothing left to size: the
+# drift loop centre's sum register, fed by the east hop across 84 ps of
+# skew, kept -4.6 ps after routing on the lane_v18 rebuild. Each register
+# under the target takes delay buffers ahead of its clock pin up to the
+# target, as long as the paths that it launches keep 10 ps of setup and its
+# own inputs, the scan input too, keep 15 ps of hold at FF. The tightened
+# lane ports are left to the repair.
+set tightened {}
+foreach item $shortfalls {
+  foreach end [lindex $item 6] { dict set tightened [get_full_name $end] 1 }
+}
+set skew_buffers 0
+proc worst_slack {pins side} {
+  set slacks {}
+  foreach pin $pins {
+    set slack [get_property $pin slack_$side]
+    if {[string is double -strict $slack] && abs($slack) < 1e6} { lappend slacks $slack }
+  }
+  if {![llength $slacks]} { return inf }
+  tcl::mathfunc::min {*}$slacks
+}
+proc skew_registers {tag target} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set before $::skew_buffers
+  foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max $target] {
+    set end [get_property $path endpoint]
+    if {[get_property $end is_port] || [dict exists $::tightened [get_full_name $end]]} continue
+    set cell [get_cells -of_objects $end]
+    set cell_name [get_full_name $cell]
+    set clock_pin [get_pins -quiet $cell_name/CLK]
+    if {![llength $clock_pin] || [get_property $cell ref_name] eq "trc_lane"} continue
+    set outputs [get_pins -of_objects $cell -filter "direction == output"]
+    set inputs [lmap pin [get_pins -of_objects $cell -filter "direction == input"] {
+      expr {[get_full_name $pin] eq "$cell_name/CLK" ? [continue] : $pin}
+    }]
+    set added 0
+    while {[get_property $end slack_max] < $target && $added < 3} {
+      set needed [expr {$target - [get_property $end slack_max]}]
+      if {[worst_slack $outputs max] < $needed + 10.0 || [worst_slack $inputs min] < 15.0} break
+      lassign [[sta::sta_to_db_inst $cell] getLocation] x y
+      insert_buffer -load_pins [list $clock_pin] -buffer_cell BUFx2_ASAP7_75t_SL \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name clock_skew_$::skew_buffers -net_name clock_skew_$::skew_buffers
+      incr added
+      incr ::skew_buffers
+    }
+    puts [format "%s skew %s: %d delay buffers on its clock, setup %.1f ps, hold %.1f ps" \
+      $tag $cell_name $added [get_property $end slack_max] [worst_slack $inputs min]]
+  }
+  puts "$tag skew: [expr {$::skew_buffers - $before}] delay buffers ahead of register clock pins"
+}
+skew_registers ECO 10.0
 set repaired {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -175,60 +264,102 @@ report_slacks ECO repaired
 # PLACEMENT AND ROUTES
 # Only the swapped leaves and the repaired cells may move. Their nets lose
 # their wires and are routed again, the rest keep theirs.
-set swapped [concat $swapped $repaired]
-global_route -start_incremental
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] in {PLACED FIRM} && [lsearch -exact $swapped $inst] < 0} {
-    lappend locked [list $inst [$inst getPlacementStatus]]
-    $inst setPlacementStatus LOCKED
-  }
-}
-foreach leaf $swapped { $leaf setPlacementStatus PLACED }
-detailed_placement
-foreach entry $locked { [lindex $entry 0] setPlacementStatus [lindex $entry 1] }
-foreach leaf $swapped {
-  foreach iterm [$leaf getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  }
-  $leaf setPlacementStatus FIRM
-}
-global_route -end_incremental
-set_routing_layers -signal M2-M7 -clock M4-M7
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
-  -output_drc $top_dir/6_eco_drc.rpt -verbose 1
-# One call stops after five rounds, and can leave markers that further calls
-# on the same wires take out.
+# One router call stops after five rounds, and can leave markers that
+# further calls on the same wires take out. The router can also close a ring
+# on a net that it routed again here (top_v26b kept one on a scan enable
+# leaf). Such a net loses its wire and is routed once more.
 proc marker_count {file} {
   set handle [open $file]
   set count [regexp -all {violation type:} [read $handle]]
   close $handle
   return $count
 }
-for {set call 2} {$call <= 4 && [marker_count $top_dir/6_eco_drc.rpt]} {incr call} {
-  puts "ECO route call $call: [marker_count $top_dir/6_eco_drc.rpt] markers left"
-  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
-    -output_drc $top_dir/6_eco_drc.rpt -verbose 1
-}
-puts "ECO route markers left: [marker_count $top_dir/6_eco_drc.rpt]"
-
-# WIRING FAULTS
-# The router can close a ring on a net that it routed again here (top_v26b
-# kept one on a scan enable leaf). Such a net loses its wire and is routed
-# once more.
-set faulty [wiring_fault_nets]
-puts "ECO [llength $faulty] nets with wiring faults: $faulty"
-if {[llength $faulty]} {
+proc route_cells {tag cells} {
+  set block [ord::get_db_block]
+  set report $::top_dir/6_eco_drc.rpt
   global_route -start_incremental
-  foreach name $faulty { odb::dbWire_destroy [[$block findNet $name] getWire] }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {PLACED FIRM} && [lsearch -exact $cells $inst] < 0} {
+      lappend locked [list $inst [$inst getPlacementStatus]]
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  foreach cell $cells { $cell setPlacementStatus PLACED }
+  detailed_placement
+  foreach entry $locked { [lindex $entry 0] setPlacementStatus [lindex $entry 1] }
+  foreach cell $cells {
+    foreach iterm [$cell getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    $cell setPlacementStatus FIRM
+  }
   global_route -end_incremental
-  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
-    -output_drc $top_dir/6_eco_drc.rpt -verbose 1
-  puts "ECO route markers left: [marker_count $top_dir/6_eco_drc.rpt]"
-  puts "ECO wiring faults left: [wiring_faults]"
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $report -verbose 1
+  for {set call 2} {$call <= 4 && [marker_count $report]} {incr call} {
+    puts "$tag route call $call: [marker_count $report] markers left"
+    detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $report -verbose 1
+  }
+  puts "$tag route markers left: [marker_count $report]"
+
+  set faulty [wiring_fault_nets]
+  puts "$tag [llength $faulty] nets with wiring faults: $faulty"
+  if {[llength $faulty]} {
+    global_route -start_incremental
+    foreach name $faulty { odb::dbWire_destroy [[$block findNet $name] getWire] }
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $report -verbose 1
+    puts "$tag route markers left: [marker_count $report]"
+    puts "$tag wiring faults left: [wiring_faults]"
+  }
 }
-puts "ECO [expr {[llength $swapped] - [llength $repaired]}] leaves swapped"
+route_cells ECO [concat $swapped $repaired]
+puts "ECO [llength $swapped] leg cells swapped"
+
+# LEG TRIM
+# The leg cells that moved above were routed again, which moves their lanes
+# by up to 13 ps. On the extracted wires each leg cell may now take another
+# threshold flavour of its own size, whose footprint and pins are the same,
+# so no wire changes. The goal is the arrival that every lane can reach, or
+# the middle of the gap where none can.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $top_dir/6_eco_trim.spef
+read_spef -corner slow $top_dir/6_eco_trim.spef
+read_spef -corner fast $top_dir/6_eco_trim.spef
+report_top_clock ECO routed
+set earliest {}
+set latest {}
+foreach lane [lsort -integer [dict keys $lanes]] {
+  foreach cell [leg_cells $lane] { $cell setDoNotTouch 0 }
+  settle_leg $lane 0.0 1
+  lappend earliest [lane_arrival $lane]
+  settle_leg $lane 1000.0 1
+  lappend latest [lane_arrival $lane]
+}
+set low [tcl::mathfunc::max {*}$earliest]
+set high [tcl::mathfunc::min {*}$latest]
+set goal [expr {($low + $high) / 2.0}]
+foreach lane [lsort -integer [dict keys $lanes]] {
+  settle_leg $lane $goal 1
+  foreach cell [leg_cells $lane] { $cell setDoNotTouch 1 }
+  puts [format "ECO trim leg %d: %s, %.1f ps against %.1f ps" $lane \
+    [join [lmap cell [leg_cells $lane] { [$cell getMaster] getName }] " > "] [lane_arrival $lane] $goal]
+}
+report_top_clock ECO trimmed
+report_slacks ECO trimmed
+
+# LAST MISSES
+# The ECO's own routes move some strip paths by up to 8 ps (the divider's
+# remainder on top_v32, -3.9 ps after routing). On the extracted wires,
+# registers under 5 ps take delay buffers on their clocks once more, and
+# the new buffers are placed and routed.
+set masters {}
+foreach inst [$block getInsts] { dict set masters [$inst getName] 1 }
+skew_registers LAST 5.0
+set added [lmap inst [$block getInsts] { expr {[dict exists $masters [$inst getName]] ? [continue] : $inst} }]
+if {[llength $added]} { route_cells LAST $added }
 
 write_db $top_dir/6_eco.odb
 write_def $top_dir/6_eco.def
