@@ -261,6 +261,37 @@ foreach inst [$block getInsts] {
 puts "ECO [llength $repaired] cells added or resized by timing repair"
 report_slacks ECO repaired
 
+# SCAN ENABLE SPINE
+# The spine has a repeater beside each section buffer, and sections can lie
+# up to 150 um apart: on top_v35, 137 um of spine gave 352 ps of slew at the
+# next repeater, against 320 ps. A repeater goes midway on each spine net
+# whose repeaters stand over 80 um apart. The trunk stage keeps its spine,
+# since a new placement there moved the lane clock pins 24 ps apart
+# (top_v36).
+set spine_cells {}
+foreach name [lsort -dictionary [lmap inst [$block getInsts] { expr {[regexp {^scan_enable_spine_\d+$} [$inst getName]] ? [$inst getName] : [continue]} }]] {
+  set inst [$block findInst $name]
+  set input [$inst findITerm A]
+  set net [$input getNet]
+  set driver [net_driver $net]
+  lassign [$driver getLocation] driver_x driver_y
+  lassign [$inst getLocation] x y
+  set dbu [$block getDbUnitsPerMicron]
+  if {abs($x - $driver_x) <= 80 * $dbu} continue
+  set repeater_name scan_enable_repeater_[llength $spine_cells]
+  $net setDoNotTouch 0
+  insert_buffer -load_pins [list [sta::db_to_sta_pin $input]] -buffer_cell BUFx16f_ASAP7_75t_R \
+    -location [list [expr {($x + $driver_x) / 2.0 / $dbu}] [expr {$y / double($dbu)}]] \
+    -buffer_name $repeater_name -net_name $repeater_name
+  $net setDoNotTouch 1
+  set repeater [net_driver [$input getNet]]
+  $repeater setDoNotTouch 1
+  [$input getNet] setDoNotTouch 1
+  lappend spine_cells $repeater
+  puts [format "ECO spine: %s before %s, %.1f um from %s" [$repeater getName] [$inst getName] \
+    [expr {abs($x - $driver_x) / double($dbu)}] [$driver getName]]
+}
+
 # PLACEMENT AND ROUTES
 # Only the swapped leaves and the repaired cells may move. Their nets lose
 # their wires and are routed again, the rest keep theirs.
@@ -315,7 +346,7 @@ proc route_cells {tag cells} {
     puts "$tag wiring faults left: [wiring_faults]"
   }
 }
-route_cells ECO [concat $swapped $repaired]
+route_cells ECO [concat $swapped $repaired $spine_cells]
 puts "ECO [llength $swapped] leg cells swapped"
 
 # LEG TRIM
