@@ -109,3 +109,13 @@ lane_v18,lane,final,3.58,0.0,7.78,0,0,9673.2,67.5,"north outputs -60 ps, south i
 top_v31,top,final,-4.6,-4.8,4.1,0,0,6709.8,,"on lane_v18 with the ECO of top_v27c and the wiring repair: lane pins 6.7 ps apart; flat SS setup -4.56 ps (sum hop to drift centre); FF north outputs 32.0 ps, south inputs 30.7 ps, scan outputs 1.8 ps at lanes 0 to 2 (reconvergence pessimism against a lane 5 reference); not kept"
 clean_signoff_lane_1fd3fba,lane,signoff,3.9,0.0,8.2,0,0,9471.6,67.4,"make signoff on a clean checkout of 1fd3fba: SIGNOFF PASS, 28 checks; record 17 of 17; final DEF as in-tree"
 clean_signoff_top_1fd3fba,top,signoff,1.8,0.0,4.7,0,0,6633.1,,"make signoff on a clean checkout of 1fd3fba: SIGNOFF OPEN on ir only (tool); record 17 of 17; final DEF as in-tree (top_v30); own checks pass or open under their rows"
+lane_v19,lane,final,3.58,0.0,7.78,0,0,9673.2,67.5,"lane_v18 rebuilt from the committed flow on the widened budgets; sign-off FAIL on ir (VSS 1.0056% at a clock leaf buffer where the rails end 4.9 um past their last via beside lookup bank 0) and electrical (east_in_data[70] meets an AO22 without a buffer)"
+top_v32,top,final,-6.9,-10.1,4.0,0,0,6710.6,,"on lane_v19 beside the flow at four threads: delay cells between 12 short scan outputs and their port buffers; the scan_out ports then missed their func-mode budget by 2.0 ps and the drift loop centre by 6.9 ps; not kept"
+top_v33,top,final,-4.6,-4.8,4.1,0,0,6709.8,,"on lane_v19 beside the flow: useful skew, first form, looked at the 50 worst paths only (all tightened lane inputs) and added nothing; as top_v31"
+lane_v20,lane,final,1.97,0.0,7.68,0,0,9706.7,67.6,"strap pairs beside the lookup banks' pinless sides, port buffers mended after each repair, ECO routes nets rewired without a cell; sign-off PASS (+12.4 ps, +7.2 ps); a macro clocked 42 ps ahead of its branch, flat skew 65.0 ps in every lane"
+top_v34,top,final,-3.9,,1.9,0,0,6653.1,,"on lane_v20: useful skew on every register under 10 ps (74 buffers); a divider's capture clock 36 ps early after the ECO routes; a delayed hop register's scan input held by 1.9 ps"
+top_v34b,top,final,0.2,0.0,4.9,0,0,6653.0,,"every data input's hold checked before a skew buffer, and a second skew round on the extracted ECO routes; sign-off slack +4.9 ps and +4.2 ps; flat skew 65 ps from lane_v20"
+lane_v21,lane,final,2.89,0.0,5.77,0,0,9718.6,67.7,"macro clock buffers kept within 45 ps of the latest register: macros 190.3 to 224.0 ps, flat skew 37.3 ps; hold buffers 4.45%; closing lane"
+top_v35,top,final,10.9,0.0,3.5,0,0,6696.4,,"on lane_v21: lane pins 3.2 ps apart, flat SS passes; sign-off electrical failed the scan enable spine (352 ps of slew over 137 um between repeaters)"
+top_v36,top,final,3.8,,-3.0,0,0,6782.1,,"spine repeaters at most 80 um apart in the trunk stage: the new placement spread the lane pins 24 ps and missed hold at FF; not kept"
+top_v37,top,final,11.8,0.0,3.5,0,0,6698.4,,"top_v35 with a repeater midway on each long spine net in the ECO; lane pins 3.8 ps apart; flat SS passes, FF open on the scan outputs' margin alone (6.2 ps); sign-off slack and electrical pass; closing top"
