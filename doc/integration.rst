@@ -4,7 +4,7 @@ getafe-trc integration notes
 These notes are for the team that places getafe-trc on the image processor
 die. The ports and registers are in *getafe-trc interface*, and the plan in
 *getafe-trc specification*. Every figure below names the run that made it:
-the closing build is ``lane_v13`` and ``top_v30``, its flat timing is the
+the closing build is ``lane_v21`` and ``top_v37``, its flat timing is the
 run record *Flat timing and clocks of the closing build*, and its sign-off
 is the run record *Sign-off of the closing build*.
 
@@ -141,11 +141,9 @@ beside its pin. The stream and lane scan ports drop straight into the lane
 above them through a ``BUFx2`` in the rows under the lanes, which takes
 31 ps of the 70 ps that the lane's south budget leaves outside the top's
 320 ps. Hold at FF on these ports was checked in the flat run: the
-earliest stream bit reaches its lane 4.1 ps after the lane's reference
-register (lane 3), 19.1 ps inside the lane's -15 ps, and the latest at SS
-356.9 ps after it, 33.1 ps inside its 390 ps. Lanes 3 and 4 keep less than
-the 20 ps that the budgets aim for, because the top's clock reaches them
-8 to 12 ps after the other lanes at FF.
+earliest stream bit reaches its lane 7.7 ps after the lane's reference
+register (lane 4), 32.7 ps inside the lane's -25 ps, and the latest at SS
+356.6 ps after it, 33.4 ps inside its 390 ps.
 
 Lane port budgets
 -----------------
@@ -161,7 +159,7 @@ reference register. They are the same in both modes.
      - outside, hold (ps)
    * - ``s_axis_*``, ``scan_in``
      - 390
-     - -15
+     - -25
    * - ``scan_out``
      - 350
      - -35
@@ -177,7 +175,7 @@ reference register. They are the same in both modes.
      - 0
    * - ``grad_*``, ``flag_valid``, ``flag_data``, ``stat_*``
      - 372
-     - 0
+     - -60
 
 How each was set, and where the closing build leaves less than 20 ps of
 margin, is in the run record of the lane port budgets.
@@ -217,23 +215,23 @@ mesh of M9 (3.0 um on 8 um), M8 (2.0 um on 6 um) and M7 (0.544 um on
      - value
      - run
    * - lane power at TT, input activity 0.2, macros at 1.5 and 2.0 mW
-     - 183 mW each (an estimate: the macros are typical-only)
-     - ``make ir-top`` on ``lane_v13``
+     - 185 mW each (an estimate: the macros are typical-only)
+     - ``make ir-top`` on ``lane_v21``
    * - lane power in the bench's workload
-     - 164.7 mW
-     - sign-off of ``lane_v13``
+     - 165.0 mW
+     - sign-off of ``lane_v21``
    * - static IR drop in the lane, its 1.0% share
-     - 0.73%
-     - sign-off of ``lane_v13``
+     - 0.72% on VDD, 0.84% on VSS
+     - sign-off of ``lane_v21``
    * - static IR drop of the top, its 2.0% share
-     - 1.76% on VDD, 1.72% on VSS
-     - ``make ir-top`` on ``top_v30``
+     - 1.70% on VDD, 1.73% on VSS
+     - ``make ir-top`` on ``top_v37``
    * - lane and top together, 3% per rail
-     - 2.49% on VDD, 2.45% on VSS
+     - 2.42% on VDD, 2.57% on VSS
      -
 
 The sign-off command's own IR check of the top loads each lane as one
-current source and reads 4.95% on VDD and 5.19% on VSS. We take that as a fault of the check,
+current source and reads 4.97% on VDD and 5.21% on VSS. We take that as a fault of the check,
 and the project's estimate stands in (see ``signoff/pending``).
 
 Test

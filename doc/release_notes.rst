@@ -1,6 +1,48 @@
 getafe-trc release notes
 ========================
 
+Release 1.3
+-----------
+
+Release 1.3 hands getafe-trc over from the lane ``lane_v21`` and the top
+``top_v37``, both built anew and signed off from a clean checkout of
+``3119048`` with ``make signoff SIGNOFF_FLAGS=--record``. The RTL is
+that of 1.2.
+
+- Lane port budgets: the stream and scan inputs now hold -25 ps and the
+  north outputs -60 ps at FF, which closes both margin rows in the flat run
+  (32.7 and 36.8 ps at the worst lane).
+- Lane layout: a strap pair beside each lookup bank's side without pins, a
+  buffer put back on any port that the timing repair leaves meeting logic,
+  and macro clocks kept within 45 ps of the latest register.
+- Top ECO: every cell of a lane's clock leg may be chosen again and trimmed
+  by threshold flavour on the routed wires (lane clock pins 3.8 ps apart),
+  registers whose clock comes far earlier than their launch's get a delay
+  buffer, and the scan enable spine gets a repeater wherever two stand over
+  80 um apart.
+
+It is still not signed off: the sign-off command's IR check of the top stays
+open under its ``tool:`` row, and the scan outputs' hold margin in lanes 0 to
+2 stays at 6.2 ps against the 20 ps aimed for.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of
+       ``3119048``
+     - lane SIGNOFF PASS (+9.4 ps, +5.6 ps); top SIGNOFF OPEN on ir alone
+       (+9.1 ps, +4.1 ps); both final DEFs as in-tree; own checks pass,
+       flat timing passes at SS and is open at FF only on the scan outputs'
+       margin row
+   * - CI's routed gate, floorplan checks and early runs, in-tree
+     - pass, no finding
+
+Not run for this release: ``signoff run --release`` and a local ``.ci/run``.
+The hand-off views were gathered by ``make handoff`` from the in-tree build,
+whose final DEFs are those of the clean checkout.
+
 Release 1.2.1
 -------------
 

@@ -386,7 +386,7 @@ the registers behind the ports, and are written in ``constraints/trc_lane.sdc``.
      - how it was set
    * - south: ``s_axis_*``, ``scan_in``
      - 390
-     - -15
+     - -25
      - flat arrivals 364 ps and 7 ps, through the top's port buffer
    * - ``scan_out``
      - 350
@@ -408,9 +408,10 @@ the registers behind the ports, and are written in ``constraints/trc_lane.sdc``.
      - broadcast registers in the strip above the lane pins
    * - north outputs ``grad_*``, ``flag_*``, ``stat_*``
      - 372
-     - 0
-     - the first split. The top's hops now register the sums as they
-       arrive, but need them held up to 26 ps past the reference at FF
+     - -60
+     - setup from the first split. The top's hop registers hang on the
+       strip's own taps and need the outputs held up to about 30 ps past
+       the lane's reference at FF
 
 The south ports have no register at the top, and the top's registers, which
 time them, reach their mean arrival later at FF than the lanes do. The
