@@ -119,3 +119,5 @@ lane_v21,lane,final,2.89,0.0,5.77,0,0,9718.6,67.7,"macro clock buffers kept with
 top_v35,top,final,10.9,0.0,3.5,0,0,6696.4,,"on lane_v21: lane pins 3.2 ps apart, flat SS passes; sign-off electrical failed the scan enable spine (352 ps of slew over 137 um between repeaters)"
 top_v36,top,final,3.8,,-3.0,0,0,6782.1,,"spine repeaters at most 80 um apart in the trunk stage: the new placement spread the lane pins 24 ps and missed hold at FF; not kept"
 top_v37,top,final,11.8,0.0,3.5,0,0,6698.4,,"top_v35 with a repeater midway on each long spine net in the ECO; lane pins 3.8 ps apart; flat SS passes, FF open on the scan outputs' margin alone (6.2 ps); sign-off slack and electrical pass; closing top"
+clean_signoff_lane_3119048,lane,signoff,9.4,0.0,5.6,0,0,9536.9,67.7,"make signoff SIGNOFF_FLAGS=--record on a clean checkout of 3119048: SIGNOFF PASS, 27 checks (lock out of reach there, passed in-tree); IR 0.72% and 0.84%; final DEF as in-tree (lane_v21)"
+clean_signoff_top_3119048,top,signoff,9.1,0.0,4.1,0,0,6656.0,,"make signoff SIGNOFF_FLAGS=--record on a clean checkout of 3119048: SIGNOFF OPEN on ir only (tool, 4.97% and 5.21%); 1002.9 mW; final DEF as in-tree (top_v37); own checks pass, flat open at FF on the scan outputs' margin alone"
