@@ -39,7 +39,8 @@ open under its ``tool:`` row, and the scan outputs' hold margin in lanes 0 to
    * - CI's routed gate, floorplan checks and early runs, in-tree
      - pass, no finding
 
-Not run for this release: ``signoff run --release`` and a local ``.ci/run``.
+``.ci/run`` passed in a clean clone with an empty home folder (33 minutes).
+Not run for this release: ``signoff run --release``.
 The hand-off views were gathered by ``make handoff`` from the in-tree build,
 whose final DEFs are those of the clean checkout.
 

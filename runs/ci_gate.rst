@@ -210,6 +210,24 @@ minutes on this machine, both routed gates at 30 results without a finding
 and both levels proved equal. The
 lane's routed gate had no finding on the same commit.
 
+CI on the closing build of lane_v21 and top_v37
+-----------------------------------------------
+
+``.ci/run`` ran in a clean clone of ``5e804e7`` with an empty home folder
+and passed in 33 minutes: both routed gates gave 30 results without a
+finding, both levels were proved equal, and the early runs, the floorplan
+checks and the function runs passed. The top's final DEF there is byte for
+byte the closing build's (MD5 ``4168f1b5...``), with the scan enable
+repeaters that the ECO now adds.
+
+.. code-block:: text
+
+   GATE 30 results, 0 findings, 0 listed, 0 failed        (trc_lane)
+   GATE 30 results, 0 findings, 0 listed, 0 failed        (trc_top)
+   EQUIV PASS: trc_lane build/trc_lane/6_final.v
+   EQUIV PASS: trc_top build/checks/equiv_top_merged.v
+   floorplan and scan targets met
+
 Not checked
 -----------
 

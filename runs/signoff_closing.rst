@@ -101,6 +101,8 @@ of the flat timing of the closing build. CI's routed gate
 sign-off runs passed on the in-tree build: 30 results without a finding at
 each level.
 
-Not run on this build: the ``--release`` runs and a local ``.ci/run``.
+``.ci/run`` then passed on a clean clone of the commit that holds this
+record (run record of CI's routed gate). Not run on this build: the
+``--release`` runs.
 Under the release bars nothing may stay open, so the top's run would fail on
 its IR row, as it did for release 1.1.
