@@ -21,7 +21,8 @@ if {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports test_mode]
 } else {
-  # Shift mode holds both at 1, which selects the scan inputs and opens every clock gate
+  # Shift mode holds both at 1, which selects the scan inputs, opens every
+  # clock gate and lets the chains through the scan output gates
   set_case_analysis 1 [get_ports scan_en]
   set_case_analysis 1 [get_ports test_mode]
 }
@@ -65,7 +66,8 @@ set_output_delay {*}$fabric -min 0 $ahb_outputs
 # The lane chains and the top's core chain run on clk, the last bit on hclk.
 # The core chains' inputs arrive at the south edge beside the stream and take
 # its 320 ps, since the lane's 350 ps south budget counts the 30 ps from the
-# die edge to its pins. The outputs take the lane's 350 ps.
+# die edge to its pins. The outputs take the lane's 350 ps. scan_en gates
+# every scan output low in func mode, so they are timed in shift mode.
 set fabric_bit [expr {[llength [get_ports scan_in*]] - 1}]
 set core_scan_in {}
 set core_scan_out {}

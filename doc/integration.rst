@@ -125,7 +125,7 @@ Top port budgets
      - 320 ps input
    * - ``scan_out``
      - as ``scan_in``
-     - 350 ps output
+     - held at 0 by ``scan_en``
      - 350 ps output
    * - ``rst_n``
      - north, middle
@@ -279,7 +279,19 @@ flop to flop.
 
 ``scan_en`` reaches every scan flop and clock gate through its own buffer
 tree from the port's buffer. ``test_mode`` is read by no logic and only
-needs to be held as the table says. Each chain is shifted end to end by
+needs to be held as the table says.
+
+Every ``scan_out`` bit passes an ``AND2x2`` with ``scan_en`` ahead of its
+port buffer, so the pins stay at 0 in func mode instead of following the
+chains' last flops, which in the lanes are stream input registers. The scan
+outputs are therefore timed in shift mode only. The lane chains' gates stand
+beside their port buffers in the rows under the lanes, each followed by an
+``HB1xp67`` hold buffer, and one repeater per lane in the strip above takes
+``scan_en`` down to its four gates. Between a lane's ``scan_out`` pin and
+its port the gate and the hold buffer add 23.7 ps at FF (flat run of
+``top_v38``), which keeps the lanes' scan outputs 31.7 ps or more inside
+their -35 ps hold budget. Their delay at SS is of no account against the
+10 ns shift period. Each chain is shifted end to end by
 ``make checks`` (``scan-shift-lane`` and ``scan-shift-top``).
 
 Hand-off views

@@ -111,7 +111,7 @@ and all AHB ports on the rising edge of ``hclk``.
      - in, out
      - 4 x lanes + 2
      - ``clk``, ``hclk``
-     - bits ``4*i`` to ``4*i+3`` are lane ``i``'s chains, the two top bits are the top's ``clk`` and ``hclk`` chains
+     - bits ``4*i`` to ``4*i+3`` are lane ``i``'s chains, the two top bits are the top's ``clk`` and ``hclk`` chains; every ``scan_out`` bit is 0 while ``scan_en`` is 0
 
 Stream input
 ------------

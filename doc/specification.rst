@@ -268,7 +268,8 @@ chains invert, and it has no asynchronous reset, so every register resets
 synchronously. Each lane has four chains and the top two, one per clock
 domain. Clock gates are ``ICGx1_ASAP7_75t_R`` behind ``trc_clock_gate``, with
 SE driven by ``scan_en``. Synchronizers are behind ``trc_sync``, and no chain
-ends on a synchronizer's first stage.
+ends on a synchronizer's first stage. Every top ``scan_out`` bit is gated by
+``scan_en`` ahead of its port buffer, so it reads 0 in func mode.
 
 Floorplan
 ---------
@@ -391,8 +392,8 @@ the registers behind the ports, and are written in ``constraints/trc_lane.sdc``.
    * - ``scan_out``
      - 350
      - -35
-     - shift-mode data only, since more hold margin costs the top's
-       func-mode ``scan_out`` budget
+     - shift-mode data only; the top's scan output gate and hold buffer
+       (23.7 ps at FF) keep the flat arrivals inside it
    * - halo outputs ``west_out_*``, ``east_out_*``
      - 385
      - -40

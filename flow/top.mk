@@ -28,7 +28,7 @@ $(LANE_LATENCY): $(LANE_DIR)/6_final.odb constraints/trc_lane.sdc $(TOP_FLOW)/la
 	grep '^VIEWS' $(dir $@)latency.log $(dir $@)latency_ff.log
 
 $(TOP_DIR)/1_floorplan.odb: $(TOP_DIR)/synth.v $(LANE_VIEWS)/trc_lane.lef constraints/trc_top.sdc \
-		$(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/port_buffers.tcl $(TOP_FLOW)/libraries.tcl
+		$(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/port_buffers.tcl $(TOP_FLOW)/scan_gates.tcl $(TOP_FLOW)/libraries.tcl
 	$(call layout,$(TOP_FLOW)/floorplan.tcl,$(TOP_DIR)/1_floorplan.log)
 	grep -E '^(FLOORPLAN (lanes|die|south)|PORTS)' $(TOP_DIR)/1_floorplan.log
 
@@ -40,7 +40,8 @@ $(TOP_DIR)/3_scan.odb: $(TOP_DIR)/2_grid.odb flow/common/scan_swap.tcl
 	LEVEL_DIR=$(TOP_DIR) $(call layout,flow/common/scan_swap.tcl,$(TOP_DIR)/3_scan.log)
 
 $(TOP_DIR)/4_place.odb: $(TOP_DIR)/3_scan.odb constraints/trc_top.sdc \
-		$(TOP_FLOW)/place.tcl $(TOP_FLOW)/anchors.tcl $(TOP_FLOW)/scan_stitch.tcl $(TOP_FLOW)/port_buffers.tcl $(TOP_FLOW)/libraries.tcl
+		$(TOP_FLOW)/place.tcl $(TOP_FLOW)/anchors.tcl $(TOP_FLOW)/scan_stitch.tcl $(TOP_FLOW)/scan_gates.tcl \
+		$(TOP_FLOW)/port_buffers.tcl $(TOP_FLOW)/libraries.tcl
 	$(call layout,$(TOP_FLOW)/place.tcl,$(TOP_DIR)/4_place.log)
 	grep -E '^(PLACE|SCAN|worst slack|tns)' $(TOP_DIR)/4_place.log
 

@@ -18,6 +18,7 @@ ROW_HEIGHT_UM = 0.27
 STORE = "fakeregfile_128x64"
 LOOKUP = "fakeram_256x64"
 BUFFERS = re.compile(r"^(BUF|HB)")
+SCAN_GATES = re.compile(r"^AND2")    # a scan output's gate passes its A pin; B takes scan_en
 INVERTERS = re.compile(r"^(INV|CKINV)")
 FLOP = re.compile(r"^(DFF|SDF|DHL|DLL)")
 SYNC_FIRST_STAGE = re.compile(r"\.stage1(\\?\[|\$|$)")
@@ -202,8 +203,9 @@ class Netlist:
                 self.net_of[(owner, pin)] = net
                 self.loads[net].append((owner, pin))
 
-    def reached(self, net):
-        """Pins that a net reaches through buffers and inverter pairs, with the same polarity."""
+    def reached(self, net, enabled=frozenset()):
+        """Pins that a net reaches through buffers and inverter pairs, with the same polarity, and
+        through the A pin of scan output gates whose B pin is among the enabled pins."""
         found, queue, seen = set(), [(net, 0)], set()
         while queue:
             current, inverted = queue.pop()
@@ -214,7 +216,8 @@ class Netlist:
                 if not inverted:
                     found.add((owner, pin))
                 master = self.components.get(owner, {}).get("master", "")
-                if pin == "A" and (BUFFERS.match(master) or INVERTERS.match(master)):
+                gate = SCAN_GATES.match(master) and (owner, "B") in enabled
+                if pin == "A" and (BUFFERS.match(master) or INVERTERS.match(master) or gate):
                     output = self.net_of.get((owner, "Y"))
                     if output:
                         queue.append((output, inverted ^ bool(INVERTERS.match(master))))
@@ -222,7 +225,7 @@ class Netlist:
 
 
     def through_buffers(self, net):
-        """Pins on a net and on the nets that its buffers drive or that drive its buffers."""
+        """Pins on a net and on the nets that its buffers and scan output gates drive or that drive them."""
         found, queue, seen = [], [net], set()
         while queue:
             current = queue.pop()
@@ -231,7 +234,8 @@ class Netlist:
             seen.add(current)
             for owner, pin in self.loads[current]:
                 found.append((owner, pin))
-                if BUFFERS.match(self.components.get(owner, {}).get("master", "")):
+                master = self.components.get(owner, {}).get("master", "")
+                if BUFFERS.match(master) or (SCAN_GATES.match(master) and pin in ("A", "Y")):
                     queue.append(self.net_of.get((owner, "Y" if pin == "A" else "A")))
         return found
 
@@ -382,7 +386,7 @@ def check_chains(design, chains, report, numbers=None, even=True):
                 break
             source = netlist.net_of.get((name, "QN"))
         else:
-            if not source or ("PIN", f"scan_out[{number}]") not in netlist.reached(source):
+            if not source or ("PIN", f"scan_out[{number}]") not in netlist.reached(source, enabled):
                 broken.append(f"chain {number} does not end on scan_out[{number}]")
             if SYNC_FIRST_STAGE.search(names[-1]):
                 broken.append(f"chain {number} ends on a synchronizer's first stage {names[-1]}")
@@ -477,9 +481,15 @@ def check_strip(design, sizes, boxes, report):
     report("south_rows", bool(south_rows) and south_top <= die[1] + SOUTH_ROWS_UM + 1e-3 and south_top <= lane_bottom + 1e-3,
            f"{len(south_rows)} rows from {min((row[1] for row in south_rows), default=die[1]):.2f} to {south_top:.2f} um under lanes from {lane_bottom:.2f} um")
 
-    # Only the south ports' own buffers may stand in the rows under the lanes.
+    # Only the cells between a south port and its lane pin (port buffers and
+    # scan output gates) may stand in the rows under the lanes.
     netlist = Netlist(design)
-    port_nets = {pin["net"] for pin in design["pins"].values() if pin["use"] not in ("POWER", "GROUND")}
+    port_path_cells = set()
+    for name, pin in design["pins"].items():
+        if pin["use"] not in ("POWER", "GROUND") and SOUTH.match(name):
+            port_path_cells.update(owner for owner, _ in netlist.through_buffers(pin["net"]) if owner in design["components"]
+                                   and (BUFFERS.match(design["components"][owner]["master"])
+                                        or SCAN_GATES.match(design["components"][owner]["master"])))
     outside, south_cells, used = [], 0, 0.0
     for name, cell in design["components"].items():
         if cell["master"] == LANE or cell["master"].startswith(("FILLER", "DECAP")):
@@ -489,8 +499,7 @@ def check_strip(design, sizes, boxes, report):
             continue
         height = sizes[cell["master"]][1]
         if cell["placed"] and cell["y"] + height <= south_top + 1e-3 and cell["y"] >= die[1] - 1e-3:
-            ports = {netlist.net_of.get((name, pin)) for pin in ("A", "Y")} & port_nets
-            if BUFFERS.match(cell["master"]) and ports:
+            if name in port_path_cells and cell["master"] != LANE:
                 south_cells += 1
                 continue
             if cell["master"].startswith("TAP"):
@@ -498,7 +507,7 @@ def check_strip(design, sizes, boxes, report):
         used += um_area(sizes[cell["master"]])
         if not cell["placed"] or cell["y"] < bottom - 1e-3 or cell["y"] + height > top + 1e-3:
             outside.append(name)
-    report("cells_in_strip", not outside, f"{len(outside)} cells outside the strip {outside[:3]}, {south_cells} port buffers under the lanes")
+    report("cells_in_strip", not outside, f"{len(outside)} cells outside the strip {outside[:3]}, {south_cells} port buffers and scan output gates under the lanes")
     percent = 100.0 * used / ((right - left) * (top - bottom))
     low, high = STRIP_UTILIZATION_RANGE
     report("strip_utilization", low <= percent <= high, f"{percent:.1f}% of the strip's rows ({low:g} to {high:g})")

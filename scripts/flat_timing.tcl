@@ -378,9 +378,11 @@ foreach lane $lanes {
       # Scan ports carry data in shift mode alone, and scan_en holds every
       # other port's data path in that mode. Setup in shift mode has the
       # 10 ns period and is left to the flat slack, so the scan ports are
-      # judged on hold alone, in both modes.
+      # judged on hold alone. The top gates the scan outputs with scan_en,
+      # so they are judged in shift mode only, the scan inputs in both.
       set scan_pin [regexp {/scan_(in|out)} $name]
-      if {($mode eq "shift" && !$scan_pin) || ($scan_pin && $side eq "max")} {
+      set scan_output [regexp {/scan_out} $name]
+      if {($mode eq "shift" && !$scan_pin) || ($scan_pin && $side eq "max") || ($mode eq "func" && $scan_output)} {
         incr other_mode
         continue
       }

@@ -77,7 +77,7 @@ output_ns = [0.0, 0.350]
 hold = { scan_en = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "layout"
-reason = "flops become scan flops after the floorplan and the chains are stitched after the first placement; the RTL leaves scan_in unread and ties scan_out low"
+reason = "flops become scan flops after the floorplan and the chains are stitched after the first placement; the RTL leaves scan_in unread and ties scan_out low, and the layout gates each scan_out with scan_en, so it stays low in func mode"
 
 # UNREAD INPUTS
 [[allow]]

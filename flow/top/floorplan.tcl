@@ -164,6 +164,37 @@ insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -net scan_en -buffer_name port_bu
 set scan_port_buffer [[lindex [[$block findNet scan_en] getITerms] 0] getInst]
 $scan_port_buffer rename port_buffer_scan_en
 [[$scan_port_buffer findITerm Y] getNet] rename scan_en_buffered
+
+# LANE SCAN OUTPUT GATES
+# Each lane's four scan outputs are gated by scan_en beside their port
+# buffers. One repeater in the strip above them takes scan_en down to the
+# gates, and the scan enable tree takes that repeater as a load. Each output
+# also passes a hold buffer. Without it the lanes' scan outputs came within
+# 6.2 ps of their hold budget in flat timing at FF (top_v37), and against
+# the 10 ns shift period its delay at SS costs nothing.
+source flow/top/scan_gates.tcl
+set scan_enable [$block findNet scan_en_buffered]
+set scan_gates 0
+foreach index [dict keys $lanes] {
+  set lane [dict get $lanes $index]
+  set repeater [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R] scan_out_enable_$index]
+  [$repeater findITerm A] connect $scan_enable
+  set enable_net [odb::dbNet_create $block scan_out_enable_lane_$index]
+  [$repeater findITerm Y] connect $enable_net
+  foreach iterm [$lane getITerms] {
+    if {![string match scan_out* [[$iterm getMTerm] getName]]} continue
+    set bterm ""
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal] && [[$load getMTerm] getName] eq "A"} {
+        set bterm [lindex [[[[$load getInst] findITerm Y] getNet] getBTerms] 0]
+      }
+    }
+    if {$bterm eq ""} { error "lane $index [[$iterm getMTerm] getName] reaches no port buffer" }
+    gate_scan_output $bterm $enable_net HB1xp67_ASAP7_75t_R
+    incr scan_gates
+  }
+}
+puts "FLOORPLAN scan output gates: $scan_gates under [dict size $lanes] lanes"
 source flow/top/port_buffers.tcl
 
 write_db $top_dir/1_floorplan.odb

@@ -86,32 +86,66 @@ foreach bterm [$block getBTerms] {
   lappend buffers [list $x $y $side $inst $bterm]
 }
 
-set placed {south 0 north 0 west 0}
-set farthest 0
-foreach entry [lsort -integer -index 0 $buffers] {
-  lassign $entry x y side inst bterm
+# Fixed at the free site nearest (x, y) in the given rows; returns the
+# distance in database units.
+proc place_near {inst x y rows} {
   set width [[$inst getMaster] getWidth]
   set best ""
-  foreach row [expr {$side eq "south" ? $south_rows : $strip_rows}] {
+  foreach row $rows {
     set box [$row getBBox]
-    set wanted [expr {$side eq "west" ? [$box xMin] : $x - $width / 2}]
-    set start [nearest_start $row $width $wanted]
+    set start [nearest_start $row $width [expr {$x - $width / 2}]]
     if {$start eq ""} continue
     set cost [expr {abs($start + $width / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
     if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $start $row] }
   }
-  if {$best eq ""} { error "no free site for the buffer of [$bterm getName]" }
+  if {$best eq ""} { error "no free site for [$inst getName]" }
   lassign $best cost start row
   $inst setOrient [$row getOrient]
   $inst setLocation $start [[$row getBBox] yMin]
   $inst setPlacementStatus FIRM
   $inst setDoNotTouch 1
   set name [$row getName]
-  dict set spans $name [lsort -integer -index 0 [concat [dict get $spans $name] [list [list $start [expr {$start + $width}]]]]]
-  if {$side eq "south"} {
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getSigType] ni {POWER GROUND} && [$iterm getNet] ne "NULL"} { [$iterm getNet] setDoNotTouch 1 }
+  dict set ::spans $name [lsort -integer -index 0 [concat [dict get $::spans $name] [list [list $start [expr {$start + $width}]]]]]
+  return $cost
+}
+
+proc keep_nets {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ni {POWER GROUND} && [$iterm getNet] ne "NULL"} { [$iterm getNet] setDoNotTouch 1 }
+  }
+}
+
+# The scan output gate and hold buffer that feed a port buffer, nearest first.
+proc gate_cells {buffer} {
+  set cells {}
+  set net [[$buffer findITerm A] getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
     }
+    if {$driver eq "" || ![regexp {^scan_out_(gate|delay)_} [$driver getName]] || [$driver isFixed]} break
+    lappend cells $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  return $cells
+}
+
+set placed {south 0 north 0 west 0}
+set farthest 0
+set gates 0
+foreach entry [lsort -integer -index 0 $buffers] {
+  lassign $entry x y side inst bterm
+  set rows [expr {$side eq "south" ? $south_rows : $strip_rows}]
+  set wanted [expr {$side eq "west" ? [[[lindex $strip_rows 0] getBBox] xMin] : $x}]
+  set cost [place_near $inst $wanted $y $rows]
+  set cells [gate_cells $inst]
+  foreach cell $cells {
+    place_near $cell $x $y $rows
+    incr gates
+  }
+  if {$side eq "south"} {
+    foreach cell [concat $inst $cells] { keep_nets $cell }
   } else {
     [$bterm getNet] setDoNotTouch 1
   }
@@ -122,9 +156,26 @@ puts [format "PORTS %d buffers beside their pins: %d south, %d north, %d west, f
   [llength $buffers] [dict get $placed south] [dict get $placed north] [dict get $placed west] \
   [expr {$farthest / double($dbu)}]]
 
+# SCAN OUTPUT ENABLE REPEATERS
+# Each stands in the strip right above the lane scan output gates that it
+# drives.
+set repeaters 0
+foreach inst [$block getInsts] {
+  if {![string match scan_out_enable_* [$inst getName]] || [$inst isFixed]} continue
+  set xs {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} { lappend xs [lindex [$iterm getAvgXY] 1] }
+  }
+  if {![llength $xs]} { error "[$inst getName] drives nothing" }
+  place_near $inst [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] $lanes_top $strip_rows
+  [[$inst findITerm Y] getNet] setDoNotTouch 1
+  incr repeaters
+}
+puts "PORTS $gates scan output gate cells beside their port buffers, $repeaters enable repeaters above them"
+
 # SOUTH ROW BLOCKAGES
-# The rows under the lanes take the port buffers and their taps only, so
-# their free spans are blocked. One blockage over the whole margin would lie
+# The rows under the lanes take the port buffers, the scan output gates and
+# their taps only, so their free spans are blocked. One blockage over the whole margin would lie
 # over fixed cells, which the placement check refuses.
 foreach blockage [$block getBlockages] {
   if {[[$blockage getBBox] yMax] <= $lanes_bottom} { odb::dbBlockage_destroy $blockage }

@@ -85,6 +85,9 @@ proc output_net {inst} {
   return $net
 }
 
+source flow/top/scan_gates.tcl
+set scan_enable [$block findNet scan_en_buffered]
+if {$scan_enable eq "NULL"} { error "no scan_en_buffered net" }
 set listing [open $top_dir/scan_chains.txt w]
 foreach clock {clk hclk} {
   set bit [dict get $chain_bits $clock]
@@ -130,6 +133,7 @@ foreach clock {clk hclk} {
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "port_buffer_scan_out_$bit"]
   [$buffer findITerm A] connect $previous_net
   [$buffer findITerm Y] connect $port_net
+  gate_scan_output $scan_out $scan_enable ""
 
   # The scan input gets its port buffer in front of the chain's first SI.
   set first_net [$scan_in getNet]

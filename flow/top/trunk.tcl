@@ -238,10 +238,17 @@ while {[llength $frontier]} {
     }
   }
 }
-foreach iterm $scan_loads {
+# The scan output enable repeaters and the top chains' scan output gates are
+# kept from repair, which would refuse them a new net.
+proc move_load {iterm net} {
+  set inst [$iterm getInst]
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
   $iterm disconnect
-  $iterm connect $scan_net
+  $iterm connect $net
+  $inst setDoNotTouch $kept
 }
+foreach iterm $scan_loads { move_load $iterm $scan_net }
 foreach inst $scan_buffers {
   set net [[$inst findITerm Y] getNet]
   odb::dbInst_destroy $inst
@@ -259,10 +266,7 @@ proc scan_buffer {name master x y input_net loads} {
   # A net named like its driver makes the SPEF's node names ambiguous.
   set net [odb::dbNet_create $::block ${name}_out]
   [$inst findITerm Y] connect $net
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $net
-  }
+  foreach iterm $loads { move_load $iterm $net }
   [$inst findITerm A] connect $input_net
   lappend ::scan_tree_nets $net
   return [$inst findITerm A]
