@@ -60,6 +60,7 @@ set unconstrained {}
 set idle {}
 set bounded {}
 set clock_pins {}
+set held {}
 foreach name [lsort -unique $listed] {
   set bterm [$block findBTerm $name]
   set iterm [expr {$bterm eq "NULL" ? [$block findITerm $name] : "NULL"}]
@@ -77,6 +78,16 @@ foreach name [lsort -unique $listed] {
     lappend clock_pins $name
     continue
   }
+  # A cell input whose cell drives only constants in this mode, such as a
+  # scan output gate with scan_en held at 0, ends its path by case analysis.
+  if {$bterm eq "NULL"} {
+    set outputs [get_pins -of_objects [get_cells -of_objects $object] -filter "direction == output"]
+    set values [lmap pin $outputs { sta::pin_sim_logic_value $pin }]
+    if {[llength $values] && [lsearch -not -regexp $values {^[01]$}] < 0} {
+      lappend held $name
+      continue
+    }
+  }
   with_output_to_variable text { report_checks -to $object -path_delay max -format end }
   if {[regexp {\-?\d+\.\d+ \((?:MET|VIOLATED)\)} $text]} {
     lappend bounded $name
@@ -88,6 +99,7 @@ gate constrained:endpoints/$mode [llength $unconstrained] [counted $unconstraine
 if {[llength $idle]} { puts "GATE: note [counted $idle "ports and cell outputs drive nothing"]" }
 if {[llength $clock_pins]} { puts "GATE: note [counted $clock_pins "clock pins end a clock path"]" }
 if {[llength $bounded]} { puts "GATE: note [counted $bounded "endpoints bounded for setup, hold cut"]" }
+if {[llength $held]} { puts "GATE: note [counted $held "endpoints of cells held constant by case analysis"]" }
 
 # SLACK
 # Setup and hold at SS and FF on the extracted wires.

@@ -392,5 +392,99 @@ skew_registers LAST 5.0
 set added [lmap inst [$block getInsts] { expr {[dict exists $masters [$inst getName]] ? [continue] : $inst} }]
 if {[llength $added]} { route_cells LAST $added }
 
+# LAST BUDGETS
+# The ECO's routes can also leave a lane input short of its setup budget
+# margin: lane 4's table data on top_v38, 12.5 ps short after routing. On
+# the wires extracted once more, the cells on the top's side of the worst
+# path through such a pin take a faster threshold flavour of their own size,
+# which keeps footprint, pins and wires, one cell at a time from the launch,
+# until the pin meets the margin. A swap that takes hold at any endpoint
+# behind the cell lower, and under 10 ps, is taken back.
+# The SDC is read again after the SPEF, as the final stage reads it, so that
+# the inputs count from the register nearest the mean arrival of these
+# wires. An input's shortfall rests on arrivals alone, which the checks
+# tightened above leave as they are.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $top_dir/6_eco_last.spef
+read_spef -corner slow $top_dir/6_eco_last.spef
+read_spef -corner fast $top_dir/6_eco_last.spef
+read_sdc constraints/trc_top.sdc
+set_propagated_clock [all_clocks]
+proc input_shortfalls {} {
+  lmap item [budget_shortfalls] {
+    expr {[lindex $item 3] eq "setup" && [get_property [lindex $item 2] direction] eq "input" ? $item : [continue]}
+  }
+}
+proc setup_short {pin} {
+  foreach item [input_shortfalls] {
+    if {[get_full_name [lindex $item 2]] eq $pin} { return [lindex $item 4] }
+  }
+  return 0.0
+}
+proc faster {master} {
+  set name [$master getName]
+  foreach {from to} {R L L SL} {
+    if {[string match *_$from $name]} {
+      set other [[ord::get_db] findMaster [regsub "_${from}\$" $name _$to]]
+      if {$other ne "NULL"} { return $other }
+    }
+  }
+  return ""
+}
+set shortfalls [input_shortfalls]
+report_shortfalls LAST $shortfalls
+set flavoured 0
+foreach item $shortfalls {
+  lassign $item lane group pin check short
+  set name [get_full_name $pin]
+  set path [lindex [find_timing_paths -through $pin -path_delay max -sort_by_slack] 0]
+  set cells {}
+  foreach point [get_property $path points] {
+    set owner [get_cells -quiet -of_objects [get_property $point pin]]
+    if {![llength $owner]} continue
+    set cell [sta::sta_to_db_inst $owner]
+    if {[$cell isDoNotTouch] || [[$cell getMaster] isBlock] || [lsearch -exact $cells $cell] >= 0} continue
+    if {[regexp {^(SDF|DFF|ICG|DHL|DLL)} [[$cell getMaster] getName]]} continue
+    lappend cells $cell
+  }
+  foreach round {1 2} {
+    foreach cell $cells {
+      if {[setup_short $name] <= 0} break
+      set master [$cell getMaster]
+      set other [faster $master]
+      if {$other eq ""} continue
+      set outputs [lmap iterm [$cell getITerms] { expr {[$iterm isOutputSignal] ? [sta::db_to_sta_pin $iterm] : [continue]} }]
+      set ends [get_fanout -from $outputs -endpoints_only -flat]
+      set before [worst_slack $ends min]
+      $cell swapMaster $other
+      set after [worst_slack $ends min]
+      if {$after < 10.0 && $after < $before} {
+        $cell swapMaster $master
+      } else {
+        incr flavoured
+      }
+    }
+  }
+  puts [format "LAST budget %s: %.1f ps short before, %.1f ps after" $name $short [setup_short $name]]
+}
+puts "LAST budgets: $flavoured cells took a faster flavour"
+
+# LAST HOLD
+# The hold repair above counted the ports from the register picked before
+# the ECO's routes. Counted from the one picked now, as the final stage
+# counts, a scan input into a register whose clock the skew step delayed
+# can come out short (scan_in[24], -0.3 ps at FF on top_v38). Such misses
+# take hold buffers here, which are placed and routed.
+set masters {}
+foreach inst [$block getInsts] { dict set masters [$inst getName] 1 }
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_*}]
+if {[catch {repair_timing -hold -hold_margin 0 -max_buffer_percent 0.1} message]} {
+  puts "LAST hold repair stopped: $message"
+}
+set_dont_use [get_lib_cells {*/HB*_ASAP7_75t_*}]
+set added [lmap inst [$block getInsts] { expr {[dict exists $masters [$inst getName]] ? [continue] : $inst} }]
+puts "LAST hold: [llength $added] buffers"
+if {[llength $added]} { route_cells LAST $added }
+
 write_db $top_dir/6_eco.odb
 write_def $top_dir/6_eco.def
