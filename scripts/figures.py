@@ -10,7 +10,7 @@ HOLD_SHARE = 7.0        # percent of standard-cell area, under
 SLVT_SHARE = 28.0       # percent of cells, at most
 LANE_UTILIZATION = 66.0  # percent of the routed lane's core, at least
 LANE = "trc_lane"
-HOLD_BUFFER = re.compile(r"^hold\d+$")       # repair_timing -hold names its cells so
+HOLD_BUFFER = re.compile(r"^(hold\d+|scan_out_delay_\d+)$")   # the repair's names, and the top's scan output delays
 NOT_LOGIC = ("FILLER", "DECAP", "TAPCELL")
 MACRO = re.compile(r"^fake")
 

@@ -11,6 +11,7 @@ KIT_MODELS = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platfo
 CELL = re.compile(r"^(\w+)_ASAP7_75t_(R|L|SL)$")
 PASSING = re.compile(r"^(BUF|HB|INV|CKINV)")
 INVERTING = re.compile(r"^(INV|CKINV)")
+SCAN_GATE = re.compile(r"^AND2")      # a scan output gate passes its A pin while scan_en is 1
 SCAN_FLOP = re.compile(r"^SDFH")
 SHIFT_PERIOD_NS = 10
 FLUSH_BITS = 256
@@ -231,6 +232,9 @@ def trace(netlist, start_net, end_net, listed, blocks=None):
 
 
 def path_inversion(netlist, start, goal):
+    """Inversions from a chain's last QN to its scan output, through buffers, inverters and scan
+    output gates whose B pin scan_en reaches through buffers."""
+    _, enable_nets = reached(netlist, "scan_en")
     queue, seen = [(start, 0)], set()
     while queue:
         current, inverted = queue.pop()
@@ -241,7 +245,8 @@ def path_inversion(netlist, start, goal):
         seen.add(current)
         for instance, pin in netlist.loads[current]:
             master = netlist.cells[instance][0]
-            if pin == "A" and PASSING.match(master):
+            gate = SCAN_GATE.match(master) and netlist.pin_net.get((instance, "B")) in enable_nets
+            if pin == "A" and (PASSING.match(master) or gate):
                 output = netlist.pin_net.get((instance, "Y"))
                 if output:
                     queue.append((output, inverted ^ bool(INVERTING.match(master))))
