@@ -221,17 +221,40 @@ proc worst_slack {pins side} {
   if {![llength $slacks]} { return inf }
   tcl::mathfunc::min {*}$slacks
 }
+# Registers on port paths take no delay here, since sign-off holds their
+# clocks within 5% of the period of their mean: on top_v38 the step delayed
+# 30 merge centre registers behind m_axis_tready by up to two buffers, and
+# ev_trailer_drops[29] came 42.6 ps after that mean (35.7 ps allowed).
+proc port_registers {} {
+  set core {}
+  foreach cell [all_registers -clock clk -cells] { dict set core [get_full_name $cell] 1 }
+  set pins {}
+  foreach path [find_timing_paths -from [all_inputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    lappend pins [get_property $path endpoint]
+  }
+  foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    lappend pins [get_property $path startpoint]
+  }
+  set registers {}
+  foreach pin $pins {
+    set cell [get_cells -quiet -of_objects $pin]
+    if {[llength $cell] && [dict exists $core [get_full_name $cell]]} { dict set registers [get_full_name $cell] 1 }
+  }
+  return $registers
+}
 proc skew_registers {tag target} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set before $::skew_buffers
+  set ports [port_registers]
+  puts "$tag skew: [dict size $ports] registers on port paths left as they are"
   foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max $target] {
     set end [get_property $path endpoint]
     if {[get_property $end is_port] || [dict exists $::tightened [get_full_name $end]]} continue
     set cell [get_cells -of_objects $end]
     set cell_name [get_full_name $cell]
     set clock_pin [get_pins -quiet $cell_name/CLK]
-    if {![llength $clock_pin] || [get_property $cell ref_name] eq "trc_lane"} continue
+    if {![llength $clock_pin] || [get_property $cell ref_name] eq "trc_lane" || [dict exists $ports $cell_name]} continue
     set outputs [get_pins -of_objects $cell -filter "direction == output"]
     set inputs [lmap pin [get_pins -of_objects $cell -filter "direction == input"] {
       expr {[get_full_name $pin] eq "$cell_name/CLK" ? [continue] : $pin}
