@@ -222,9 +222,10 @@ proc worst_slack {pins side} {
   tcl::mathfunc::min {*}$slacks
 }
 # Registers on port paths take no delay here, since sign-off holds their
-# clocks within 5% of the period of their mean: on top_v38 the step delayed
-# 30 merge centre registers behind m_axis_tready by up to two buffers, and
-# ev_trailer_drops[29] came 42.6 ps after that mean (35.7 ps allowed).
+# clocks within 5% of the period of their mean: on top_v38b the step
+# delayed 71 merge centre registers, defect port registers among them, by up
+# to two buffers, and ev_trailer_drops[29] came 42.6 ps after that mean
+# (35.7 ps allowed).
 proc port_registers {} {
   set core {}
   foreach cell [all_registers -clock clk -cells] { dict set core [get_full_name $cell] 1 }
