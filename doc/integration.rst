@@ -4,7 +4,7 @@ getafe-trc integration notes
 These notes are for the team that places getafe-trc on the image processor
 die. The ports and registers are in *getafe-trc interface*, and the plan in
 *getafe-trc specification*. Every figure below names the run that made it:
-the closing build is ``lane_v21`` and ``top_v37``, its flat timing is the
+the closing build is ``lane_v21`` and ``top_v38c``, its flat timing is the
 run record *Flat timing and clocks of the closing build*, and its sign-off
 is the run record *Sign-off of the closing build*.
 
@@ -35,31 +35,31 @@ with the 5% late derate and at FF:
      - FF
    * - die pin to each lane clock pin
      - 360 ps, within 20 ps
-     - 310.3 to 317.2 ps
-     - 218.6 to 231.9 ps
+     - 307.2 to 309.1 ps
+     - 218.7 to 226.7 ps
    * - lane clock pin to lane registers, mean (the lane budget)
      - 190 to 250 ps at SS
-     - 218.9 to 221.1 ps
-     - 146.3 to 147.0 ps
+     - 210.2 to 211.5 ps
+     - 141.2 to 141.6 ps
    * - lane clock pin to any lane sink
      -
-     - 191.0 to 231.7 ps
-     - 125.2 to 160.5 ps
+     - 186.4 to 225.1 ps
+     - 124.8 to 154.9 ps
    * - die pin to any flop or SRAM clock pin
      - 650 ps
-     - 562.0 ps
-     - 391.7 ps
+     - 567.0 ps
+     - 386.9 ps
    * - skew within each lane
      - 60 ps
-     - 38.5 ps
-     - 34.6 ps
+     - 37.3 ps
+     - 29.6 ps
    * - skew between communicating registers of different partitions
      - 120 ps
-     - 18.4 ps
-     - 23.3 ps
+     - 24.9 ps
+     - 21.5 ps
 
 The per-instance figures are in the flat timing record. ``hclk`` reaches
-its 96 registers within 75.2 ps at SS.
+its 96 registers within 72.7 ps at SS.
 
 Clock at the port registers
 ---------------------------
@@ -78,16 +78,16 @@ with these arrivals, not with the clock pins:
      - FF (ps)
    * - ``s_axis_*``
      - the lanes' input registers, 1,560
-     - 527.8 to 547.4, mean 535.0
-     - 360.9 to 384.5, mean 370.5
+     - 505.4 to 532.0, mean 519.1
+     - 352.2 to 375.7, mean 362.6
    * - ``m_axis_*``
      - the merge centre's output registers, 101
-     - 525.2 to 532.1, mean 528.9
-     - 358.1 to 370.2, mean 365.7
+     - 516.5 to 525.5, mean 520.6
+     - 358.0 to 364.3, mean 361.7
    * - AHB
      - the slave's registers on ``hclk``, 87
-     - 72.1 to 75.2, mean 74.4
-     - 44.9 to 47.4, mean 46.8
+     - 70.9 to 72.7, mean 72.2
+     - 43.6 to 45.4, mean 44.6
 
 Top port budgets
 ----------------
@@ -141,9 +141,9 @@ beside its pin. The stream and lane scan ports drop straight into the lane
 above them through a ``BUFx2`` in the rows under the lanes, which takes
 31 ps of the 70 ps that the lane's south budget leaves outside the top's
 320 ps. Hold at FF on these ports was checked in the flat run: the
-earliest stream bit reaches its lane 7.7 ps after the lane's reference
-register (lane 4), 32.7 ps inside the lane's -25 ps, and the latest at SS
-356.6 ps after it, 33.4 ps inside its 390 ps.
+earliest stream bit reaches its lane 7.0 ps after the lane's reference
+register (lane 3), 32.0 ps inside the lane's -25 ps, and the latest at SS
+356.7 ps after it, 33.3 ps inside its 390 ps.
 
 Lane port budgets
 -----------------
@@ -224,10 +224,10 @@ mesh of M9 (3.0 um on 8 um), M8 (2.0 um on 6 um) and M7 (0.544 um on
      - 0.72% on VDD, 0.84% on VSS
      - sign-off of ``lane_v21``
    * - static IR drop of the top, its 2.0% share
-     - 1.70% on VDD, 1.73% on VSS
-     - ``make ir-top`` on ``top_v37``
+     - 1.70% on VDD, 1.70% on VSS
+     - ``make ir-top`` on ``top_v38c``
    * - lane and top together, 3% per rail
-     - 2.42% on VDD, 2.57% on VSS
+     - 2.42% on VDD, 2.54% on VSS
      -
 
 The sign-off command's own IR check of the top loads each lane as one

@@ -1,6 +1,47 @@
 getafe-trc release notes
 ========================
 
+Release 1.4
+-----------
+
+Release 1.4 hands getafe-trc over from the lane ``lane_v21`` and the top
+``top_v38c``, both built anew and signed off from a clean checkout of
+``6db346f`` with ``make signoff SIGNOFF_FLAGS=--record``. The RTL is
+that of 1.2, and the lane is that of 1.3.
+
+- Scan outputs: every top ``scan_out`` bit passes an AND with ``scan_en``
+  ahead of its port buffer, so the pins read 0 in func mode, and each lane
+  chain's gate is followed by a hold buffer. The lanes' scan outputs now
+  keep 31.9 ps or more of their hold budget in flat timing at FF, where 1.3
+  left 6.2 ps.
+- Top ECO: a last round on wires extracted once more, counted from the
+  register that the final stage picks, gives lane inputs short of their
+  setup margin faster flavours and mends the last hold misses; useful skew
+  leaves registers on port paths alone, which sign-off holds within 5% of
+  the period of their mean.
+- Checks: the floorplan check, the scan shift check and the routed gate
+  follow a chain through a scan output gate whose B pin is on ``scan_en``;
+  the flat run judges the scan outputs in shift mode.
+
+It is still not signed off: the sign-off command's IR check of the top stays
+open under its ``tool:`` row, where the project's estimate reads 1.70% on
+both rails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of
+       ``6db346f``
+     - lane SIGNOFF PASS (+9.4 ps, +5.6 ps); top SIGNOFF OPEN on ir alone
+       (+7.2 ps, +8.4 ps); both final DEFs as in-tree; own checks pass, flat timing passes at
+       SS and FF in both modes
+
+Not run for this release: ``signoff run --release``.
+The hand-off views were gathered by ``make handoff`` from the in-tree build,
+whose final DEFs are those of the clean checkout.
+
 Release 1.3
 -----------
 

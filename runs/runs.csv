@@ -121,3 +121,8 @@ top_v36,top,final,3.8,,-3.0,0,0,6782.1,,"spine repeaters at most 80 um apart in 
 top_v37,top,final,11.8,0.0,3.5,0,0,6698.4,,"top_v35 with a repeater midway on each long spine net in the ECO; lane pins 3.8 ps apart; flat SS passes, FF open on the scan outputs' margin alone (6.2 ps); sign-off slack and electrical pass; closing top"
 clean_signoff_lane_3119048,lane,signoff,9.4,0.0,5.6,0,0,9536.9,67.7,"make signoff SIGNOFF_FLAGS=--record on a clean checkout of 3119048: SIGNOFF PASS, 27 checks (lock out of reach there, passed in-tree); IR 0.72% and 0.84%; final DEF as in-tree (lane_v21)"
 clean_signoff_top_3119048,top,signoff,9.1,0.0,4.1,0,0,6656.0,,"make signoff SIGNOFF_FLAGS=--record on a clean checkout of 3119048: SIGNOFF OPEN on ir only (tool, 4.97% and 5.21%); 1002.9 mW; final DEF as in-tree (top_v37); own checks pass, flat open at FF on the scan outputs' margin alone"
+top_v38,top,final,3.8,0.0,-0.3,0,0,6810.4,,"scan outputs gated by scan_en, with a hold buffer behind each lane chain's gate, placed afresh on lane_v21: lane pins 1.7 ps apart, flat scan output margins 32.9 ps or more; flat SS open on lane 4's north inputs (19.7 ps); routed gate: 26 gate inputs unconstrained and hold -0.3 ps at FF; sign-off slack and electrical pass"
+top_v38b,top,final,3.8,0.0,6.0,0,0,6816.2,,"top_v38 with the ECO's last budget and hold rounds (4 flavour swaps, 100 hold buffers): flat passes at SS and FF in both modes, every lane port margin 31.7 ps or more; routed gate without a finding; sign-off port skew failed (42.6 ps of 35.7)"
+top_v38c,top,final,3.7,0.0,8.6,0,0,6809.5,,"top_v38b's routed top with no useful skew on registers on port paths: sign-off slack, clocks and electrical pass (top_v38b failed port skew, 42.6 ps of 35.7); flat passes at SS and FF in both modes, every lane port margin 31.9 ps or more; routed gate without a finding; closing top"
+clean_signoff_lane_6db346f,lane,signoff,9.4,0.0,5.6,0,0,9536.9,67.7,"make signoff SIGNOFF_FLAGS=--record on a clean checkout of 6db346f: SIGNOFF PASS, 27 checks; IR 0.72% and 0.84%; final DEF as in-tree (lane_v21)"
+clean_signoff_top_6db346f,top,signoff,7.2,0.0,8.4,0,0,6767.1,,"make signoff SIGNOFF_FLAGS=--record on a clean checkout of 6db346f: SIGNOFF OPEN on ir only (tool, 4.97% and 5.21%); 1003.2 mW; final DEF as in-tree (top_v38c); own checks pass, flat passes at SS and FF in both modes"

@@ -16,16 +16,16 @@ trc_lane,timed_endpoints,52528
 trc_lane,wire_length_um,388187
 trc_top,bench_measured_cycles,6144
 trc_top,bench_pixels_per_clock,24
-trc_top,cell_area_um2,6655.97
+trc_top,cell_area_um2,6767.09
 trc_top,core_area_um2,168381
 trc_top,die_area_um2,170367
 trc_top,excepted_endpoints,1448
 trc_top,exceptions,10
-trc_top,hold_slack_ns,0.004141
+trc_top,hold_slack_ns,0.008388
 trc_top,max_delays_ns,0.714
 trc_top,period_ns,0.714
-trc_top,power_mw,1002.92
-trc_top,setup_slack_ns,0.009067
+trc_top,power_mw,1003.16
+trc_top,setup_slack_ns,0.007236
 trc_top,synth_cells,24037
-trc_top,timed_endpoints,49480
-trc_top,wire_length_um,551755
+trc_top,timed_endpoints,49488
+trc_top,wire_length_um,562356
