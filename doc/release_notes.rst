@@ -38,6 +38,7 @@ both rails.
        (+7.2 ps, +8.4 ps); both final DEFs as in-tree; own checks pass, flat timing passes at
        SS and FF in both modes
 
+``.ci/run`` passed in a clean clone with an empty home folder (33 minutes).
 Not run for this release: ``signoff run --release``.
 The hand-off views were gathered by ``make handoff`` from the in-tree build,
 whose final DEFs are those of the clean checkout.

@@ -228,6 +228,25 @@ repeaters that the ECO now adds.
    EQUIV PASS: trc_top build/checks/equiv_top_merged.v
    floorplan and scan targets met
 
+CI on the closing build of lane_v21 and top_v38c
+------------------------------------------------
+
+``.ci/run`` ran in a clean clone of ``4ec0a2a`` with an empty home folder
+and passed in 33 minutes (1,984 s): both routed gates gave 30 results
+without a finding, both levels were proved equal, and the early runs, the
+floorplan checks and the function runs passed. The top's final DEF there is
+byte for byte the closing build's (MD5 ``45a8e5ec...``). The top's gate
+lists the 26 scan output gate inputs, which ``scan_en`` ends in func mode,
+as a note.
+
+.. code-block:: text
+
+   GATE 30 results, 0 findings, 0 listed, 0 failed        (trc_lane)
+   GATE 30 results, 0 findings, 0 listed, 0 failed        (trc_top)
+   EQUIV PASS: trc_lane build/trc_lane/6_final.v
+   EQUIV PASS: trc_top build/checks/equiv_top_merged.v
+   floorplan and scan targets met
+
 Not checked
 -----------
 

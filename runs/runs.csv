@@ -126,3 +126,4 @@ top_v38b,top,final,3.8,0.0,6.0,0,0,6816.2,,"top_v38 with the ECO's last budget a
 top_v38c,top,final,3.7,0.0,8.6,0,0,6809.5,,"top_v38b's routed top with no useful skew on registers on port paths: sign-off slack, clocks and electrical pass (top_v38b failed port skew, 42.6 ps of 35.7); flat passes at SS and FF in both modes, every lane port margin 31.9 ps or more; routed gate without a finding; closing top"
 clean_signoff_lane_6db346f,lane,signoff,9.4,0.0,5.6,0,0,9536.9,67.7,"make signoff SIGNOFF_FLAGS=--record on a clean checkout of 6db346f: SIGNOFF PASS, 27 checks; IR 0.72% and 0.84%; final DEF as in-tree (lane_v21)"
 clean_signoff_top_6db346f,top,signoff,7.2,0.0,8.4,0,0,6767.1,,"make signoff SIGNOFF_FLAGS=--record on a clean checkout of 6db346f: SIGNOFF OPEN on ir only (tool, 4.97% and 5.21%); 1003.2 mW; final DEF as in-tree (top_v38c); own checks pass, flat passes at SS and FF in both modes"
+ci_4ec0a2a,both,ci,,,,,0,,,".ci/run on a clean clone of 4ec0a2a with an empty home folder: passed in 1984 s, both routed gates 30 results without a finding, both levels proved equal; top final DEF as the closing build's"

@@ -122,7 +122,7 @@ run in the working tree with the gate's own commands), and on ``lane_v21``
 as before. The top's floorplan check and its early sign-off run passed on
 ``top_v38``'s placement, which ``top_v38c`` keeps.
 
-Not run on this build: ``.ci/run`` on a clean clone before this record was
-written (it is run on the commit that holds it, see the CI run record), and
-the ``--release`` runs. Under the release bars nothing may stay open, so the
+``.ci/run`` then passed on a clean clone of the commit that holds this
+record (run record of CI's routed gate). Not run on this build: the
+``--release`` runs. Under the release bars nothing may stay open, so the
 top's run would fail on its IR row, as it did for release 1.1.
