@@ -21,14 +21,6 @@ module trc_test_delay #(
 
   localparam int POINTER_WIDTH = $clog2(DEPTH);
 
-  // READ ON THE BEAT
-  // Test line n goes to store n mod 2, where line n - 2 is read. The write follows its read by
-  // one cycle, so the two ports never meet on one address.
-  logic [1:0] read_enable;
-
-  assign read_enable[0] = beat_valid & ~beat_line[0];
-  assign read_enable[1] = beat_valid & beat_line[0];
-
   // WRITE ONE CYCLE LATER
   logic         write_valid;
   logic         write_store;
@@ -36,6 +28,18 @@ module trc_test_delay #(
   logic [63:0]  write_data_t;
   logic [63:0]  write_data_r;
   logic         push;
+
+  // READ ON THE BEAT
+  // Test line n goes to store n mod 2, where line n - 2 is read, and each write follows its read
+  // by one cycle. A swath start in mid-line restarts at line 0, word 0, and can then meet the
+  // pending write of an even line's word 0. Such a read belongs to lines 0 to 2, whose data is
+  // never pushed, so it is withheld.
+  logic [1:0] read_enable;
+  logic       read_meets_write;
+
+  assign read_meets_write = write_valid & (write_store == beat_line[0]) & (write_addr == beat_word);
+  assign read_enable[0] = beat_valid & ~beat_line[0] & ~read_meets_write;
+  assign read_enable[1] = beat_valid & beat_line[0] & ~read_meets_write;
 
   always_ff @(posedge clk) begin
     if (rst) begin
