@@ -349,7 +349,7 @@ latency of the lanes' registers.
    * - die pin to each lane clock pin
      - at most 360 ps, all lane pins within 20 ps
    * - lane clock pin to lane sinks (the lane budget)
-     - 190 to 250 ps, fixed from the routed lane and then held
+     - 236 ps within 8 ps
    * - skew within a lane
      - at most 60 ps
    * - skew between communicating registers in different partitions

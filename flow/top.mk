@@ -45,8 +45,9 @@ $(TOP_DIR)/4_place.odb: $(TOP_DIR)/3_scan.odb constraints/trc_top.sdc \
 	$(call layout,$(TOP_FLOW)/place.tcl,$(TOP_DIR)/4_place.log)
 	grep -E '^(PLACE|SCAN|worst slack|tns)' $(TOP_DIR)/4_place.log
 
+# The trunk's taps are balanced to the lane budget, which the specification holds.
 TOP_TIMING := constraints/trc_top.sdc $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/clock_report.tcl \
-	$(TOP_FLOW)/trunk_layers.tcl $(TOP_FLOW)/trunk_legs.tcl
+	$(TOP_FLOW)/trunk_layers.tcl $(TOP_FLOW)/trunk_legs.tcl flow/common/lane_budgets.tcl doc/specification.rst
 
 $(TOP_DIR)/5_trunk.odb: $(TOP_DIR)/4_place.odb $(LANE_LATENCY) $(TOP_TIMING) $(TOP_FLOW)/trunk.tcl
 	$(call layout,$(TOP_FLOW)/trunk.tcl,$(TOP_DIR)/5_trunk.log)

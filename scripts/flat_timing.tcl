@@ -18,28 +18,15 @@ proc judge {name passed text} {
 }
 
 # LANE BUDGET
-# The lane clock-latency budget is read from the clock tree table of the
-# specification: a range while it is open, then a value with its tolerance
-# ("214 ps within 5 ps"). It holds the mean latency of the lane's registers.
-set handle [open doc/specification.rst]
-set lines [split [read $handle] \n]
-close $handle
-set row [lsearch -glob $lines "*the lane budget*"]
-if {$row < 0} { error "no lane budget row in the specification" }
-set budget_text [string trim [regsub {^\s*-\s*} [lindex $lines [expr {$row + 1}]] ""]]
-if {[regexp {^(\d+(?:\.\d+)?) to (\d+(?:\.\d+)?) ps} $budget_text -> budget_low budget_high]} {
-} elseif {[regexp {^(\d+(?:\.\d+)?) ps within (\d+(?:\.\d+)?) ps} $budget_text -> value tolerance]} {
-  set budget_low [expr {$value - $tolerance}]
-  set budget_high [expr {$value + $tolerance}]
-} else {
-  error "cannot read the lane budget from '$budget_text'"
-}
+source flow/common/lane_budgets.tcl
+lassign [read_lane_clock_budget doc/specification.rst] budget_value budget_tolerance
+set budget_low [expr {$budget_value - $budget_tolerance}]
+set budget_high [expr {$budget_value + $budget_tolerance}]
 
 # LANE PORT BUDGETS
 set lane_sdc constraints/trc_lane.sdc
 if {[info exists ::env(FLAT_LANE_SDC)]} { set lane_sdc $::env(FLAT_LANE_SDC) }
 if {![file isfile $lane_sdc]} { error "FLAT_LANE_SDC: no file $lane_sdc" }
-source flow/common/lane_budgets.tcl
 set budgets [read_lane_budgets $lane_sdc]
 
 # DESIGN

@@ -54,3 +54,20 @@ proc read_lane_budgets {lane_sdc} {
   }
   return $budgets
 }
+
+# LANE CLOCK BUDGET
+# The clock tree table of the specification holds the lane budget as one
+# value and its tolerance ("236 ps within 8 ps"): the mean SS arrival at the
+# lane's registers after its clock pin, in every placed instance.
+proc read_lane_clock_budget {specification} {
+  set handle [open $specification]
+  set lines [split [read $handle] \n]
+  close $handle
+  set row [lsearch -glob $lines "*the lane budget*"]
+  if {$row < 0} { error "$specification: no lane budget row" }
+  set text [string trim [regsub {^\s*-\s*} [lindex $lines [expr {$row + 1}]] ""]]
+  if {![regexp {^(\d+(?:\.\d+)?) ps within (\d+(?:\.\d+)?) ps} $text -> value tolerance]} {
+    error "$specification: cannot read the lane budget from '$text'"
+  }
+  return [list [expr {double($value)}] [expr {double($tolerance)}]]
+}

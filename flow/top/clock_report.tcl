@@ -1,8 +1,7 @@
 # CLOCK ARRIVALS
+source flow/common/lane_budgets.tcl
 proc report_top_clock {tag stage} {
-  set handle [open $::env(LANE_LATENCY)]
-  set lane_latency [string trim [read $handle]]
-  close $handle
+  set lane_latency [lindex [read_lane_clock_budget doc/specification.rst] 0]
   set lane_pins {}
   foreach inst [lsort -dictionary [lmap inst [[ord::get_db_block] getInsts] {
       expr {[[$inst getMaster] getName] eq "trc_lane" ? [$inst getName] : [continue]} }]] {
@@ -19,7 +18,7 @@ proc report_top_clock {tag stage} {
     if {[get_property [$pin instance] ref_name] eq "trc_lane" || [string match ICG* [get_property [$pin instance] ref_name]]} continue
     lappend arrivals [get_property $pin arrival_max_rise]
   }
-  puts [format "%s %s top registers %d: %.1f to %.1f ps, mean %.1f ps, target %.1f ps (lane latency %.1f ps)" \
+  puts [format "%s %s top registers %d: %.1f to %.1f ps, mean %.1f ps, target %.1f ps (lane budget %.1f ps)" \
     $tag $stage [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
     [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] $target $lane_latency]
 }

@@ -59,13 +59,12 @@ proc pad_legs {tag wires} {
 }
 
 # TAP DELAYS
-# The top's registers are held to the lanes' mean pin arrival plus the mean
-# latency inside a lane, measured on the lane that wrote the views. A tap
+# The top's registers are held to the lanes' mean pin arrival plus the lane
+# budget, the mean register latency that every lane instance must hold. A tap
 # whose registers come early gets small delay buffers ahead of it until their
 # mean arrival lies within 6 ps of that target.
-set handle [open $::env(LANE_LATENCY)]
-set lane_latency [string trim [read $handle]]
-close $handle
+source flow/common/lane_budgets.tcl
+set lane_latency [lindex [read_lane_clock_budget doc/specification.rst] 0]
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { return [$iterm getInst] }
