@@ -10,6 +10,7 @@ HANDOFF_LOGS = $(HANDOFF_DIR)_logs
 
 # COPIED VIEWS
 HANDOFF_COPIES := trc_lane.gds trc_top.gds trc_lane.lef trc_lane_ss.lib trc_lane_tt.lib trc_lane_ff.lib \
+	trc_top.lef trc_top_ss.lib trc_top_tt.lib trc_top_ff.lib \
 	trc_lane_synth.v trc_lane.v trc_top_synth.v trc_top.v \
 	trc_lane_ss.spef trc_lane_tt.spef trc_lane_ff.spef trc_top.spef \
 	trc_lane_scan_chains.txt trc_top_scan_chains.txt
@@ -27,6 +28,15 @@ from.trc_lane_tt.lib = $(HANDOFF_LANE_DIR)/views/trc_lane_tt.lib
 about.trc_lane_tt.lib := lane timing model at TT, written in a TT-only session without a driving cell on the ports
 from.trc_lane_ff.lib = $(HANDOFF_LANE_DIR)/views/trc_lane_ff.lib
 about.trc_lane_ff.lib := lane timing model at FF, written in an FF-only session without a driving cell on the ports
+
+from.trc_top.lef = $(HANDOFF_TOP_DIR)/views/trc_top.lef
+about.trc_top.lef := top abstract; M1 to M9 are blocked over the top, and its signal pins and M8 and M9 supply straps are open to the die
+from.trc_top_ss.lib = $(HANDOFF_TOP_DIR)/views/trc_top_ss.lib
+about.trc_top_ss.lib := top timing model at SS, written in an SS-only session on the lanes' SS model and the routed top's parasitics, without a driving cell on the ports
+from.trc_top_tt.lib = $(HANDOFF_TOP_DIR)/views/trc_top_tt.lib
+about.trc_top_tt.lib := top timing model at TT, written in a TT-only session on the lanes' TT model and the routed top's parasitics, without a driving cell on the ports
+from.trc_top_ff.lib = $(HANDOFF_TOP_DIR)/views/trc_top_ff.lib
+about.trc_top_ff.lib := top timing model at FF, written in an FF-only session on the lanes' FF model and the routed top's parasitics, without a driving cell on the ports
 
 from.trc_lane_synth.v = $(HANDOFF_LANE_DIR)/synth.v
 about.trc_lane_synth.v := lane netlist from synthesis, before scan insertion (plain DFFHQN flops, no chains)
@@ -75,6 +85,7 @@ HANDOFF_ORDER = $(foreach view,$(LANE_VIEW_FILES),$(HANDOFF_LANE_DIR)/views/$(vi
 	$(HANDOFF_TOP_DIR)/6_final.odb:$(HANDOFF_LANE_DIR)/views/trc_lane.lef \
 	$(HANDOFF_TOP_DIR)/6_final.odb:$(HANDOFF_LANE_DIR)/views/trc_lane_ss.lib \
 	$(HANDOFF_TOP_DIR)/6_final.gds:$(HANDOFF_TOP_DIR)/6_final.odb \
+	$(foreach view,trc_top.lef trc_top_ss.lib trc_top_tt.lib trc_top_ff.lib,$(HANDOFF_TOP_DIR)/views/$(view):$(HANDOFF_TOP_DIR)/6_final.odb) \
 	$(HANDOFF_TOP_DIR)/6_final.gds:$(HANDOFF_LANE_DIR)/6_final.gds
 
 # $(call mode_sdc,SCRIPT,LEVEL,LEVEL DIR,MODE,LOG)
@@ -103,13 +114,14 @@ handoff:
 		test "$$(od -A n -t x1 -N 4 $(HANDOFF_DIR)/$$level.gds | tr -d ' ')" = 00060002 || wrong="$$wrong $$level.gds"; \
 		head -1 $(HANDOFF_DIR)/$${level}_scan_chains.txt | grep -Eq '^[0-9]+ 0 [^ ]+$$' || wrong="$$wrong $${level}_scan_chains.txt"; \
 	done; grep -q '^MACRO trc_lane$$' $(HANDOFF_DIR)/trc_lane.lef || wrong="$$wrong trc_lane.lef"; \
+	grep -q '^MACRO trc_top$$' $(HANDOFF_DIR)/trc_top.lef || wrong="$$wrong trc_top.lef"; \
 	if [ -n "$$wrong" ]; then echo "handoff: not what the name says:$$wrong"; exit 1; fi
 
-# LANE TIMING MODELS
-	for model in ss:0.63 tt:0.70 ff:0.77; do corner=$${model%:*}; \
-		grep -q "^library (trc_lane_$$corner)" $(HANDOFF_DIR)/trc_lane_$$corner.lib \
-		&& grep -q "^ *nom_voltage : $${model#*:};" $(HANDOFF_DIR)/trc_lane_$$corner.lib \
-		|| { echo "handoff: trc_lane_$$corner.lib is not the $$corner model at $${model#*:} V"; exit 1; }; done
+# TIMING MODELS
+	for level in trc_lane trc_top; do for model in ss:0.63 tt:0.70 ff:0.77; do corner=$${model%:*}; \
+		grep -q "^library ($${level}_$$corner)" $(HANDOFF_DIR)/$${level}_$$corner.lib \
+		&& grep -q "^ *nom_voltage : $${model#*:};" $(HANDOFF_DIR)/$${level}_$$corner.lib \
+		|| { echo "handoff: $${level}_$$corner.lib is not the $$corner model at $${model#*:} V"; exit 1; }; done; done
 
 # CONSTRAINTS
 	$(call write_mode_sdc,trc_lane,$(HANDOFF_LANE_DIR),func)

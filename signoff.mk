@@ -12,5 +12,5 @@ signoff: signoff-lane signoff-top checks
 signoff-lane: final-lane views-lane
 	signoff run signoff/trc_lane.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/trc_lane
 
-signoff-top: signoff-lane gds-top ir-top
+signoff-top: signoff-lane gds-top ir-top views-top
 	signoff run signoff/trc_top.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/trc_top

@@ -300,8 +300,12 @@ Hand-off views
 ``make handoff`` gathers from one build, into ``build/handoff/``:
 
 - the lane GDS and the top GDS with the six lanes merged;
-- the lane LEF abstract;
-- the lane Liberty at SS, TT and FF, each written in a session of its own;
+- the LEF abstracts of the lane and of the top (the top's with its signal
+  pins and its M8 and M9 supply straps open, every layer blocked over its
+  outline);
+- the Liberty of the lane and of the top at SS, TT and FF, each written in a
+  session of its own, the top's from its routed database on the lanes'
+  model of the same corner;
 - the synthesized and final netlists of both levels;
 - SPEF of both levels (the kit has one set of extraction rules, so one
   file serves every corner);

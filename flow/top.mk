@@ -7,7 +7,7 @@ POWER_TOML := signoff/trc_top.toml
 export TOP_DIR LANE_VIEWS LANE_CLOCK_VIEWS LANE_LATENCY NUM_LANES
 
 .PHONY: lane-latency floorplan-top place-top trunk-top groute-top route-top final-top gds-top ir-top \
-	picture-top check-floorplan-top early-top-placed eco-top
+	picture-top check-floorplan-top early-top-placed eco-top views-top
 
 lane-latency: $(LANE_LATENCY)
 floorplan-top: $(TOP_DIR)/3_scan.odb
@@ -18,6 +18,7 @@ route-top: $(TOP_DIR)/6_route.odb
 final-top: $(TOP_DIR)/6_final.odb
 gds-top: $(TOP_DIR)/6_final.gds
 ir-top: $(TOP_DIR)/ir_drop.log
+views-top: $(TOP_DIR)/views/trc_top.lef
 
 $(LANE_LATENCY): $(LANE_DIR)/6_final.odb constraints/trc_lane.sdc $(TOP_FLOW)/lane_views.tcl $(TOP_FLOW)/libraries.tcl
 	mkdir -p $(dir $@)
@@ -90,6 +91,16 @@ $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(LANE_DIR)/6_final.gds
 		-rd in_files="$(CELL_GDS) $(LANE_DIR)/6_final.gds" -rd seal_file= -rd layer_map= \
 		-rd tech_file=$(TOP_DIR)/klayout.lyt -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py \
 		> $(TOP_DIR)/6_final_gds.log 2>&1 || (tail -20 $(TOP_DIR)/6_final_gds.log; false)
+
+# HAND-OFF VIEWS
+# Each corner's timing model is written in a session of its own, on the
+# lane's model of the same corner.
+$(TOP_DIR)/views/trc_top.lef: $(TOP_DIR)/6_final.odb $(LANE_VIEWS)/trc_lane_ss.lib constraints/trc_top.sdc \
+		$(TOP_FLOW)/views.tcl $(TOP_FLOW)/libraries.tcl
+	mkdir -p $(TOP_DIR)/views
+	VIEW_CORNER=TT $(call layout,$(TOP_FLOW)/views.tcl,$(TOP_DIR)/views/tt.log)
+	VIEW_CORNER=FF $(call layout,$(TOP_FLOW)/views.tcl,$(TOP_DIR)/views/ff.log)
+	VIEW_CORNER=SS $(call layout,$(TOP_FLOW)/views.tcl,$(TOP_DIR)/views/ss.log)
 
 # IR DROP
 # The lane's power, its macros included, is measured on the routed lane first.
