@@ -145,8 +145,8 @@ swaths. Beats that arrive outside a swath (after a ``tuser[1]`` beat and
 before the next ``tuser[0]`` beat) are ignored.
 
 A line of other than 128 beats, or a ``tuser[0]`` beat during a swath, sets
-``STATUS.LINE_ERROR``. What the engine sends after it is unspecified until
-the next core reset.
+``STATUS.LINE_ERROR``. What the engine sends, and which status bits and
+counters it sets, is unspecified until the next core reset.
 
 Defect output
 -------------
@@ -204,14 +204,16 @@ Each lane queues at most 16 records. A record made while its lane's queue is
 full is dropped and counted in that swath's drop count and in
 ``DROP_COUNT``. Records are never dropped anywhere else. With
 ``m_axis_tready`` high, the engine takes every record without loss as long as
-the flagged beats of all lanes together average under one per cycle over a
-window of 32 cycles.
+every 32 consecutive cycles hold fewer than 32 flagged beats in all lanes
+together.
 
 Every swath ends with exactly one trailer, clean swaths included, unless it
 was skipped as below. A swath whose first beat arrives while the trailers
 of two earlier swaths have not yet been queued in the merge is skipped by
 every lane. Its beats are taken into the line stores as usual, but it makes
 no records, no drop count and no trailer, and ``STATUS.SWATH_SKIPPED`` is set.
+A skipped swath still measures its lines, so the drift loop and
+``SHIFT_T``/``SHIFT_R`` go on as in any swath.
 A trailer that is queued but not yet sent on ``m_axis`` does not count, so
 with ``m_axis_tready`` low a third swath is skipped only once the merge's
 queues are too full to take the earlier trailers.

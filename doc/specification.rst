@@ -177,8 +177,9 @@ two lines. The gain is at most 1/2, because with edges at 45 degrees, where
 gain of 1 would ring.
 
 With a quantized shift, a residual below ``1/(2*gain)`` steps of 1/64 pixel
-gives no update. The loop thus settles within 1, 2 and 4 steps at gains 1/2,
-1/4 and 1/8.
+gives no update. For an exact estimate the loop thus settles within 1, 2
+and 4 steps at gains 1/2, 1/4 and 1/8. The per-line estimate's own error
+adds to this, since on smooth scenes ``N/D`` falls short of the residual.
 
 Lane pipeline
 -------------
