@@ -95,10 +95,10 @@ set_false_path -hold -from [get_ports rst_n]
 
 # CLK AND HCLK CROSSINGS
 # The two clocks are asynchronous. Every path from a register of one to an
-# endpoint of the other is a handshake request, acknowledge or held data word
-# that a two-flop synchronizer qualifies, clock gate enables of the shadow
-# registers included. Each is bounded to one core period, the shorter one,
-# so held data settles before the synchronized request can act on it.
+# endpoint of the other is a reset link's hold or echo, a handshake request
+# or acknowledge, or a held data word that a two-flop synchronizer qualifies.
+# Each is bounded to one core period, the shorter one, so held data settles
+# before the synchronized request can act on it.
 set core_registers [all_registers -clock clk]
 set fabric_registers [all_registers -clock hclk]
 set_max_delay 714 -ignore_clock_latency -from $core_registers -to [get_clocks hclk]

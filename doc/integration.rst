@@ -187,8 +187,9 @@ Resets
   that the engine takes comes at the seventh ``clk`` edge after ``rst_n``
   rises, in every lane.
 - ``hresetn`` must be released synchronously to ``hclk``, as AHB requires.
-- ``hclk`` must be slower than ``clk``, since a one-cycle ``hresetn`` is
-  stretched through the core side by that ratio.
+- The ``clk`` period must be at most half the ``hclk`` period (1.0 ns with
+  ``hclk`` at 2.0 ns), so that a control write stands in the core's shadows
+  when it completes.
 
 Stream inputs
 -------------

@@ -220,10 +220,42 @@ Registers
 ---------
 
 The AHB-Lite slave decodes ``haddr[15:0]`` whenever ``hsel``, ``hready`` and
-``htrans[1]`` are high. Every register is 32 bits, word-aligned and held in
-the core clock domain. Every access crosses to the core domain and back by a
-handshake, so every transfer takes wait states (at most 16 ``hclk`` cycles
-with the core out of reset).
+``htrans[1]`` are high. Every register is 32 bits, word-aligned and held on
+``hclk``. Register reads and writes are served on ``hclk`` alone, whatever
+``clk`` and ``rst_n`` do. Only table writes cross to the core domain and wait
+for its answer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - access
+     - wait states
+     - response
+   * - register read, write of ``STATUS``, ``LANE_MASK``, a counter or a read-only register
+     - 1
+     - OKAY
+   * - write of ``CTRL``, ``GAIN``, ``INIT_SHIFT_T``, ``INIT_SHIFT_R``, ``QUANT``, ``TOL_SCALE`` or ``MIN_ENERGY``
+     - 3
+     - OKAY
+   * - ``TABLE`` write
+     - 5 or 6 (measured)
+     - OKAY, or ERROR after 5 or 6 when refused
+   * - ``TABLE`` write while the core is in reset, unmapped offset, ``TABLE`` read, size other than 32 bits
+     - 1
+     - ERROR
+
+The engine reads the control values from shadow registers in the core
+domain. Every write of a control register (the seven of the second row) is
+copied into the shadows within three ``clk`` cycles. The write is held for
+three wait states, so the shadows hold its value when it completes, and a
+swath whose first beat is sampled after that runs on it. This holds for a
+``clk`` period of up to 1.0 ns with ``hclk`` at 2.0 ns.
+
+Status events, counter increments and the measured shift are collected in
+the core domain and sent to ``hclk`` by a snapshot handshake. A register
+shows an event at most 17 ns after it (15.3 ns measured from an ``m_axis``
+transfer to ``DEFECT_COUNT``). ``STATUS.BUSY`` follows lane 0 through a
+synchronizer.
 
 .. list-table::
    :header-rows: 1
@@ -339,7 +371,7 @@ with the core out of reset).
      - BUSY
      - live: a swath is in progress in lane 0 (read only)
 
-Sticky bits are set by the core and cleared by writing 1. All registers,
+Sticky bits are set by events and cleared by writing 1. All registers,
 counters included, are reset by ``hresetn`` alone. A core reset leaves them
 as they are.
 
@@ -369,8 +401,11 @@ first:
 - any table write during a swath (any lane from its ``tuser[0]`` beat until
   its end-of-swath marker is queued) returns ERROR, writes nothing, clears the
   staged word and sets ``STATUS.TABLE_REFUSED``;
-- during a core reset every access returns ERROR and changes nothing, and
-  the core reset itself clears the staged word.
+- a table write while the core is in reset returns ERROR and changes
+  nothing, without ``STATUS.TABLE_REFUSED``;
+- a core reset and an AHB reset each clear the staged word.
+
+A write goes to the lanes that ``LANE_MASK`` selects when the write is made.
 
 An odd write thus needs its even word immediately before it, and a
 descending load is refused word by word. A write that lands in the first 16
@@ -386,7 +421,8 @@ registers. While it is asserted:
 - stream beats are ignored and not counted;
 - ``m_axis_tvalid`` is low;
 - every FIFO, queue, pending marker and swath state is emptied;
-- every AHB access returns ERROR, except that registers keep their values.
+- table writes return ERROR, while register reads and writes are served and
+  the registers and shadows keep their values.
 
 The core reset passes two synchronizer flops, three distribution registers
 and the lane's own input register. With ``rst_n`` rising between ``clk``
@@ -398,78 +434,55 @@ registers, and what they do in those cycles is discarded. With ``rst_n``
 falling between edges 0 and 1, the beat sampled at edge 0 is the last whose
 ``LINE_ERROR`` or ``SWATH_SKIPPED`` event is kept. Every later beat, up to
 the one at edge 6 after ``rst_n`` rises, is ignored, so it starts no swath
-and sets no status bit, for a reset of any length, one cycle included. After
-a core reset the core side serves accesses only once the lanes are reset, so
-``STATUS.BUSY`` never shows a swath from before the reset and no later table
-write is refused for one. A sync error that a lane raises in the last cycles
-before the reset reaches it may be lost.
+and sets no status bit, for a reset of any length, one cycle included. The
+snapshot handshake runs on through a core reset, so every ``m_axis``
+transfer made before it is counted. A sync error that a lane raises in the
+last cycles before the reset reaches it may be lost.
 
-``hresetn`` resets the AHB slave at once and the core-side registers through
-a two-flop synchronizer. A transfer whose address phase is the first
-``hclk`` cycle after ``hresetn`` rises is served with wait states until the
-core side has left its AHB reset. An AHB reset alone restores every register
-to its reset value, and the engine takes the new values from the next swath
-start. An AHB reset alone does not touch the stream or ``m_axis``.
+Each reset is held in its own domain until the other domain has seen it come
+and go, so a reset of one cycle reaches both ends of every handshake. The
+hclk side sees a core reset two or three ``hclk`` edges after the core
+does, and answers table writes with ERROR from then until it has seen the
+reset end. The table writer answers again only once the lanes are reset, so
+no later table write is refused for a swath from before the reset.
+``STATUS.BUSY`` may show a swath from before the reset for up to 12 ns after
+``rst_n`` falls (9.6 ns measured).
 
-Whether an access that starts shortly before ``rst_n`` falls is served
+``hresetn`` resets the registers at once. A transfer whose address phase is
+the first ``hclk`` cycle after ``hresetn`` rises is served, a register access
+at once and a table write with wait states. The shadows, the event
+accumulators and the table writer take the AHB reset through the reset link
+and leave it within 8 ns after ``hresetn`` rises, and the hclk side of the
+handshakes within 14 ns (at most 6.4 ns and 11 ns measured, for resets of
+one and three cycles). An AHB reset alone restores every register and shadow to its reset
+value, and the engine takes the new values from the next swath start. Events
+in those cycles are not counted. An AHB reset alone does not touch the stream
+or ``m_axis``.
+
+Whether a table write that starts shortly before ``rst_n`` falls is served
 depends on where the fall lies against both clocks. The slave raises its
-request at the second ``hclk`` edge after the address phase, and the core
-takes it at the third ``clk`` edge after that. ``rst_n`` is sampled by the
-first two ``clk`` edges after its fall and acts from the third.
-
-- An access taken at or before the first of these edges is served on the
-  state before the reset. It is answered OKAY if an ``hclk`` edge lies
-  between its taking and the second edge, and ERROR otherwise.
-- An access taken at the second or third edge is answered ERROR. A register
-  write still takes effect and a table write that is refused still sets
-  ``STATUS.TABLE_REFUSED``, but nothing else of it remains.
-- An access taken later is answered ERROR and changes nothing.
-
-The table gives the outcome by the ``hclk`` edge of the address phase, with
-``rst_n`` falling t after ``hclk`` edge 0 and before edge 1, for a reset that
-is sampled by four ``clk`` edges or more. Each row holds for every phase of
-``clk``, and where it lists more than one outcome, that phase decides.
+request at the second ``hclk`` edge after the address phase. The table gives
+the outcome measured for a write of an odd table word right after its even
+word, outside a swath, by the ``hclk`` edge of its address phase, with
+``rst_n`` falling t after ``hclk`` edge 0 and before edge 1. The runs took t
+at 0.1, 0.5, 0.9, 1.3 and 1.7 ns, the first ``clk`` edge after the fall
+0.1, 0.4 and 0.7 ns later, and resets of one and four ``clk`` cycles.
 
 .. list-table::
    :header-rows: 1
 
    * - address phase at ``hclk`` edge
-     - t
      - outcome
-   * - -4 or earlier
-     - any
-     - served, OKAY
-   * - -3
-     - below 0.86 ns
-     - served, OKAY or ERROR
-   * - -3
-     - 0.86 ns or more
-     - served, OKAY
+   * - -3 or earlier
+     - OKAY, written
    * - -2
-     - up to 0.71 ns
-     - ERROR, only a register write or a refusal remains
-   * - -2
-     - above 0.71 ns
-     - served with OKAY or ERROR, or ERROR with only a register write or a refusal remaining
-   * - -1
-     - below 1.29 ns
-     - ERROR, nothing done
-   * - -1
-     - 1.29 ns or more
-     - ERROR, nothing done or only a register write or a refusal remaining
-   * - 0, and later while ``rst_n`` is low
-     - any
+     - OKAY and written, ERROR and written, or ERROR and nothing done, by the phase of both clocks
+   * - -1, and later while ``rst_n`` is low
      - ERROR, nothing done
 
-The bounds are 4T - 2 ns, T and 2 ns - T for the ``clk`` period T. A write
-answered ERROR may therefore have taken effect, but the engine always runs
-on the value that the register reads back. A table pair whose odd word is
-answered ERROR must be loaded again.
-
-A reset sampled by fewer than four ``clk`` edges may pass between two
-``hclk`` edges unseen. The rows up to edge -1 hold for it as well. An access
-from edge 0 on may then be served once the lanes are reset, on the state
-after the reset, and answered OKAY or ERROR.
+A table write answered ERROR may therefore have been written, and a table
+pair whose odd word is answered ERROR must be loaded again. A refusal that a
+core reset cuts off is answered ERROR without ``STATUS.TABLE_REFUSED``.
 
 Shift and drift loop
 --------------------
@@ -477,6 +490,13 @@ Shift and drift loop
 The shift of each channel is ``dx`` (9 bits) and ``dy`` (7 bits) in 1/64
 pixel, two's complement, ``-192 <= dx <= 191`` and ``-64 <= dy <= 63``. Each
 lane applies the initial shift from the first compared line of every swath.
+
+Every control value is taken at the swath's first beat. Each lane takes
+``INIT_SHIFT_T``, ``INIT_SHIFT_R``, ``QUANT`` and ``TOL_SCALE`` at its
+``tuser[0]`` beat, and the drift loop takes ``CTRL.LOOP_ENABLE``, ``GAIN``
+and ``MIN_ENERGY`` at lane 0's ``tuser[0]`` beat, all as the shadows stood
+three ``clk`` cycles before that beat. A write or an AHB reset during a swath
+thus acts from the next swath.
 With LOOP_ENABLE set, the shift of every axis whose sum of squared gradients
 over a compared line exceeds ``MIN_ENERGY`` is updated from that line's sums
 and applied from the second line after it. The update, its rounding and its

@@ -233,13 +233,48 @@ Top
   entry, so ``m_axis_tready`` reaches only register enables. When every
   lane's marker has passed, the centre queues the trailer and sends
   ``flag_release`` to every lane through registers of equal depth.
-- **Registers.** The AHB-Lite slave on ``hclk`` forwards each access to the
-  register block in the core domain by a four-phase handshake with held
-  address and data. The registers sit beside the slave and are cleared only
-  by the AHB reset, so the engine always runs on the values that read back.
+- **Registers.** The AHB-Lite slave and the register file sit on ``hclk`` at
+  the west end of the strip and serve every register access there, reset by
+  ``hresetn`` alone. Beside them in the core domain stand the shadow
+  registers of the seven control registers, the event accumulators and the
+  table writer.
+- **Crossings.** We use one scheme per direction of data:
+
+  - Control values. The registers on ``hclk`` are the held data. Each control
+    write flips a toggle, and the shadows copy every value when they see the
+    flip through a two-flop synchronizer. Control writes are at least four
+    ``hclk`` cycles apart, so the data is stable for the three ``clk``
+    cycles of the copy. The slave holds a control write for three wait
+    states, so the shadows hold its value when it completes. The shadows are
+    cleared by the AHB reset alone, so the engine always runs on the values
+    that read back.
+  - Table writes. A four-phase request and acknowledge with the word, its
+    data and ``LANE_MASK`` held on ``hclk``, one write at a time. The AHB
+    transfer waits for the answer, and a refusal comes back held with the
+    acknowledge. The hclk side answers ERROR while it sees the core in reset.
+  - Events. The core accumulates status events, 8-bit counts of records and
+    trailers, the swath drop counts and the last measured shift, and moves
+    them into a snapshot register by a two-phase toggle handshake. The hclk
+    side adds the counts to its saturating counters and sets its sticky
+    bits, so clearing writes act on ``hclk`` alone. A round trip takes at
+    most 12 ``clk`` cycles, so the 8-bit counts never saturate. ``irq`` is
+    computed on ``hclk``, and ``STATUS.BUSY`` is lane 0's swath state through
+    a synchronizer.
+
+- **Reset links.** Each domain's reset is held as a level until the other
+  domain has seen it come and go. Every handshake is cleared by its own side's
+  reset and by the other side's through the link, so a reset of one side
+  alone can never leave a request half-way, whatever its length. The control
+  and event handshakes take only the AHB reset, because their core ends hold
+  no engine state and keep their values through a core reset. The table
+  handshake takes both.
 - **Control distribution.** The control values, the table writes, the core
   reset and ``flag_release`` reach every lane through the same number of
   registers. Each lane takes its control values at its ``tuser[0]`` beat.
+  The loop settings run to the centre through five registers and are taken
+  there at lane 0's ``tuser[0]`` beat, which arrives through two, so the
+  whole engine takes the shadows as they stood three cycles before the
+  swath's first beat and runs the swath on one set of values.
 
 Clocks, modes and test
 ----------------------

@@ -99,28 +99,54 @@ reason = "core reset, asynchronous outside, sampled as data by the two-flop sync
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_control.u_reset_ctrl.u_rst_n_sync.stage2"]
-reason = "synchronized core reset taken into the hclk domain, so a core reset alone ends AHB accesses with ERROR"
+from = ["u_control.u_reset_ctrl.u_core_link.hold", "u_control.u_reset_ctrl.u_ahb_link.hold"]
+reason = "reset links: each domain's reset is held as a level until the other domain has seen it, so that a reset of one cycle reaches the handshakes on both sides"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_control.u_ahb_slave.request", "u_control.u_ahb_slave.ahb_release"]
-reason = "AHB request toggle and AHB reset release into the core domain"
+from = ["u_control.u_reset_ctrl.u_core_link.u_hold_sync.stage2", "u_control.u_reset_ctrl.u_ahb_link.u_hold_sync.stage2"]
+gated_by = ["u_control.u_reset_ctrl.u_rst_n_sync.stage2"]
+reason = "echo of each reset link back to the domain that holds it; the echo synchronizer is cleared by that domain's own reset, the synchronized core reset or hresetn"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_control.u_reg_block.acknowledge", "u_control.u_reg_block.responder_ready", "u_control.u_reg_block.irq_core"]
-reason = "core acknowledge, ready and interrupt level back into the hclk domain"
+from = ["u_control.u_ahb_slave.table_request", "u_control.u_table_writer.table_acknowledge"]
+reason = "four-phase table write handshake: request from hclk into the core, acknowledge back"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_control.u_ahb_slave.addr", "u_control.u_ahb_slave.request_wdata", "u_control.u_ahb_slave.request_write"]
-reason = "request fields held from the request toggle until its acknowledge, read in the core domain behind u_request_sync"
+from = ["u_control.u_ahb_slave.addr", "u_control.u_ahb_slave.table_data", "u_control.u_reg_block.u_lane_mask.data_out"]
+reason = "table word, data and LANE_MASK, held on hclk while the AHB transfer waits for the acknowledge, read in the core domain behind u_table_writer.u_request_sync"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_control.u_reg_block.response_rdata", "u_control.u_reg_block.response_error"]
-reason = "response held with the acknowledge toggle, read in the hclk domain behind u_acknowledge_sync"
+from = ["u_control.u_table_writer.table_response_refused"]
+reason = "refusal held with the table acknowledge, read in the hclk domain behind u_ahb_slave.u_acknowledge_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_reg_block.control_toggle"]
+reason = "control write toggle into the core domain, which copies the control registers into the shadows when it changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_reg_block.u_ctrl.data_out", "u_control.u_reg_block.u_gain.data_out", "u_control.u_reg_block.u_init_shift_t.data_out", "u_control.u_reg_block.u_init_shift_r.data_out", "u_control.u_reg_block.u_quant.data_out", "u_control.u_reg_block.u_tol_scale.data_out", "u_control.u_reg_block.u_min_energy.data_out"]
+reason = "control registers on hclk, loaded into the shadows behind u_shadow_regs.u_toggle_sync; the slave keeps control writes four hclk cycles apart, so a register is stable for the three core cycles of the copy"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_event_snapshot.snapshot_toggle", "u_control.u_reg_block.snapshot_acknowledge"]
+reason = "two-phase event snapshot handshake: request toggle from the core into hclk, acknowledge toggle back"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_event_snapshot.u_snapshot.data_out"]
+reason = "event snapshot (status events, counts, drops and the measured shift) held from the request toggle until its acknowledge, read in the hclk domain behind u_reg_block.u_snapshot_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_event_snapshot.busy"]
+reason = "lane 0's swath state, a level, read as STATUS.BUSY"
 
 # POWER
 # Feed points of the micro-bump array, written by the grid script from the

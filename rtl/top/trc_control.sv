@@ -1,4 +1,4 @@
-// Reset synchronizers, AHB-Lite slave, core-side registers and table writer.
+// Reset links, AHB-Lite slave and registers on hclk, shadows, event snapshot and table writer on clk.
 module trc_control #(
   parameter int NUM_LANES = 8
 ) (
@@ -26,7 +26,7 @@ module trc_control #(
   // CORE RESET, before distribution
   output logic                 core_rst,
 
-  // CONTROL VALUES (core domain)
+  // CONTROL VALUES (core domain shadows)
   output logic                 ctrl_loop_enable,
   output logic [1:0]           ctrl_gain,
   output logic [31:0]          ctrl_min_energy,
@@ -52,22 +52,29 @@ module trc_control #(
   input  logic [31:0]          shift_meas        // as shift_data
 );
 
+  logic [2:0]           core_reset_age;
+  logic                 core_link_rst;
   logic                 core_ahb_rst;
   logic                 ahb_rst;
+  logic                 ahb_link_rst;
   logic                 core_rst_seen;
-  logic                 ahb_release;
-  logic                 request;
-  logic [11:2]          request_addr;
-  logic                 request_write;
-  logic [31:0]          request_wdata;
-  logic                 responder_ready;
-  logic                 acknowledge;
-  logic [31:0]          response_rdata;
-  logic                 response_error;
-  logic                 irq_core;
-  logic                 table_write;
-  logic                 table_refused;
+  logic                 register_write;
+  logic [3:0]           register_index;
+  logic [31:0]          register_rdata;
   logic [NUM_LANES-1:0] lane_mask;
+  logic                 table_refused;
+  logic                 table_request;
+  logic [8:0]           table_word;
+  logic [31:0]          table_data;
+  logic [NUM_LANES-1:0] table_lanes;
+  logic                 table_acknowledge;
+  logic                 table_response_refused;
+  logic                 control_toggle;
+  logic [80:0]          control_data;
+  logic                 snapshot_toggle;
+  logic [84:0]          snapshot_data;
+  logic                 snapshot_acknowledge;
+  logic                 busy;
   logic                 unused_bus_inputs;
 
   // IDLE and BUSY are told apart from transfers by htrans[1] alone, and the
@@ -80,95 +87,122 @@ module trc_control #(
     .hclk           (hclk),
     .rst_n          (rst_n),
     .hresetn        (hresetn),
-    .ahb_release    (ahb_release),
     .core_rst       (core_rst),
+    .core_reset_age (core_reset_age),
+    .core_link_rst  (core_link_rst),
     .core_ahb_rst   (core_ahb_rst),
     .ahb_rst        (ahb_rst),
+    .ahb_link_rst   (ahb_link_rst),
     .core_rst_seen  (core_rst_seen)
   );
 
   // HCLK SIDE
-  trc_ahb_slave u_ahb_slave (
-    .hclk            (hclk),
-    .ahb_rst         (ahb_rst),
-    .core_rst_seen   (core_rst_seen),
-    .hsel            (hsel),
-    .haddr           (haddr),
-    .htrans_active   (htrans[1]),
-    .hwrite          (hwrite),
-    .hsize           (hsize),
-    .hwdata          (hwdata),
-    .hready          (hready),
-    .hrdata          (hrdata),
-    .hreadyout       (hreadyout),
-    .hresp           (hresp),
-    .irq             (irq),
-    .ahb_release     (ahb_release),
-    .request         (request),
-    .request_addr    (request_addr),
-    .request_write   (request_write),
-    .request_wdata   (request_wdata),
-    .responder_ready (responder_ready),
-    .acknowledge     (acknowledge),
-    .response_rdata  (response_rdata),
-    .response_error  (response_error),
-    .irq_core        (irq_core)
+  trc_ahb_slave #(
+    .NUM_LANES (NUM_LANES)
+  ) u_ahb_slave (
+    .hclk                   (hclk),
+    .ahb_rst                (ahb_rst),
+    .ahb_link_rst           (ahb_link_rst),
+    .core_rst_seen          (core_rst_seen),
+    .hsel                   (hsel),
+    .haddr                  (haddr),
+    .htrans_active          (htrans[1]),
+    .hwrite                 (hwrite),
+    .hsize                  (hsize),
+    .hwdata                 (hwdata),
+    .hready                 (hready),
+    .hrdata                 (hrdata),
+    .hreadyout              (hreadyout),
+    .hresp                  (hresp),
+    .register_write         (register_write),
+    .register_index         (register_index),
+    .register_rdata         (register_rdata),
+    .lane_mask              (lane_mask),
+    .table_refused          (table_refused),
+    .table_request          (table_request),
+    .table_word             (table_word),
+    .table_data             (table_data),
+    .table_lanes            (table_lanes),
+    .table_acknowledge      (table_acknowledge),
+    .table_response_refused (table_response_refused)
   );
 
-  // CORE SIDE
   trc_reg_block #(
     .NUM_LANES (NUM_LANES)
   ) u_reg_block (
-    .clk              (clk),
-    .core_rst         (core_rst),
-    .ahb_rst          (core_ahb_rst),
-    .scan_en          (scan_en),
-    .request          (request),
-    .request_table    (request_addr[11]),
-    .request_index    (request_addr[5:2]),
-    .request_write    (request_write),
-    .request_wdata    (request_wdata),
-    .responder_ready  (responder_ready),
-    .acknowledge      (acknowledge),
-    .response_rdata   (response_rdata),
-    .response_error   (response_error),
-    .table_write      (table_write),
-    .table_refused    (table_refused),
-    .ctrl_loop_enable (ctrl_loop_enable),
-    .ctrl_gain        (ctrl_gain),
-    .ctrl_min_energy  (ctrl_min_energy),
-    .cfg_init_shift   (cfg_init_shift),
-    .cfg_quant        (cfg_quant),
-    .cfg_scale        (cfg_scale),
-    .lane_mask        (lane_mask),
-    .irq_core         (irq_core),
-    .lane0_busy       (lane0_busy),
-    .ev_record_sent   (ev_record_sent),
-    .ev_trailer       (ev_trailer),
-    .ev_trailer_drops (ev_trailer_drops),
-    .ev_sync_error    (ev_sync_error),
-    .ev_line_error    (ev_line_error),
-    .ev_skipped       (ev_skipped),
-    .shift_meas_valid (shift_meas_valid),
-    .shift_meas       (shift_meas)
+    .hclk                 (hclk),
+    .ahb_rst              (ahb_rst),
+    .ahb_link_rst         (ahb_link_rst),
+    .scan_en              (scan_en),
+    .register_write       (register_write),
+    .register_index       (register_index),
+    .write_data           (hwdata),
+    .read_data            (register_rdata),
+    .table_refused        (table_refused),
+    .lane_mask            (lane_mask),
+    .irq                  (irq),
+    .control_toggle       (control_toggle),
+    .control_data         (control_data),
+    .snapshot_toggle      (snapshot_toggle),
+    .snapshot_data        (snapshot_data),
+    .snapshot_acknowledge (snapshot_acknowledge),
+    .lane0_busy           (busy)
+  );
+
+  // CORE SIDE
+  trc_shadow_regs u_shadow_regs (
+    .clk                 (clk),
+    .ahb_rst             (core_ahb_rst),
+    .scan_en             (scan_en),
+    .control_toggle      (control_toggle),
+    .control_data        (control_data),
+    .ctrl_loop_enable    (ctrl_loop_enable),
+    .ctrl_gain           (ctrl_gain),
+    .ctrl_min_energy     (ctrl_min_energy),
+    .cfg_init_shift      (cfg_init_shift),
+    .cfg_quant           (cfg_quant),
+    .cfg_scale           (cfg_scale)
+  );
+
+  trc_event_snapshot u_event_snapshot (
+    .clk                  (clk),
+    .ahb_rst              (core_ahb_rst),
+    .core_reset_age       (core_reset_age),
+    .scan_en              (scan_en),
+    .lane0_busy           (lane0_busy),
+    .ev_record_sent       (ev_record_sent),
+    .ev_trailer           (ev_trailer),
+    .ev_trailer_drops     (ev_trailer_drops),
+    .ev_sync_error        (ev_sync_error),
+    .ev_line_error        (ev_line_error),
+    .ev_skipped           (ev_skipped),
+    .shift_meas_valid     (shift_meas_valid),
+    .shift_meas           (shift_meas),
+    .snapshot_toggle      (snapshot_toggle),
+    .snapshot_data        (snapshot_data),
+    .snapshot_acknowledge (snapshot_acknowledge),
+    .busy                 (busy)
   );
 
   trc_table_writer #(
     .NUM_LANES (NUM_LANES)
   ) u_table_writer (
-    .clk           (clk),
-    .core_rst      (core_rst),
-    .ahb_rst       (core_ahb_rst),
-    .scan_en       (scan_en),
-    .table_write   (table_write),
-    .table_word    (request_addr[10:2]),
-    .table_data    (request_wdata),
-    .table_refused (table_refused),
-    .swath_busy    (swath_busy),
-    .lane_mask     (lane_mask),
-    .lut_valid     (lut_valid),
-    .lut_addr      (lut_addr),
-    .lut_data      (lut_data)
+    .clk                    (clk),
+    .core_rst               (core_rst),
+    .core_link_rst          (core_link_rst),
+    .core_reset_age         (core_reset_age),
+    .ahb_rst                (core_ahb_rst),
+    .scan_en                (scan_en),
+    .table_request          (table_request),
+    .table_word             (table_word),
+    .table_data             (table_data),
+    .table_lanes            (table_lanes),
+    .table_acknowledge      (table_acknowledge),
+    .table_response_refused (table_response_refused),
+    .swath_busy             (swath_busy),
+    .lut_valid              (lut_valid),
+    .lut_addr               (lut_addr),
+    .lut_data               (lut_data)
   );
 
 endmodule

@@ -1,47 +1,30 @@
-// Core-side register file and responder of the AHB handshake.
+// Register file on hclk, with the control transfer to the core and the event snapshot from it.
 module trc_reg_block #(
   parameter int NUM_LANES = 8
 ) (
-  input  logic                 clk,
-  input  logic                 core_rst,
+  input  logic                 hclk,
   input  logic                 ahb_rst,
+  input  logic                 ahb_link_rst,
   input  logic                 scan_en,
 
-  // HANDSHAKE (request side on hclk, held while request is high)
-  input  logic                 request,
-  input  logic                 request_table,    // TABLE window
-  input  logic [3:0]           request_index,    // register word offset
-  input  logic                 request_write,
-  input  logic [31:0]          request_wdata,
-  output logic                 responder_ready,
-  output logic                 acknowledge,
-  output logic [31:0]          response_rdata,
-  output logic                 response_error,
-
-  // TABLE WRITER
-  output logic                 table_write,
+  // ACCESS
+  input  logic                 register_write,
+  input  logic [3:0]           register_index,
+  input  logic [31:0]          write_data,
+  output logic [31:0]          read_data,
   input  logic                 table_refused,
-
-  // CONTROL VALUES
-  output logic                 ctrl_loop_enable,
-  output logic [1:0]           ctrl_gain,
-  output logic [31:0]          ctrl_min_energy,
-  output logic [31:0]          cfg_init_shift,
-  output logic [7:0]           cfg_quant,
-  output logic [5:0]           cfg_scale,
   output logic [NUM_LANES-1:0] lane_mask,
-  output logic                 irq_core,
+  output logic                 irq,
 
-  // ENGINE EVENTS AND STATE
-  input  logic                 lane0_busy,
-  input  logic                 ev_record_sent,
-  input  logic                 ev_trailer,
-  input  logic [31:0]          ev_trailer_drops,
-  input  logic                 ev_sync_error,
-  input  logic                 ev_line_error,
-  input  logic                 ev_skipped,
-  input  logic                 shift_meas_valid,
-  input  logic [31:0]          shift_meas
+  // CONTROL TRANSFER (toggle and held data on hclk, shadows on clk)
+  output logic                 control_toggle,
+  output logic [80:0]          control_data,
+
+  // EVENT SNAPSHOT (toggle and held data on clk)
+  input  logic                 snapshot_toggle,
+  input  logic [84:0]          snapshot_data,
+  output logic                 snapshot_acknowledge,
+  input  logic                 lane0_busy           // core register
 );
 
   localparam logic [3:0] ID           = 4'h0;
@@ -62,175 +45,125 @@ module trc_reg_block #(
 
   localparam logic [31:0] ID_VALUE = 32'h7472_6301;
 
-  logic [2:0]  reset_age;       // core_rst one to three cycles ago
-  logic        responder_rst;
-  logic        lane_events_off;
-  logic        request_seen;
-  logic        serve;
-  logic        register_write;
   logic [1:0]  ctrl;
+  logic [1:0]  gain;
   logic [1:0]  gain_written;
   logic [8:0]  dx_written;
   logic [15:0] init_shift_t;
   logic [15:0] init_shift_r;
+  logic [7:0]  quant;
+  logic [5:0]  scale;
+  logic [31:0] min_energy;
+  logic        control_write;
+  logic        snapshot_seen;
+  logic        snapshot_take;
+  logic [3:0]  snapshot_flags;
+  logic [7:0]  snapshot_defects;
+  logic [7:0]  snapshot_swaths;
+  logic [31:0] snapshot_drops;
+  logic        snapshot_shift_valid;
+  logic [31:0] snapshot_shift;
   logic [31:0] shift_latest;
+  logic        busy;
   logic [4:0]  status;
   logic [4:0]  status_set;
   logic [4:0]  status_clear;
   logic [31:0] drop_count;
   logic [31:0] defect_count;
   logic [31:0] swath_count;
-  logic [31:0] read_data;
-
-  // CORE RESET AGE
-  // The lanes run on their old state until the core reset reaches their own
-  // registers, four cycles after this block. The responder waits that long, and
-  // lane events are dropped in the two cycles in which those of beats taken
-  // after rst_n fell arrive ahead of the cleared status chain.
-  always_ff @(posedge clk) begin
-    reset_age <= {reset_age[1:0], core_rst};
-  end
-
-  assign responder_rst = core_rst || reset_age != '0;
-  assign lane_events_off = reset_age[1] || reset_age[2];
-
-  // RESPONDER
-  trc_sync u_request_sync (
-    .clk      (clk),
-    .rst      (1'b0),
-    .async_in (request),
-    .sync_out (request_seen)
-  );
-
-  // After any reset the responder waits for the request to be low once, since
-  // a request still high then belongs to a transfer that was already ended.
-  always_ff @(posedge clk) begin
-    if (responder_rst || ahb_rst) begin
-      responder_ready <= 1'b0;
-    end else if (!request_seen) begin
-      responder_ready <= 1'b1;
-    end
-  end
-
-  assign serve = request_seen && responder_ready && !acknowledge;
-
-  always_ff @(posedge clk) begin
-    if (responder_rst || ahb_rst) begin
-      acknowledge <= 1'b0;
-    end else if (serve) begin
-      acknowledge <= 1'b1;
-    end else if (!request_seen) begin
-      acknowledge <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (serve) begin
-      response_rdata <= request_write ? '0 : read_data;
-      response_error <= table_write && table_refused;
-    end
-  end
-
-  // WRITE DECODE
-  assign table_write = serve && request_write && request_table;
-  assign register_write = serve && request_write && !request_table;
 
   // CONTROL REGISTERS
   trc_gated_register #(
     .WIDTH       (2),
     .RESET_VALUE (2'b01)
   ) u_ctrl (
-    .clk      (clk),
+    .clk      (hclk),
     .rst      (ahb_rst),
     .scan_en  (scan_en),
-    .load     (register_write && request_index == CTRL),
-    .data_in  (request_wdata[1:0]),
+    .load     (register_write && register_index == CTRL),
+    .data_in  (write_data[1:0]),
     .data_out (ctrl)
   );
 
-  assign ctrl_loop_enable = ctrl[0];
-
   // A gain of 3 would ring, so it is stored as 2.
-  assign gain_written = request_wdata[1:0] == 2'd3 ? 2'd2 : request_wdata[1:0];
+  assign gain_written = write_data[1:0] == 2'd3 ? 2'd2 : write_data[1:0];
 
   trc_gated_register #(
     .WIDTH       (2),
     .RESET_VALUE (2'd2)
   ) u_gain (
-    .clk      (clk),
+    .clk      (hclk),
     .rst      (ahb_rst),
     .scan_en  (scan_en),
-    .load     (register_write && request_index == GAIN),
+    .load     (register_write && register_index == GAIN),
     .data_in  (gain_written),
-    .data_out (ctrl_gain)
+    .data_out (gain)
   );
 
   // A dx beyond -192 to 191 is stored at the nearer limit. The top three bits
   // are 011 from 192 to 255 and 100 from -256 to -193.
   always_comb begin
-    case (request_wdata[8:6])
+    case (write_data[8:6])
       3'b011:  dx_written = 9'h0BF;
       3'b100:  dx_written = 9'h140;
-      default: dx_written = request_wdata[8:0];
+      default: dx_written = write_data[8:0];
     endcase
   end
 
   trc_gated_register #(
     .WIDTH (16)
   ) u_init_shift_t (
-    .clk      (clk),
+    .clk      (hclk),
     .rst      (ahb_rst),
     .scan_en  (scan_en),
-    .load     (register_write && request_index == INIT_SHIFT_T),
-    .data_in  ({request_wdata[22:16], dx_written}),
+    .load     (register_write && register_index == INIT_SHIFT_T),
+    .data_in  ({write_data[22:16], dx_written}),
     .data_out (init_shift_t)
   );
 
   trc_gated_register #(
     .WIDTH (16)
   ) u_init_shift_r (
-    .clk      (clk),
+    .clk      (hclk),
     .rst      (ahb_rst),
     .scan_en  (scan_en),
-    .load     (register_write && request_index == INIT_SHIFT_R),
-    .data_in  ({request_wdata[22:16], dx_written}),
+    .load     (register_write && register_index == INIT_SHIFT_R),
+    .data_in  ({write_data[22:16], dx_written}),
     .data_out (init_shift_r)
   );
-
-  assign cfg_init_shift = {init_shift_r, init_shift_t};
 
   trc_gated_register #(
     .WIDTH       (8),
     .RESET_VALUE (8'hBB)
   ) u_quant (
-    .clk      (clk),
+    .clk      (hclk),
     .rst      (ahb_rst),
     .scan_en  (scan_en),
-    .load     (register_write && request_index == QUANT),
-    .data_in  ({request_wdata[11:8], request_wdata[3:0]}),
-    .data_out (cfg_quant)
+    .load     (register_write && register_index == QUANT),
+    .data_in  ({write_data[11:8], write_data[3:0]}),
+    .data_out (quant)
   );
 
   trc_gated_register #(
     .WIDTH (6)
   ) u_tol_scale (
-    .clk      (clk),
+    .clk      (hclk),
     .rst      (ahb_rst),
     .scan_en  (scan_en),
-    .load     (register_write && request_index == TOL_SCALE),
-    .data_in  ({request_wdata[10:8], request_wdata[2:0]}),
-    .data_out (cfg_scale)
+    .load     (register_write && register_index == TOL_SCALE),
+    .data_in  ({write_data[10:8], write_data[2:0]}),
+    .data_out (scale)
   );
 
   trc_gated_register #(
     .WIDTH       (NUM_LANES),
     .RESET_VALUE ('1)
   ) u_lane_mask (
-    .clk      (clk),
+    .clk      (hclk),
     .rst      (ahb_rst),
     .scan_en  (scan_en),
-    .load     (register_write && request_index == LANE_MASK),
-    .data_in  (request_wdata[NUM_LANES-1:0]),
+    .load     (register_write && register_index == LANE_MASK),
+    .data_in  (write_data[NUM_LANES-1:0]),
     .data_out (lane_mask)
   );
 
@@ -238,36 +171,83 @@ module trc_reg_block #(
     .WIDTH       (32),
     .RESET_VALUE (32'h0000_0400)
   ) u_min_energy (
-    .clk      (clk),
+    .clk      (hclk),
     .rst      (ahb_rst),
     .scan_en  (scan_en),
-    .load     (register_write && request_index == MIN_ENERGY),
-    .data_in  (request_wdata),
-    .data_out (ctrl_min_energy)
+    .load     (register_write && register_index == MIN_ENERGY),
+    .data_in  (write_data),
+    .data_out (min_energy)
   );
+
+  // CONTROL TRANSFER
+  // The registers themselves are the held data. Each write of a value that
+  // the engine uses flips the toggle, and the shadows copy every value once
+  // they see the flip. The copy is taken within three clk cycles, well before
+  // the next write can change a register, since the slave keeps control
+  // writes at least four hclk cycles apart.
+  assign control_write = register_write && (register_index == CTRL || register_index == GAIN
+                         || register_index == INIT_SHIFT_T || register_index == INIT_SHIFT_R
+                         || register_index == QUANT || register_index == TOL_SCALE
+                         || register_index == MIN_ENERGY);
+
+  always_ff @(posedge hclk) begin
+    if (ahb_rst) begin
+      control_toggle <= 1'b0;
+    end else if (control_write) begin
+      control_toggle <= !control_toggle;
+    end
+  end
+
+  assign control_data = {ctrl[0], gain, min_energy, init_shift_r, init_shift_t, quant, scale};
+
+  // EVENT SNAPSHOT
+  trc_sync u_snapshot_sync (
+    .clk      (hclk),
+    .rst      (1'b0),
+    .async_in (snapshot_toggle),
+    .sync_out (snapshot_seen)
+  );
+
+  // A snapshot that stands on the toggle is taken once, and the acknowledge
+  // toggle follows it.
+  assign snapshot_take = !ahb_link_rst && snapshot_seen != snapshot_acknowledge;
+
+  always_ff @(posedge hclk) begin
+    if (ahb_link_rst) begin
+      snapshot_acknowledge <= 1'b0;
+    end else if (snapshot_take) begin
+      snapshot_acknowledge <= snapshot_seen;
+    end
+  end
+
+  assign {snapshot_shift_valid, snapshot_shift, snapshot_drops, snapshot_swaths, snapshot_defects, snapshot_flags}
+         = snapshot_data;
 
   // MEASURED SHIFT
   trc_gated_register #(
     .WIDTH (32)
   ) u_shift_latest (
-    .clk      (clk),
+    .clk      (hclk),
     .rst      (ahb_rst),
     .scan_en  (scan_en),
-    .load     (shift_meas_valid),
-    .data_in  (shift_meas),
+    .load     (snapshot_take && snapshot_shift_valid),
+    .data_in  (snapshot_shift),
     .data_out (shift_latest)
   );
 
   // STATUS
-  assign status_set[0] = table_write && table_refused;
-  assign status_set[1] = ev_sync_error && !lane_events_off;
-  assign status_set[2] = ev_line_error && !lane_events_off;
-  assign status_set[3] = ev_trailer && ev_trailer_drops != '0;
-  assign status_set[4] = ev_skipped && !lane_events_off;
-  assign status_clear = register_write && request_index == STATUS ? request_wdata[4:0] : '0;
+  trc_sync u_busy_sync (
+    .clk      (hclk),
+    .rst      (1'b0),
+    .async_in (lane0_busy),
+    .sync_out (busy)
+  );
+
+  assign status_set = {snapshot_take ? snapshot_flags : 4'd0, table_refused};
+  assign status_clear = register_write && register_index == STATUS ? write_data[4:0] : '0;
 
   // A bit that is set in the cycle of its clearing write stays set.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge hclk) begin
     if (ahb_rst) begin
       status <= '0;
     end else begin
@@ -275,55 +255,55 @@ module trc_reg_block #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge hclk) begin
     if (ahb_rst) begin
-      irq_core <= 1'b0;
+      irq <= 1'b0;
     end else begin
-      irq_core <= ctrl[1] && status != '0;
+      irq <= ctrl[1] && status != '0;
     end
   end
 
   // COUNTERS
   trc_sat_counter u_drop_count (
-    .clk    (clk),
+    .clk    (hclk),
     .rst    (ahb_rst),
-    .clear  (register_write && request_index == DROP_COUNT),
-    .add    (ev_trailer),
-    .amount (ev_trailer_drops),
+    .clear  (register_write && register_index == DROP_COUNT),
+    .add    (snapshot_take),
+    .amount (snapshot_drops),
     .count  (drop_count)
   );
 
   trc_sat_counter u_defect_count (
-    .clk    (clk),
+    .clk    (hclk),
     .rst    (ahb_rst),
-    .clear  (register_write && request_index == DEFECT_COUNT),
-    .add    (ev_record_sent),
-    .amount (32'd1),
+    .clear  (register_write && register_index == DEFECT_COUNT),
+    .add    (snapshot_take),
+    .amount ({24'd0, snapshot_defects}),
     .count  (defect_count)
   );
 
   trc_sat_counter u_swath_count (
-    .clk    (clk),
+    .clk    (hclk),
     .rst    (ahb_rst),
-    .clear  (register_write && request_index == SWATH_COUNT),
-    .add    (ev_trailer),
-    .amount (32'd1),
+    .clear  (register_write && register_index == SWATH_COUNT),
+    .add    (snapshot_take),
+    .amount ({24'd0, snapshot_swaths}),
     .count  (swath_count)
   );
 
   // READ MUX
   always_comb begin
-    case (request_index)
+    case (register_index)
       ID:           read_data = ID_VALUE;
       CTRL:         read_data = {30'd0, ctrl};
-      GAIN:         read_data = {30'd0, ctrl_gain};
+      GAIN:         read_data = {30'd0, gain};
       INIT_SHIFT_T: read_data = {9'd0, init_shift_t[15:9], 7'd0, init_shift_t[8:0]};
       INIT_SHIFT_R: read_data = {9'd0, init_shift_r[15:9], 7'd0, init_shift_r[8:0]};
-      QUANT:        read_data = {20'd0, cfg_quant[7:4], 4'd0, cfg_quant[3:0]};
-      TOL_SCALE:    read_data = {21'd0, cfg_scale[5:3], 5'd0, cfg_scale[2:0]};
+      QUANT:        read_data = {20'd0, quant[7:4], 4'd0, quant[3:0]};
+      TOL_SCALE:    read_data = {21'd0, scale[5:3], 5'd0, scale[2:0]};
       LANE_MASK:    read_data = 32'(lane_mask);
-      MIN_ENERGY:   read_data = ctrl_min_energy;
-      STATUS:       read_data = {23'd0, lane0_busy, 3'd0, status};
+      MIN_ENERGY:   read_data = min_energy;
+      STATUS:       read_data = {23'd0, busy, 3'd0, status};
       DROP_COUNT:   read_data = drop_count;
       DEFECT_COUNT: read_data = defect_count;
       SHIFT_T:      read_data = {9'd0, shift_latest[15:9], 7'd0, shift_latest[8:0]};

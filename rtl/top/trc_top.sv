@@ -72,6 +72,9 @@ module trc_top #(
   logic                 centre_rst;
 
   // CENTRE
+  logic                 lane0_first;
+  logic                 swath_first;
+  logic [34:0]          loop_offered;
   logic                 loop_enable;
   logic [1:0]           loop_gain;
   logic [31:0]          min_energy;
@@ -205,15 +208,42 @@ module trc_top #(
     assign centre_rst = spine[3][BUNDLE-1];
   end
 
-  // CONTROL VALUES TO THE CENTRE
+  // LOOP SETTINGS
+  // The centre takes its loop settings at lane 0's tuser[0] beat. They reach
+  // it through five registers and the beat through two, so the centre takes
+  // the shadows as they stood three cycles before the beat, as every lane
+  // does through the spine and its own input register.
+  always_ff @(posedge clk) begin
+    lane0_first <= s_axis_tvalid[0] && s_axis_tuser[0];
+  end
+
+  trc_pipe u_swath_first (
+    .clk (clk),
+    .rst (1'b0),
+    .d   (lane0_first),
+    .q   (swath_first)
+  );
+
   trc_pipe #(
     .WIDTH (35),
-    .DEPTH (2)
+    .DEPTH (5)
   ) u_loop_control (
     .clk (clk),
     .rst (1'b0),
     .d   ({ctrl_loop_enable, ctrl_gain, ctrl_min_energy}),
-    .q   ({loop_enable, loop_gain, min_energy})
+    .q   (loop_offered)
+  );
+
+  trc_gated_register #(
+    .WIDTH       (35),
+    .RESET_VALUE ({1'b1, 2'd2, 32'h0000_0400})
+  ) u_loop_settings (
+    .clk      (clk),
+    .rst      (centre_rst),
+    .scan_en  (scan_en),
+    .load     (swath_first),
+    .data_in  (loop_offered),
+    .data_out ({loop_enable, loop_gain, min_energy})
   );
 
   // DRIFT LOOP
