@@ -256,3 +256,80 @@ Survivors left
 Not run: the other checks of both levels and the gate-level simulations.
 The table rule for accesses from edge 0 on after a reset of fewer than four
 cycles is left open by the interface and has no test.
+
+Loop settings at the swath start and restarts across a core reset (runs ``tb_bench`` and ``tb_mut``)
+----------------------------------------------------------------------------------------------------
+
+We added two groups of tests from *getafe-trc interface*, sections "Resets"
+and "Stream input", and *getafe-trc specification*, section "Top". Both run
+inside existing runs, since the bench already has the twelve runs that the
+sign-off command allows.
+
+- ``ahb_reset``: six 16-line swaths whose test lines lie 1.3 pixels in x and
+  0.6 in y from the reference. Each starts with LOOP_ENABLE 0, GAIN 0 or
+  MIN_ENERGY 0xFFFF_FFFF and non-zero initial shifts. At line 4 or 5,
+  ``hresetn`` is held low for one to three ``hclk`` cycles, or the register
+  is written with its reset value. TOL_SCALE 7 and table entries of 0xFFFF
+  flag nothing, so ``SHIFT_T`` and ``SHIFT_R`` carry the check. They are
+  polled once a line and read after the swath, against the model on the
+  values taken at the first beat. An 8-line swath then runs on the new
+  values.
+- ``reset_start``: a swath is abandoned after word 0 of line 2 or line 0,
+  and a new swath has its first beat in the next cycle. With ``rst_n``
+  falling between the two beats for 10, 25 or 40 cycles, the new swath must
+  be ignored, ``STATUS`` must stay clear and the next swath must match the
+  model. Without a reset the same restart must set LINE_ERROR. The output
+  is then held until a core reset, since what it carries is unspecified.
+
+On the RTL of this tree every phase of the ``ahb_reset`` group fails, with
+the hresetn and the write variants alike. With LOOP_ENABLE 0 at the swath
+start, the shift moves within the swath after the reset:
+
+.. code-block:: text
+
+   BENCH FAIL: swath 2: SHIFT_T read 007a001c, not a later line's shift (from line 0) (LOOP_ENABLE 0x0 at the swath start, hresetn at line 4 word 40) at 6778.900 ns
+   BENCH FAIL: register 0034 read 00180041, expected 000a0030 under mask ffffffff (LOOP_ENABLE 0x0 at the swath start, hresetn at line 4 word 40) at 7504.900 ns
+   BENCH FAIL: register 0030 read 00190043, expected 00250052 under mask ffffffff (GAIN 0x0 at the swath start, write at line 4 word 100) at 14856.900 ns
+
+The ``reset_start`` group passes on this tree. With ``trc_test_delay`` as it
+stood before reads that meet the pending write were withheld, every lane
+stops on the line store's assertion two cycles after the new first beat, in
+each of the five phases:
+
+.. code-block:: text
+
+   [69680000] %Error: trc_line_store.sv:25: Assertion failed in trc_tb.dut.u_lane_0.u_front.u_test.g_store[0].u_store_t.same_address_read_write: 'assert' failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - RTL
+     - result
+   * - bench, top and lane
+     - this tree
+     - 11 of 12 runs pass, ``ahb_reset`` fails
+   * - bench, top
+     - previous ``trc_test_delay``
+     - 10 of 12 runs pass, ``ahb_reset`` and ``reset_start`` fail
+   * - mutants and coverage, top
+     - this tree
+     - not judged, since ``ahb_reset`` fails with no mutant on
+
+The mutant and coverage check ended as follows:
+
+.. code-block:: text
+
+   ERROR coverage     1 of 2 items passed, 102 s
+   ERROR mutants      0 of 1 items passed, 184 s
+           error run: with no mutant on, run test=ahb_reset of trc_tb does not pass on the RTL as Yosys reads it
+
+We also ran a copy of the tree, outside it, in which the drift loop holds
+its three settings from the rising edge of lane 0's ``stat_busy``. That is a
+trial and not the mend. On it all twelve runs pass, the top's mutants read
+30 of 30 (1 proved equivalent) and 19 of 20 in control logic (survivor 106),
+and coverage reads 99.7% of lines and 99.3% of branches. Its runs took 54 s
+in all on a loaded machine, where ``ahb_reset`` took 4.8 s against 0.5 s
+before. The sign-off command notes any total over 40 s. Not run: the lane's mutant and coverage
+check, the gate-level simulations, and either group at eight lanes, since
+the bench and the case generator are built for six.

@@ -659,10 +659,11 @@ module trc_tb;
     s_axis_tuser = {LANES{last, first}};
   endfunction
 
-  // A stream that a core reset cuts stops at its next falling edge. It leaves
-  // the stream ports alone if a newer stream has started in the meantime.
+  // A stream that a core reset or a newer stream cuts stops at its next
+  // falling edge. It leaves the stream ports alone if a newer stream has
+  // started in the meantime.
   function automatic bit stream_cut(input int resets, input int generation);
-    if (core_reset_count == resets) return 1'b0;
+    if (core_reset_count == resets && generation == stream_generation) return 1'b0;
     if (generation == stream_generation) begin
       drive_idle();
       stream_active = 1'b0;
@@ -672,7 +673,7 @@ module trc_tb;
 
   task automatic stream_swath(input int lines, input int bubble_percent, input int seed, input int gap_max,
                               input int long_gap_line, input int long_gap, input bit chain, input bit marked,
-                              input bit measure, input int generation);
+                              input bit measure, input int generation, input bit immediate);
     int unsigned state;
     int gap;
     int resets;
@@ -704,8 +705,10 @@ module trc_tb;
             drive_idle();
           end
         end
-        @(negedge clk);
-        if (stream_cut(resets, generation)) return;
+        if (!(immediate && line == 0 && word == 0)) begin
+          @(negedge clk);
+          if (stream_cut(resets, generation)) return;
+        end
         stream_beat = word;
         drive_beat(word, marked && line == 0 && word == 0, marked && line == lines - 1 && word == BEATS - 1);
         if (measure) begin
@@ -760,10 +763,18 @@ module trc_tb;
     return line;
   endfunction
 
+  // An AHB reset clears SHIFT_T and SHIFT_R until the lanes report their next
+  // line, so a read that it cuts and the reads of the next three lines are
+  // not checked.
+  int ahb_reset_count;
+  int ahb_reset_line;
+
   task automatic poll_shifts(input int slot, input int lines);
     int pointer[2];
     logic [31:0] value;
     int response;
+    int resets;
+    resets = ahb_reset_count;
     pointer[0] = 0;
     pointer[1] = 0;
     for (int line = 2; line < lines; line++) begin
@@ -771,6 +782,7 @@ module trc_tb;
       if (!stream_active) break;
       for (int channel = 0; channel < 2; channel++) begin
         ahb_read(channel == 0 ? SHIFT_T : SHIFT_R, value, response);
+        if (ahb_reset_count != resets && (response == ABORTED || line <= ahb_reset_line + 3)) continue;
         check_response("SHIFT read", response, OKAY);
         pointer[channel] = check_polled(slot, channel, value, pointer[channel]);
       end
@@ -868,13 +880,51 @@ module trc_tb;
     stream_beat = -1;
     fork
       stream_swath(lines, bubble_percent, seed, gap_max, long_gap_line, long_gap, chain, marked, measure,
-                   generation);
+                   generation, 1'b0);
     join_none
     if (poll && slot >= 0) begin
       fork
         poll_shifts(slot, lines);
       join_none
     end
+  endtask
+
+  // The running stream is abandoned after its beat of line `line` and word
+  // `word`, sampled at edge 0, and a new swath has its first beat sampled at
+  // edge 1. With reset_low above 0, rst_n falls at the falling edge between
+  // them for reset_low cycles. The new swath has no expectation. Its first
+  // beat is driven after the old stream's last, whichever of the two threads
+  // wakes first on that falling edge.
+  task automatic restart_swath(input int lines, input int line, input int word, input int reset_low);
+    int generation;
+    pending_slot = -1;
+    do @(posedge clk);
+    while (stream_active && !(stream_line == line && stream_beat == word));
+    if (!stream_active) begin
+      fail($sformatf("stream ended before line %0d word %0d", line, word));
+      return;
+    end
+
+    @(negedge clk);
+    if (reset_low > 0) begin
+      rst_n = 1'b0;
+      core_reset_count++;
+      fork
+        begin
+          repeat (reset_low) @(negedge clk);
+          rst_n = 1'b1;
+        end
+      join_none
+    end
+
+    stream_generation++;
+    generation = stream_generation;
+    stream_active = 1'b1;
+    stream_line = 0;
+    stream_beat = -1;
+    fork
+      stream_swath(lines, 0, 1, 0, -1, 0, 1'b0, 1'b1, 1'b0, generation, 1'b1);
+    join_none
   endtask
 
   // Records leave until the trailer stands at the output, which is then held
@@ -1048,6 +1098,8 @@ module trc_tb;
     traffic_on = 1'b0;
     @(negedge hclk);
     hresetn = 1'b0;
+    ahb_reset_count++;
+    ahb_reset_line = stream_line;
     defect_tally = 0;
     swath_tally = 0;
     drop_tally = 0;
@@ -1269,6 +1321,10 @@ module trc_tb;
           start_swath(values[0], values[1], values[2], values[3], values[4], values[5], values[6] != 0,
                       values[7] != 0, values[8] != 0, values[9], values[10], 1'b1);
         end
+        "restart": begin
+          void'($sscanf(text, "%s %d %d %d %d", key, values[0], values[1], values[2], values[3]));
+          restart_swath(values[0], values[1], values[2], values[3]);
+        end
         "junk": begin
           void'($sscanf(text, "%s %d", key, values[0]));
           pending_slot = -1;
@@ -1403,6 +1459,8 @@ module trc_tb;
     measure_last = 0;
     measure_beats = 0;
     core_reset_count = 0;
+    ahb_reset_count = 0;
+    ahb_reset_line = 0;
     reset_age = 0;
     core_low_cycles = 0;
     hreset_age = 0;

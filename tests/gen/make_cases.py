@@ -46,6 +46,7 @@ TABLE = 0x800
 CONTROL_REGISTERS = (ID, CTRL, GAIN, INIT_SHIFT_T, INIT_SHIFT_R, QUANT, TOL_SCALE, LANE_MASK, MIN_ENERGY)
 
 TABLE_REFUSED = 0x01
+LINE_ERROR = 0x04
 DROPPED = 0x08
 SWATH_SKIPPED = 0x10
 STICKY_BITS = 0x1F
@@ -320,6 +321,10 @@ class Case:
                measure=False, reset_edge=-1, reset_low=0):
         self.step(f'swath {lines} {bubbles} {seed} {gap} {long_gap_line} {long_gap} {int(chain)} {int(poll)} '
                   f'{int(measure)} {reset_edge} {reset_low}')
+        self.streaming = True
+
+    def restart(self, lines, line, word, reset_low):
+        self.step(f'restart {lines} {line} {word} {reset_low}')
         self.streaming = True
 
     def swath(self, image, lines, mode=EXACT, poll=False, settle=(), stream=None):
@@ -989,6 +994,7 @@ def case_reset_start():
     case.step('counters 7')
     short_resets(case, busy, heavy)
     accesses_after_reset(case, busy, table)
+    restarts(case, image, busy)
     case.step('counters 7')
     return case
 
@@ -1073,6 +1079,49 @@ def accesses_after_reset(case, image, table):
     case.step('phase')
 
 
+def restarts(case, image, busy):
+    """A swath abandoned after word 0 of line 2 or 0 for a new one whose first beat follows in the next cycle.
+
+    With rst_n falling between the two beats for 10 to 40 cycles, the new
+    swath is ignored and the swath after it is taken as the model gives it.
+    Without a reset the new first beat sets LINE_ERROR and the output is
+    unspecified until a core reset, so m_axis_tready is held low until then
+    and only LINE_ERROR is checked.
+    """
+    cut, _ = case.run(busy, 8, engine=copy.deepcopy(case.eng))
+    for line, low in ((2, 10), (2, 40), (0, 25), (2, 0), (0, 0)):
+        reset = f'a core reset of {low} cycles' if low else 'no core reset'
+        case.step(f'phase swath restarted after word 0 of line {line}, {reset}')
+        case.step('watchdog 8000')
+        case.image(busy)
+        if low:
+            case.expect(cut, 8, INTERRUPTED)
+        else:
+            case.step('ready 0')
+        case.stream(8)
+        case.restart(8, line, 0, low)
+        case.join()
+        if not low:
+            case.step('idle 100')
+            case.step('rst 0')
+            case.step('idle 20')
+            case.step('rst 1')
+            case.step('ready 1')
+        case.eng.core_reset()
+        case.step('idle 60')
+        if low:
+            case.read(STATUS, mask=STICKY_BITS | BUSY, value=0)
+        else:
+            case.read(STATUS, mask=LINE_ERROR | BUSY, value=LINE_ERROR)
+            for counter in (DROP_COUNT, DEFECT_COUNT, SWATH_COUNT):
+                case.write(counter, 0, expect=OKAY)
+        case.write(STATUS, STICKY_BITS, expect=OKAY)
+        case.swath(image, 5)
+        case.step('drain 2000')
+        case.read(STATUS, mask=STICKY_BITS | BUSY, value=0)
+    case.step('phase')
+
+
 def case_ahb_reset():
     case = Case('ahb_reset', 20000)
     table = [0x3030] * 1024
@@ -1114,7 +1163,90 @@ def case_ahb_reset():
     case.read(QUANT)
     case.read(STATUS)
     case.step('counters 7')
+    loop_settings(case)
     return case
+
+
+def late_settings(engine, image, lines, line, changes):
+    """Swath of a loop that takes the changed settings from compared line `line` on, as a faulty design would."""
+    trial = copy.deepcopy(engine)
+    loop = trial._loop
+    calls = iter(range(1, lines))
+
+    def late_loop(total, shift, config):
+        if next(calls) >= line:
+            config = dict(config, **changes)
+        return loop(total, shift, config)
+
+    trial._loop = late_loop
+    return trial.run_swath(image.lines(lines))
+
+
+def loop_settings(case):
+    """An AHB reset or a write in mid-swath moves the loop's settings from the next swath start only.
+
+    Each 16-line swath starts with LOOP_ENABLE 0, GAIN 0 or MIN_ENERGY
+    0xFFFF_FFFF and its test lines shifted by 1.3 pixels in x and 0.6 in y
+    from non-zero initial shifts. At line 4 or 5 either hresetn is held low
+    for one to three cycles or the register is written back to its reset
+    value. The table and TOL_SCALE flag nothing, so the polled SHIFT_T and
+    SHIFT_R readings carry the check. An 8-line swath then runs on the new
+    values.
+    """
+    truth = (83, 38, 83, 38)
+    init_t, init_r = (20, -12), (48, 10)
+    settings = (('LOOP_ENABLE', CTRL, 0, 1, {'loop_enable': True}, (4, 40, 1)),
+                ('GAIN', GAIN, 0, 2, {'gain': 2}, (4, 100, 2)),
+                ('MIN_ENERGY', MIN_ENERGY, M32, 0x400, {'min_energy': 0x400}, (5, 10, 3)))
+    images = [ramps(truth, 2, 2, 80 + index) for index in range(len(settings))]
+    cells = set()
+    for image in images:
+        cells |= cells_used(image.lines(16), 0x0B0B)
+    case.load_table([0xFFFF] * 1024, cells)
+
+    for (name, offset, value, after, changes, (line, word, low)), image in zip(settings, images):
+        for event in ('hresetn', 'write'):
+            case.step(f'phase {name} {value:#x} at the swath start, {event} at line {line} word {word}')
+            case.step('watchdog 12000')
+            start = {CTRL: 1, GAIN: 2, MIN_ENERGY: 0x400}
+            start[offset] = value
+            program(case, quant=0x0B0B, scale=0x0707, ctrl=start[CTRL], gain=start[GAIN], init_t=init_t,
+                    init_r=init_r, energy=start[MIN_ENERGY])
+            case.image(image)
+            wrong = late_settings(case.eng, image, 16, line, changes)
+            result, before = case.run(image, 16)
+            assert total_records(result) == 0, f'{name}: records flagged'
+            assert result.shifts[13] != wrong.shifts[13], f'{name}: a late change leaves the last shift'
+            case.expect(result, 16, before=before)
+            case.stream(16, poll=True)
+            case.step(f'wait {line} {word}')
+            if event == 'hresetn':
+                case.step(f'hreset {low} {TOL_SCALE:x} 707')
+                case.eng.ahb_reset()
+                case.eng.ahb_write(TOL_SCALE, 0x707)
+                case.eng.regs['SHIFT_T'] = result.shift_readback['T']
+                case.eng.regs['SHIFT_R'] = result.shift_readback['R']
+                case.eng.regs['SWATH_COUNT'] = 1
+            else:
+                case.write(offset, after, expect=OKAY)
+            case.step('drain 3000')
+            case.read(SHIFT_T)
+            case.read(SHIFT_R)
+            for register in (CTRL, GAIN, MIN_ENERGY):
+                case.read(register)
+
+            # next swath on the new value
+            old = copy.deepcopy(case.eng)
+            old.ahb_write(offset, value)
+            unchanged = old.run_swath(image.lines(8))
+            result = case.swath(image, 8, poll=True)
+            assert result.shifts != unchanged.shifts, f'{name}: the new value moves no shift'
+            case.step('drain 2000')
+            case.read(SHIFT_T)
+            case.read(SHIFT_R)
+    case.step('phase')
+    case.read(STATUS)
+    case.step('counters 7')
 
 
 def settle_line(gain_shift, start, bound):
