@@ -182,8 +182,14 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* ICG
 eco_repair_effort
 # The repair can also rewire a net without a new cell (net4597 on lane_v20),
 # so the routes are opened before it.
+# The scan enable is held by case analysis, so the timer carries no slew
+# on its tree and the repair would pass it over, while sign-off judges its
+# slew in both modes (a repair inverter on lane_v22 drove 13 loads at
+# 0.344 ns against 0.32). It is freed while the design is repaired.
 global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 2
 set resized {}
 foreach inst [$block getInsts] {
