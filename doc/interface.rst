@@ -496,7 +496,7 @@ lane applies the initial shift from the first compared line of every swath.
 Every control value is taken at the swath's first beat. Each lane takes
 ``INIT_SHIFT_T``, ``INIT_SHIFT_R``, ``QUANT`` and ``TOL_SCALE`` at its
 ``tuser[0]`` beat, and the drift loop takes ``CTRL.LOOP_ENABLE``, ``GAIN``
-and ``MIN_ENERGY`` at lane 0's ``tuser[0]`` beat, all as the shadows stood
+and ``MIN_ENERGY`` at the ``tuser[0]`` beat of lane ``NUM_LANES/2``, all as the shadows stood
 three ``clk`` cycles before that beat. A write or an AHB reset during a swath
 thus acts from the next swath.
 With LOOP_ENABLE set, the shift of every axis whose sum of squared gradients

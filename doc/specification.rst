@@ -273,7 +273,8 @@ Top
   reset and ``flag_release`` reach every lane through the same number of
   registers. Each lane takes its control values at its ``tuser[0]`` beat.
   The loop settings run to the centre through five registers and are taken
-  there at lane 0's ``tuser[0]`` beat, which arrives through two, so the
+  there at the ``tuser[0]`` beat of lane ``NUM_LANES/2``, whose stream enters
+  below the centre and arrives through two registers, so the
   whole engine takes the shadows as they stood three cycles before the
   swath's first beat and runs the swath on one set of values.
 

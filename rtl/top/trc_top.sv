@@ -72,7 +72,7 @@ module trc_top #(
   logic                 centre_rst;
 
   // CENTRE
-  logic                 lane0_first;
+  logic                 centre_lane_first;
   logic                 swath_first;
   logic [34:0]          loop_offered;
   logic                 loop_enable;
@@ -209,18 +209,20 @@ module trc_top #(
   end
 
   // LOOP SETTINGS
-  // The centre takes its loop settings at lane 0's tuser[0] beat. They reach
-  // it through five registers and the beat through two, so the centre takes
-  // the shadows as they stood three cycles before the beat, as every lane
-  // does through the spine and its own input register.
+  // The centre takes its loop settings at the tuser[0] beat of the lane east
+  // of it, whose stream enters below the centre, since every lane carries the
+  // same pattern. The settings reach it through five registers and the beat
+  // through two, so the centre takes the shadows as they stood three cycles
+  // before the beat, as every lane does through the spine and its own input
+  // register.
   always_ff @(posedge clk) begin
-    lane0_first <= s_axis_tvalid[0] && s_axis_tuser[0];
+    centre_lane_first <= s_axis_tvalid[WEST] && s_axis_tuser[2*WEST];
   end
 
   trc_pipe u_swath_first (
     .clk (clk),
     .rst (1'b0),
-    .d   (lane0_first),
+    .d   (centre_lane_first),
     .q   (swath_first)
   );
 
