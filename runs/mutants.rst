@@ -333,3 +333,141 @@ in all on a loaded machine, where ``ahb_reset`` took 4.8 s against 0.5 s
 before. The sign-off command notes any total over 40 s. Not run: the lane's mutant and coverage
 check, the gate-level simulations, and either group at eight lanes, since
 the bench and the case generator are built for six.
+
+Registers on the fabric clock (runs ``bench``, ``mut_top`` and ``mut_lane``)
+----------------------------------------------------------------------------
+
+With the registers held on ``hclk``, six of the twelve runs failed on
+expectations of the register block in the core domain. Four read
+``SHIFT_T``, ``SHIFT_R`` or ``SWATH_COUNT`` one ``hclk`` cycle after the
+trailer, ahead of the snapshot handshake. ``core_reset`` expected ERROR for
+register reads during a core reset, and ``reset_start`` expected ``BUSY``
+low 2.4 ns after ``rst_n`` falls:
+
+.. code-block:: text
+
+   fail run/test=workload: BENCH FAIL: register 0030 read 007d0004, expected 007d0006 under mask ffffffff at 5322.900 ns
+   fail run/test=core_reset: BENCH FAIL: read of 0024 answered OKAY, expected ERROR at 5240.900 ns
+   fail run/test=reset_start: BENCH FAIL: register 0024 read 00000100 under a core reset at -2400 ps, expected 00000000 under mask 00000100
+   fail run/test=ahb_reset: BENCH FAIL: register 0038 read 00000000, expected 00000001 under mask ffffffff at 3910.900 ns
+
+We changed the bench and the case generator to the rules of *getafe-trc
+interface*, sections "Registers", "Tolerance table" and "Resets". No run was
+added.
+
+- Every run: after a drain and before the counters are read, the bench waits
+  17 ns after the last ``m_axis`` transfer. Every register access is held to
+  its wait states (1, or 3 for a control write, and 1 before an ERROR), and
+  a table write to 5 or 6, or to 1 while the hclk side sees the core in
+  reset.
+- ``core_reset``: ID, CTRL and STATUS are read and written while ``rst_n``
+  is low, with ``irq`` following CTRL and a cleared ``TABLE_REFUSED``. A table
+  pair written then is answered ERROR and leaves the table and the staged
+  word alone, and a QUANT write made then is used by the next swath. Control
+  writes cut by a core reset are answered OKAY and read back, and the swath
+  after each runs on the new value. The swath after the INIT_SHIFT_T write of
+  0x000A01EC flags more beats than the output takes and drops records, so it
+  is checked against its trailer's counts. QUANT writes near the fall of
+  ``rst_n`` are answered OKAY and read back at every edge. A table write in
+  a swath at those edges is answered ERROR and sets ``TABLE_REFUSED`` from
+  edge -3 back and not from edge -1 on.
+- ``reset_start``: STATUS reads 0 to 2.4 ns after a short core reset answer
+  OKAY with no sticky bit, and reads 12 to 16 ns after it also show ``BUSY``
+  low.
+- ``ahb_reset``: a read in the first ``hclk`` cycle after ``hresetn`` rises,
+  with a swath and STATUS reads running, and with the engine idle a read of
+  a register written before the reset and a table write, whose pair the
+  next swath uses.
+- ``table``: an even table word written during a swath is not staged.
+
+Without that last test, top survivor 30 (``!swath_busy`` stuck at 1 in the
+table writer's staging) passed every run. Applied by hand, it fails the new
+``table``:
+
+.. code-block:: text
+
+   BENCH FAIL: write 5ca6efce to 0814 answered OKAY, expected ERROR at 19126.900 ns
+
+The commands, on the working tree:
+
+.. code-block:: text
+
+   signoff run signoff/trc_top.toml --only design,bench -j 4 --out build/signoff/bench
+   signoff run signoff/trc_top.toml --only mutants,coverage -j 4 --out build/signoff/mut_top
+   signoff run signoff/trc_lane.toml --only mutants,coverage -j 4 --out build/signoff/mut_lane
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 63 s
+           note: the runs took 51 s in all; over 40 s makes gatesim and mutants slow
+   mutants all pass 90 % (at least 85), 27 of 30 caught (1 others proved equivalent)
+   mutants control pass 90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - before these changes
+     - ``bench``, ``mut_top``, ``mut_lane``
+     - bar
+   * - bench, top
+     - 10 of 16 items, six runs fail
+     - 16 of 16 items
+     - all
+   * - lane, all modules
+     - 28 of 30, 2 set aside
+     - 28 of 30, 2 set aside (12 and 15), survivors 23 and 25
+     - 26 of 30
+   * - lane, control logic
+     - 20 of 20
+     - 20 of 20
+     - 14 of 20
+   * - top, all modules
+     - not judged, since runs fail with no mutant on
+     - 27 of 30, 1 proved equivalent, survivors 17, 29 and 30
+     - 26 of 30
+   * - top, control logic
+     - not judged
+     - 18 of 20, survivors 95 and 109
+     - 14 of 20
+   * - coverage, lines and branches
+     - not judged
+     - lane 100% (697 of 697) and 100% (252 of 252), top 99.4% (1,121 of 1,128) and 97.9% (476 of 486)
+     - 90%
+
+The top draw ran before the ``table`` test was added and has not been run
+again, so survivor 30 is counted there.
+
+Survivors left
+~~~~~~~~~~~~~~
+
+- Top 17, the slave's ``answered`` inverted in the logic of ``hrdata``. It
+  clears ``hrdata`` on the first wait state of a table write instead of at
+  its answer. The interface gives no value of ``hrdata`` during a write, so
+  no check can see it.
+- Top 29, bit 7 of the record count of one snapshot stuck at 0. At a 2.0 ns
+  ``hclk`` a snapshot round trip takes at most 12 ``clk`` cycles, so the
+  count never passes 12.
+- Top 95, the shadows' toggle inverted in their load. The shadows then load
+  on every cycle but one and take a control write earlier, still within its
+  wait states, where the interface leaves the outcome of a swath start free.
+- Top 109 (106 in earlier draws), the divider's sign loaded on every step.
+- Lane 23 and lane 25, for the reasons given above.
+
+Not run: the gate-level simulations and the other sign-off checks. All
+twelve runs also pass in the four-state simulator.
+
+Figures the interface leaves open:
+
+- The time from the last line of a swath to ``SHIFT_T`` and ``SHIFT_R``. The
+  bench uses the 17 ns of a snapshot from the swath's trailer. In
+  ``workload``, ``bubbles`` and ``edge`` the last line's shift shows within
+  12 ns of the trailer.
+- The lag of ``STATUS.BUSY`` outside a core reset. Reads that expect it set
+  come at least 135 ns after the swath's first beat, and reads that expect
+  it clear at least 17 ns after the trailer.
+- How long after ``rst_n`` rises a table write is served in full. The bench
+  holds table writes to 5 or 6 wait states only from 20 ns after the rise.
+- The outcome of a refused table write at edge -2 before a core reset, and
+  the wait states of a table write that either reset meets. Neither is
+  checked.

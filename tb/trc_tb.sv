@@ -10,6 +10,9 @@ module trc_tb;
   localparam int MAX_SWATHS = 128;
   localparam int MAX_LINES = 64;
   localparam int HCLK_PS = 2000;
+  localparam real EVENT_LAG_NS = 17.0;       // event to its register, snapshot handshake
+  localparam real RESET_SEEN_NS = 8.0;       // rst_n fall to table writes answered at once
+  localparam real RESET_CLEAR_NS = 20.0;     // rst_n rise to table writes served in full, our own margin
 
   localparam int OKAY = 0;
   localparam int ERROR = 1;
@@ -26,12 +29,15 @@ module trc_tb;
   localparam int BLANK = 4;
   localparam int DIAGONAL = 5;
 
+  localparam logic [15:0] CTRL = 16'h004;
+  localparam logic [15:0] MIN_ENERGY = 16'h020;
   localparam logic [15:0] STATUS = 16'h024;
   localparam logic [15:0] DROP_COUNT = 16'h028;
   localparam logic [15:0] DEFECT_COUNT = 16'h02C;
   localparam logic [15:0] SHIFT_T = 16'h030;
   localparam logic [15:0] SHIFT_R = 16'h034;
   localparam logic [15:0] SWATH_COUNT = 16'h038;
+  localparam logic [15:0] TABLE = 16'h800;
 
   // PORTS
   logic                   clk;
@@ -444,6 +450,7 @@ module trc_tb;
   logic [63:0] held_data;
   logic        held_last;
   longint      stalled_cycles;
+  realtime     last_transfer_time;
 
   always @(posedge clk) begin
     if (monitor_on) begin
@@ -454,7 +461,10 @@ module trc_tb;
       end
       if (core_low_cycles > 8 && m_axis_tvalid) fail("m_axis_tvalid high during a core reset");
       if (m_axis_tvalid && !m_axis_tready) stalled_cycles++;
-      if (m_axis_tvalid && m_axis_tready) take_record(m_axis_tdata, m_axis_tlast);
+      if (m_axis_tvalid && m_axis_tready) begin
+        last_transfer_time = $realtime;
+        take_record(m_axis_tdata, m_axis_tlast);
+      end
       if (rst_n && reset_age == 12) close_aborted();
     end
     held_valid <= m_axis_tvalid && !m_axis_tready;
@@ -500,6 +510,7 @@ module trc_tb;
   bit  ahb_lock;
   int  ahb_waits;
   realtime last_core_reset_time;
+  realtime last_core_rise_time;
 
   // A core reset drops every swath whose stream has started and whose
   // trailer has not left.
@@ -509,6 +520,8 @@ module trc_tb;
       if (slot_started[slot]) slot_aborted[slot] = 1'b1;
     end
   end
+
+  always @(posedge rst_n) last_core_rise_time = $realtime;
 
   task automatic ahb_acquire();
     while (ahb_lock) @(negedge hclk);
@@ -522,14 +535,51 @@ module trc_tb;
     hsize = 3'd2;
   endfunction
 
+  // WAIT STATES
+  function automatic bit is_table(input logic [15:0] address);
+    return address >= TABLE && address <= 16'h0FFC && address[1:0] == 2'b00;
+  endfunction
+
+  function automatic bit is_register(input logic [15:0] address);
+    return address <= SWATH_COUNT && address[1:0] == 2'b00;
+  endfunction
+
+  // Fewest and most wait states of an access, -1 where the interface leaves
+  // them open: table writes that meet either reset on their way. The first
+  // cycle of an ERROR response is not a wait state.
+  function automatic void wait_bounds(input bit write, input logic [15:0] address, input int size,
+                                      input realtime address_time, input int hreset_start,
+                                      output int fewest, output int most);
+    fewest = 1;
+    most = 1;
+    if (size != 2 || !write || !is_table(address)) begin
+      if (size == 2 && write && is_register(address) && address >= CTRL && address <= MIN_ENERGY
+          && address != 16'h01C) begin
+        fewest = 3;
+        most = 3;
+      end
+      return;
+    end
+    if (!rst_n && address_time - last_core_reset_time >= RESET_SEEN_NS) return;
+    if (rst_n && last_core_rise_time > last_core_reset_time && address_time - last_core_rise_time >= RESET_CLEAR_NS
+        && hreset_start > 8) begin
+      fewest = 5;
+      most = 6;
+      return;
+    end
+    fewest = -1;
+    most = -1;
+  endfunction
+
   // Inputs change at the falling edge, a full 1.0 ns input delay, and
   // outputs are sampled 0.1 ns before the rising edge.
   task automatic ahb_transfer(input bit write, input logic [15:0] address, input logic [31:0] data, input int size,
                               input bit immediate, output logic [31:0] rdata, output int response);
-    realtime start;
+    realtime address_time;
     int hreset_start;
+    int fewest;
+    int most;
     if (!immediate) @(negedge hclk);
-    start = $realtime;
     hreset_start = hreset_age;
     hsel = 1'b1;
     haddr = address;
@@ -547,6 +597,7 @@ module trc_tb;
       if (hreadyout) break;
       @(negedge hclk);
     end
+    address_time = $realtime + 0.1;
 
     @(negedge hclk);
     ahb_idle();
@@ -560,14 +611,16 @@ module trc_tb;
         return;
       end
       if (hreadyout) break;
-      ahb_waits++;
+      if (!hresp) ahb_waits++;
       @(negedge hclk);
     end
     rdata = hrdata;
     response = hresp ? ERROR : OKAY;
 
-    if (ahb_waits > 16 && rst_n && start - last_core_reset_time > 20.0 && hreset_start > 8) begin
-      fail($sformatf("AHB access to %h took %0d wait states", address, ahb_waits));
+    wait_bounds(write, address, size, address_time, hreset_start, fewest, most);
+    if (fewest >= 0 && (ahb_waits < fewest || ahb_waits > most)) begin
+      fail($sformatf("%s of %h took %0d wait states, expected %0d to %0d", write ? "write" : "read", address,
+                     ahb_waits, fewest, most));
     end
   endtask
 
@@ -791,8 +844,6 @@ module trc_tb;
 
   // SCENARIO
   string  test_name;
-  int     alternative;
-  int     interrupted_response;
 
   function automatic void open_slot(input int mode, input int last_line);
     int slot;
@@ -815,6 +866,12 @@ module trc_tb;
     pending_slot = slot;
   endfunction
 
+  // Counters, status bits and the measured shift reach their registers up to
+  // EVENT_LAG_NS after the transfer that ends the swath.
+  task automatic settle_events();
+    while ($realtime < last_transfer_time + EVENT_LAG_NS) @(negedge clk);
+  endtask
+
   task automatic drain(input int limit);
     int waited;
     wait (!stream_active);
@@ -824,11 +881,13 @@ module trc_tb;
       waited++;
     end
     if (out_slot < slot_count) fail($sformatf("swath %0d still open after %0d cycles", out_slot, limit));
+    settle_events();
   endtask
 
   task automatic check_counters(input int mask);
     logic [31:0] value;
     int response;
+    settle_events();
     if (mask[0]) begin
       ahb_read(DROP_COUNT, value, response);
       check_response("DROP_COUNT read", response, OKAY);
@@ -1002,21 +1061,26 @@ module trc_tb;
     response = answer;
   endtask
 
+  // A negative expected response leaves the answer free
   task automatic write_under_reset(input logic [15:0] address, input logic [31:0] data, input int delay_ps,
-                                   input int low_cycles);
+                                   input int low_cycles, input int expected);
     logic [31:0] unused;
     int response;
     access_under_reset(1'b1, address, data, delay_ps, low_cycles, unused, response);
-    interrupted_response = response;
+    $display("write %h to %h under a core reset at %0d ps: %s", data, address, delay_ps, response_name(response));
+    if (expected >= 0) begin
+      check_response($sformatf("write %h to %h under a core reset at %0d ps", data, address, delay_ps), response,
+                     expected);
+    end
   endtask
 
-  // An access cut by the reset answers ERROR, any other reads the value under the mask
   task automatic read_under_reset(input logic [15:0] address, input logic [31:0] expected, input logic [31:0] mask,
                                   input int delay_ps, input int low_cycles);
     logic [31:0] value;
     int response;
     access_under_reset(1'b0, address, 32'h0, delay_ps, low_cycles, value, response);
     $display("read %h under a core reset at %0d ps: %s %h", address, delay_ps, response_name(response), value);
+    check_response($sformatf("read of %h under a core reset at %0d ps", address, delay_ps), response, OKAY);
     if (response == OKAY && (value & mask) !== (expected & mask)) begin
       fail($sformatf("register %h read %h under a core reset at %0d ps, expected %h under mask %h", address, value,
                      delay_ps, expected, mask));
@@ -1092,7 +1156,10 @@ module trc_tb;
     ahb_lock = 1'b0;
   endtask
 
-  task automatic ahb_reset_write(input int low_cycles, input logic [15:0] address, input logic [31:0] data);
+  // AHB reset with an access in the first hclk cycle after it. A read must
+  // return data, and a register write must read back as data.
+  task automatic ahb_reset_access(input int low_cycles, input bit write, input logic [15:0] address,
+                                  input logic [31:0] data);
     logic [31:0] value;
     int response;
     traffic_on = 1'b0;
@@ -1107,13 +1174,18 @@ module trc_tb;
     ahb_idle();
     repeat (low_cycles) @(negedge hclk);
 
-    // Release and the write's address phase share one falling edge
+    // Release and the address phase share one falling edge
     hresetn = 1'b1;
-    ahb_transfer(1'b1, address, data, 2, 1'b1, value, response);
-    check_response("write in the first cycle after hresetn", response, OKAY);
-    ahb_transfer(1'b0, address, 32'h0, 2, 1'b0, value, response);
-    check_response("read after hresetn", response, OKAY);
-    if (value !== data) fail($sformatf("register %h read %h after hresetn, written %h", address, value, data));
+    ahb_transfer(write, address, data, 2, 1'b1, value, response);
+    check_response($sformatf("%s of %h in the first cycle after hresetn", write ? "write" : "read", address), response,
+                   OKAY);
+    if (!write && value !== data) fail($sformatf("register %h read %h in the first cycle after hresetn, expected %h",
+                                                 address, value, data));
+    if (write && !is_table(address)) begin
+      ahb_transfer(1'b0, address, 32'h0, 2, 1'b0, value, response);
+      check_response("read after hresetn", response, OKAY);
+      if (value !== data) fail($sformatf("register %h read %h after hresetn, written %h", address, value, data));
+    end
     ahb_lock = 1'b0;
   endtask
 
@@ -1129,14 +1201,12 @@ module trc_tb;
     logic [31:0] third;
     logic [31:0] data;
     int    response;
-    bit    keep;
 
     file = $fopen(path, "r");
     if (file == 0) begin
       fail($sformatf("cannot open %s", path));
       return;
     end
-    keep = 1'b1;
     while ($fgets(text, file) > 0) begin
       if (text.len() < 2 || text.substr(0, 1) == "//") continue;
       count = $sscanf(text, "%s", key);
@@ -1173,30 +1243,12 @@ module trc_tb;
           check_response($sformatf("size %0d access to %h", values[0], first[15:0]), response, values[2]);
         end
         "interrupt": begin
-          void'($sscanf(text, "%s %h %h %d %d", key, first, second, values[0], values[1]));
-          write_under_reset(first[15:0], second, values[0], values[1]);
+          void'($sscanf(text, "%s %h %h %d %d %d", key, first, second, values[0], values[1], values[2]));
+          write_under_reset(first[15:0], second, values[0], values[1], values[2]);
         end
         "read_interrupt": begin
           void'($sscanf(text, "%s %h %h %h %d %d", key, first, second, third, values[0], values[1]));
           read_under_reset(first[15:0], second, third, values[0], values[1]);
-        end
-        "select": begin
-          void'($sscanf(text, "%s %h %h %h", key, first, second, third));
-          ahb_read(first[15:0], data, response);
-          check_response("read after an interrupted write", response, OKAY);
-          if (data === third) begin
-            alternative = 1;
-          end else if (data === second) begin
-            alternative = 0;
-            if (interrupted_response == OKAY) begin
-              fail($sformatf("write of %h to %h answered OKAY but reads %h", third, first[15:0], data));
-            end
-          end else begin
-            fail($sformatf("register %h read %h, neither %h nor %h", first[15:0], data, second, third));
-            alternative = 0;
-          end
-          $display("select %h: read %h after %s, alternative %0d", first[15:0], data,
-                   response_name(interrupted_response), alternative);
         end
         "reset_write": begin
           void'($sscanf(text, "%s %h %h %d %d %d %d %d", key, first, second, values[0], values[1], values[2], values[3],
@@ -1216,8 +1268,8 @@ module trc_tb;
           stalled_cycles = 0;
         end
         "hreset": begin
-          void'($sscanf(text, "%s %d %h %h", key, values[0], first, second));
-          ahb_reset_write(values[0], first[15:0], second);
+          void'($sscanf(text, "%s %d %d %h %h", key, values[0], values[1], first, second));
+          ahb_reset_access(values[0], values[1] != 0, first[15:0], second);
         end
         "traffic": begin
           void'($sscanf(text, "%s %d", key, values[0]));
@@ -1272,38 +1324,30 @@ module trc_tb;
 
         // Expected results
         "expect": begin
-          void'($sscanf(text, "%s %d %d %d", key, values[0], values[1], values[2]));
-          keep = values[0] < 0 || values[0] == alternative;
-          if (keep) open_slot(values[1], values[2]);
+          void'($sscanf(text, "%s %d %d", key, values[0], values[1]));
+          open_slot(values[0], values[1]);
         end
         "rec": begin
           void'($sscanf(text, "%s %d %h", key, values[0], word));
-          if (keep) begin
-            expected_records[slot_count - 1][values[0]] = {expected_records[slot_count - 1][values[0]], word};
-            slot_total[slot_count - 1]++;
-          end
+          expected_records[slot_count - 1][values[0]] = {expected_records[slot_count - 1][values[0]], word};
+          slot_total[slot_count - 1]++;
         end
         "trailer": begin
           void'($sscanf(text, "%s %h", key, word));
-          if (keep) slot_trailer[slot_count - 1] = word;
+          slot_trailer[slot_count - 1] = word;
         end
         "shift": begin
           void'($sscanf(text, "%s %d %h %h", key, values[0], first, second));
-          if (keep) begin
-            slot_shift[slot_count - 1][0][values[0]] = first;
-            slot_shift[slot_count - 1][1][values[0]] = second;
-          end
+          slot_shift[slot_count - 1][0][values[0]] = first;
+          slot_shift[slot_count - 1][1][values[0]] = second;
         end
         "settle": begin
           void'($sscanf(text, "%s %d %d %d %d", key, values[0], values[1], values[2], values[3]));
-          if (keep) begin
-            settle_on[slot_count - 1][values[0]] = 1'b1;
-            settle_target[slot_count - 1][values[0]] = values[1];
-            settle_tolerance[slot_count - 1][values[0]] = values[2];
-            settle_from[slot_count - 1][values[0]] = values[3];
-          end
+          settle_on[slot_count - 1][values[0]] = 1'b1;
+          settle_target[slot_count - 1][values[0]] = values[1];
+          settle_tolerance[slot_count - 1][values[0]] = values[2];
+          settle_from[slot_count - 1][values[0]] = values[3];
         end
-        "end": keep = 1'b1;
         "near": begin
           void'($sscanf(text, "%s %h %d %d %d", key, first, values[0], values[1], values[2]));
           ahb_read(first[15:0], data, response);
@@ -1465,9 +1509,9 @@ module trc_tb;
     core_low_cycles = 0;
     hreset_age = 0;
     held_valid = 1'b0;
+    last_transfer_time = 0;
     last_core_reset_time = 0;
-    alternative = 0;
-    interrupted_response = OKAY;
+    last_core_rise_time = 0;
     watchdog_cycles = 200000;
     image_kind = RAMPS;
     foreach (image_param[index]) image_param[index] = 1;

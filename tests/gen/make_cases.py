@@ -10,7 +10,7 @@ import numpy as np
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT))
 
-from model.trc_model import Engine, ResetWindow, encode_shift_register  # noqa: E402
+from model.trc_model import Engine, encode_shift_register  # noqa: E402
 
 CASES = ROOT / 'tests' / 'cases'
 HEADER = '// Written by tests/gen/make_cases.py from the reference model.'
@@ -44,6 +44,8 @@ SHIFT_R = 0x034
 SWATH_COUNT = 0x038
 TABLE = 0x800
 CONTROL_REGISTERS = (ID, CTRL, GAIN, INIT_SHIFT_T, INIT_SHIFT_R, QUANT, TOL_SCALE, LANE_MASK, MIN_ENERGY)
+
+IRQ_ENABLE = 0x02
 
 TABLE_REFUSED = 0x01
 LINE_ERROR = 0x04
@@ -285,8 +287,8 @@ class Case:
 
     # swaths
 
-    def expect(self, result, lines, mode=EXACT, alternative=-1, settle=(), before=None):
-        self.step(f'expect {alternative} {mode} {max(lines - 3, 0)}')
+    def expect(self, result, lines, mode=EXACT, settle=(), before=None):
+        self.step(f'expect {mode} {max(lines - 3, 0)}')
         for lane in range(LANES):
             for record in result.records[lane]:
                 self.step(f'rec {lane} {record:016x}')
@@ -304,7 +306,6 @@ class Case:
                     assert abs(value - target) <= tolerance, \
                         f'{self.name}: model axis {axis} at {value} on line {line}, outside {target} +- {tolerance}'
             self.step(f'settle {axis} {target} {tolerance} {first}')
-        self.step('end')
 
     def run(self, image, lines, engine=None):
         engine = engine or self.eng
@@ -360,6 +361,14 @@ def assert_lossless(name, result, rate=1.0):
         timeline[cycle] += count
     window = np.convolve(timeline, np.ones(32, dtype=np.int64), mode='valid')
     assert window.max() < 32 * rate, f'{name}: {window.max()} flagged beats in 32 cycles'
+
+
+def lossless(result):
+    try:
+        assert_lossless('', result)
+    except AssertionError:
+        return False
+    return True
 
 
 def assert_queued(name, result, lines):
@@ -608,7 +617,7 @@ def case_table():
     assert second.records == first.records
     case.step('drain 3000')
 
-    # write during a swath, staged word lost
+    # writes during a swath, staged word lost and none staged
     case.write(TABLE + 8, other[4] | other[5] << 16, expect=OKAY)
     case.image(probe_image)
     result, _ = case.run(probe_image, 6)
@@ -617,9 +626,11 @@ def case_table():
     case.step('wait 2 10')
     case.eng.swath_in_progress = True
     case.write(TABLE + 12, other[6] | other[7] << 16, expect=ERROR)
+    case.write(TABLE + 16, other[8] | other[9] << 16, expect=ERROR)
     case.eng.swath_in_progress = False
     case.step('drain 3000')
     case.read(STATUS)
+    case.write(TABLE + 20, other[10] | other[11] << 16, expect=ERROR)
     case.write(TABLE + 12, other[6] | other[7] << 16, expect=ERROR)
     case.write(CTRL, 2, expect=OKAY)
     case.step('irq 1')
@@ -831,44 +842,31 @@ def case_core_reset():
     case.swath(images[0], 10)
     case.step('drain 3000')
 
-    # accesses during a core reset
-    case.step('rst 0')
-    case.step('idle 12')
-    case.eng.in_core_reset = True
-    case.read(STATUS)
-    case.write(TABLE, table[0] | table[1] << 16, expect=ERROR)
-    case.write(QUANT, 0x0505, expect=ERROR)
-    case.eng.in_core_reset = False
-    case.step('rst 1')
-    case.eng.core_reset()
-    case.step('idle 30')
-    case.read(STATUS)
-    case.read(QUANT)
-    case.write(STATUS, TABLE_REFUSED, expect=OKAY)
+    accesses_in_reset(case, images[0])
 
-    # core reset at points of a control write
+    # core reset in the middle of a control write, which completes on hclk
     points = [(QUANT, 0x0A0A, 0x0B0B, 700), (TOL_SCALE, 0x0101, 0x0202, 2100),
               (INIT_SHIFT_T, shift_word((12, -8)), shift_word((-20, 10)), 3500), (QUANT, 0x0B0B, 0x0A0A, 4900),
               (INIT_SHIFT_R, shift_word((-10, 6)), shift_word((30, -12)), 7700), (TOL_SCALE, 0x0202, 0x0101, 11900)]
     short = ramps((20, -4, -16, 8), 2, 2, 33, defect_list(733, 6, 2, (60, 500)))
     for offset, old, new, delay in points:
         case.write(offset, old, expect=OKAY)
-        case.step(f'interrupt {offset:x} {new:x} {delay} 5')
+        unchanged = copy.deepcopy(case.eng)
+        unchanged.core_reset()
+        case.step(f'interrupt {offset:x} {new:x} {delay} 5 {OKAY}')
+        assert case.eng.ahb_write(offset, new) == 'OKAY'
+        case.eng.core_reset()
         case.step('idle 30')
-        case.step(f'select {offset:x} {old:x} {new:x}')
-        engines = [copy.deepcopy(case.eng), copy.deepcopy(case.eng)]
-        engines[1].ahb_write(offset, new)
-        results = []
+        case.read(offset)
+
+        # A shift far from the truth flags more beats than the output takes, so
+        # the swath may drop records and is checked against its trailer's counts.
         case.image(short)
-        for alternative, engine in enumerate(engines):
-            engine.core_reset()
-            result, _ = case.run(short, 6, engine=engine)
-            results.append(result)
-            case.expect(result, 6, alternative=alternative)
-        assert results[0].records != results[1].records, f'write to {offset:#x} changes no record'
+        result, _ = case.run(short, 6)
+        case.expect(result, 6, EXACT if lossless(result) else TOLERANT)
         case.stream(6)
+        assert result.records != unchanged.run_swath(short.lines(6)).records, f'write to {offset:#x} changes no record'
         case.step('drain 2000')
-        case.eng = engines[1]
         case.write(offset, old, expect=OKAY)
     case.read_all()
     case.step('counters 7')
@@ -877,9 +875,95 @@ def case_core_reset():
     return case
 
 
-# rst_n falls FALL ps after hclk edge 0 and is first sampled FIRST ps later.
-# Each placement stands at least 30 ps from every edge that would change an
-# outcome in the window, and together they visit every row of the table.
+def accesses_in_reset(case, image):
+    """Register reads and writes served and table writes refused while rst_n is low.
+
+    rst_n stays low from well before the first access until after the last,
+    so the hclk side sees the core in reset throughout. ID, CTRL and STATUS
+    are read and written, irq follows CTRL and STATUS, and a QUANT write is
+    read back. A table pair is answered ERROR and must leave the table and
+    the staged word alone. The swath after the reset runs on the new QUANT
+    and the old table.
+    """
+    quant = case.eng.regs['QUANT']
+    new_quant = 0x0B0B if quant != 0x0B0B else 0x0A0A
+    macro = pair_macro(case.eng, image, 10, new_quant)
+    pair = (TABLE + 8 * macro, TABLE + 8 * macro + 4)
+    case.write(pair[1], 0x1234_5678, expect=ERROR)
+    assert case.read(STATUS) == TABLE_REFUSED
+
+    case.step('rst 0')
+    case.step('idle 16')
+    case.read(ID)
+    case.read(CTRL)
+    ctrl = case.eng.regs['CTRL']
+    case.write(CTRL, ctrl | IRQ_ENABLE, expect=OKAY)
+    case.read(CTRL)
+    case.step('irq 1')
+    assert case.read(STATUS) == TABLE_REFUSED
+    case.write(STATUS, TABLE_REFUSED, expect=OKAY)
+    assert case.read(STATUS) == 0
+    case.step('irq 0')
+    case.write(CTRL, ctrl, expect=OKAY)
+    case.read(CTRL)
+    case.eng.in_core_reset = True
+    case.write(pair[0], 0xFFFF_FFFF, expect=ERROR)
+    case.write(pair[1], 0xFFFF_FFFF, expect=ERROR)
+    case.eng.in_core_reset = False
+    assert case.read(STATUS) == 0
+    case.write(QUANT, new_quant, expect=OKAY)
+    case.read(QUANT)
+    case.step('rst 1')
+    case.eng.core_reset()
+    case.step('idle 30')
+    case.read(QUANT)
+    assert case.read(STATUS) == 0
+
+    # nothing of the refused even word is staged
+    case.write(pair[1], 0xFFFF_FFFF, expect=ERROR)
+    assert case.read(STATUS) == TABLE_REFUSED
+    case.write(STATUS, TABLE_REFUSED, expect=OKAY)
+
+    written = copy.deepcopy(case.eng)
+    written.ahb_write(pair[0], 0xFFFF_FFFF)
+    written.ahb_write(pair[1], 0xFFFF_FFFF)
+    before = copy.deepcopy(case.eng)
+    before.ahb_write(QUANT, quant)
+    result = case.swath(image, 10)
+    assert result.records != written.run_swath(image.lines(10)).records, 'the refused pair changes no record'
+    assert result.records != before.run_swath(image.lines(10)).records, 'the QUANT write changes no record'
+    case.step('drain 3000')
+    case.write(QUANT, quant, expect=OKAY)
+
+
+def pair_macro(engine, image, lines, quant):
+    """Macro word whose four entries, set to 0xFFFF, change the most records of the swath.
+
+    The candidates are the cells of the reference at the defects.
+    """
+    trial = copy.deepcopy(engine)
+    trial.ahb_write(QUANT, quant)
+    rows = image.lines(lines)
+    base = trial.run_swath(rows).records
+    counts = {}
+    for line, column, _, _ in image.defects:
+        if line < lines:
+            cell = 32 * min(int(rows[line]['t_ref'][column]) >> (quant & 0xF), 31) \
+                + min(int(rows[line]['r_ref'][column]) >> ((quant >> 8) & 0xF), 31)
+            counts[cell >> 2] = counts.get(cell >> 2, 0) + 1
+    best, most = None, 0
+    for macro in sorted(counts, key=lambda key: -counts[key])[:6]:
+        changed = copy.deepcopy(trial)
+        changed.ahb_write(TABLE + 8 * macro, 0xFFFF_FFFF)
+        changed.ahb_write(TABLE + 8 * macro + 4, 0xFFFF_FFFF)
+        difference = total_records(trial.run_swath(rows)) - total_records(changed.run_swath(rows))
+        if changed.run_swath(rows).records != base and difference > most:
+            best, most = macro, difference
+    assert best is not None, 'no macro word changes a record'
+    return best
+
+
+# rst_n falls FALL ps after hclk edge 0 and is first sampled FIRST ps later
 RESET_PLACEMENTS = ((221, 62), (401, 382), (1361, 362), (1841, 462))
 
 
@@ -888,9 +972,10 @@ def accesses_before_reset(case):
 
     For each placement of the fall against both clocks, a QUANT write at hclk
     edges -4 to 1 of a four-cycle reset and -4 to -1 of a one-cycle reset is
-    answered as the model's rule gives and then read back. A table write at
-    the same edges, with a swath streaming, sets TABLE_REFUSED exactly when
-    the rule has it taken before the lanes are reset.
+    answered OKAY and reads back, since register writes complete on hclk. A
+    table write at the same edges, with a swath streaming, is refused. From
+    edge -3 back the refusal sets TABLE_REFUSED, from edge -1 on the reset
+    cuts it off without TABLE_REFUSED, and at edge -2 either may happen.
     """
     program(case, quant=0x0B0B, scale=0, ctrl=0)
     image = ramps((0, 0, 0, 0), 2, 0, 36, defect_list(736, 16, 1, (1000, 2000)))
@@ -901,13 +986,13 @@ def accesses_before_reset(case):
     for fall, first in RESET_PLACEMENTS:
         for low, edges in ((4, range(-4, 2)), (1, range(-4, 0))):
             for edge in edges:
-                window = ResetWindow(edge, fall, first, low)
                 case.step(f'phase QUANT write at hclk edge {edge}, rst_n falling {fall} ps after edge 0 '
                           f'and sampled {first} ps later, for {low} cycles')
                 case.step('watchdog 4000')
                 case.write(QUANT, 0x0A0A, expect=OKAY)
-                answer = OKAY if case.eng.ahb_write_at_core_reset(QUANT, 0x0C0C, window) == 'OKAY' else ERROR
-                case.step(f'reset_write {QUANT:x} c0c {edge} {fall} {first} {low} {answer}')
+                case.step(f'reset_write {QUANT:x} c0c {edge} {fall} {first} {low} {OKAY}')
+                assert case.eng.ahb_write(QUANT, 0x0C0C) == 'OKAY'
+                case.eng.core_reset()
                 case.step('idle 30')
                 case.read(QUANT)
 
@@ -917,13 +1002,19 @@ def accesses_before_reset(case):
                 case.expect(cut, 16, INTERRUPTED)
                 case.stream(16)
                 case.step('wait 1 0')
-                case.eng.swath_in_progress = True
-                answer = OKAY if case.eng.ahb_write_at_core_reset(TABLE, 0x00300030, window) == 'OKAY' else ERROR
-                case.step(f'reset_write {TABLE:x} 300030 {edge} {fall} {first} {low} {answer}')
+                case.step(f'reset_write {TABLE:x} 300030 {edge} {fall} {first} {low} {ERROR}')
+                if edge <= -3:
+                    case.eng.swath_in_progress = True
+                    assert case.eng.ahb_write(TABLE, 0x00300030) == 'ERROR'
+                    case.eng.swath_in_progress = False
+                case.eng.core_reset()
                 case.join()
                 case.step('drain 1000')
                 case.step('idle 30')
-                case.read(STATUS, mask=STICKY_BITS | BUSY)
+                mask = STICKY_BITS | BUSY
+                if edge == -2:
+                    mask &= ~TABLE_REFUSED
+                case.read(STATUS, mask=mask)
                 case.write(STATUS, STICKY_BITS, expect=OKAY)
     case.step('phase')
     case.write(QUANT, 0x0B0B, expect=OKAY)
@@ -1051,26 +1142,28 @@ def short_resets(case, image, heavy):
 
 
 def accesses_after_reset(case, image, table):
-    """Accesses that start as a short core reset cuts a swath neither show nor are refused for that swath.
+    """Accesses that start as a short core reset cuts a swath.
 
-    The address phase of a STATUS read or a table write lies 0 to 2.4 ns after
-    rst_n falls, for a reset of one to two cycles. An access may answer ERROR,
-    but a read answered OKAY shows BUSY low, and a table write sets no
-    TABLE_REFUSED.
+    The address phase of a STATUS read or a table write lies 0 to 2.4 ns or
+    12 to 16 ns after rst_n falls, for a reset of one to two cycles. The read
+    is answered OKAY with no sticky bit, and from 12 ns on with BUSY low. A
+    table write may answer ERROR, but sets no TABLE_REFUSED.
     """
     cut, _ = case.run(image, 8, engine=copy.deepcopy(case.eng))
     case.image(image)
+    delays = list(range(-2400, 1, 200)) + [-16000, -13000, -12000]
     for access in ('read', 'table'):
-        for delay in range(-2400, 1, 200):
+        for delay in delays:
             case.step(f'phase {access} {-delay} ps after a core reset of one to two cycles')
             case.step('watchdog 4000')
             case.expect(cut, 8, INTERRUPTED)
             case.stream(8)
             case.step('wait 2 0')
             if access == 'read':
-                case.step(f'read_interrupt {STATUS:x} 0 {BUSY:x} {delay} 2')
+                mask = STICKY_BITS | BUSY if delay <= -12000 else STICKY_BITS
+                case.step(f'read_interrupt {STATUS:x} 0 {mask:x} {delay} 2')
             else:
-                case.step(f'interrupt {TABLE:x} {table[0] | table[1] << 16:x} {delay} 2')
+                case.step(f'interrupt {TABLE:x} {table[0] | table[1] << 16:x} {delay} 2 -1')
             case.join()
             case.step('drain 1000')
             case.step('idle 30')
@@ -1141,7 +1234,7 @@ def case_ahb_reset():
     case.stream(12)
     case.step('traffic 1')
     case.step('wait 5 20')
-    case.step('hreset 3 14 c0c')
+    case.step('hreset 3 1 14 c0c')
     case.eng.ahb_reset()
     case.eng.ahb_write(QUANT, 0x0C0C)
     for offset in (ID, CTRL, GAIN, INIT_SHIFT_T, INIT_SHIFT_R, TOL_SCALE, LANE_MASK, MIN_ENERGY):
@@ -1156,15 +1249,54 @@ def case_ahb_reset():
     case.read(STATUS)
     case.step('irq 0')
 
-    # next swath on reset values and the write made in the first cycle
+    # next swath on the write made in the first cycle, with hresetn and a read
+    # in the first cycle after it in mid-traffic. The transfers in the cycles
+    # after hresetn may go uncounted, so DEFECT_COUNT is not checked.
     case.write(DEFECT_COUNT, 0, expect=OKAY)
+    case.write(CTRL, 0, expect=OKAY)
     case.swath(quiet, 10)
+    case.step('traffic 1')
+    case.step('wait 4 60')
+    case.eng.ahb_reset()
+    case.step(f'hreset 1 0 {CTRL:x} {case.eng.regs["CTRL"]:x}')
     case.step('drain 3000')
     case.read(QUANT)
+    case.read(CTRL)
     case.read(STATUS)
-    case.step('counters 7')
+    case.step('counters 5')
+    hreset_alone(case, quiet)
     loop_settings(case)
     return case
+
+
+def hreset_alone(case, image):
+    """hresetn with the engine idle and a read or a table write in the first hclk cycle after it.
+
+    The read returns the reset value of a register written before. The table
+    write is served with wait states, and its pair is used by the next swath.
+    """
+    case.write(GAIN, 0, expect=OKAY)
+    case.eng.ahb_reset()
+    case.step(f'hreset 2 0 {GAIN:x} {case.eng.regs["GAIN"]:x}')
+    case.read_all()
+
+    case.step('idle 40')
+    case.eng.ahb_reset()
+    scaled = copy.deepcopy(case.eng)
+    scaled.ahb_write(TOL_SCALE, 0x0303)
+    macro = pair_macro(scaled, image, 10, case.eng.regs['QUANT'])
+    unchanged = copy.deepcopy(scaled)
+    assert case.eng.ahb_write(TABLE + 8 * macro, 0xFFFF_FFFF) == 'OKAY'
+    case.step(f'hreset 1 1 {TABLE + 8 * macro:x} ffffffff')
+    case.write(TABLE + 8 * macro + 4, 0xFFFF_FFFF, expect=OKAY)
+    case.write(TOL_SCALE, 0x0303, expect=OKAY)
+    result = case.swath(image, 10)
+    assert result.records != unchanged.run_swath(image.lines(10)).records, 'the table pair changes no record'
+    case.step('drain 3000')
+    case.read(STATUS)
+    case.step('counters 7')
+    case.write(TABLE + 8 * macro, 0x3030_3030, expect=OKAY)
+    case.write(TABLE + 8 * macro + 4, 0x3030_3030, expect=OKAY)
 
 
 def late_settings(engine, image, lines, line, changes):
@@ -1221,7 +1353,7 @@ def loop_settings(case):
             case.stream(16, poll=True)
             case.step(f'wait {line} {word}')
             if event == 'hresetn':
-                case.step(f'hreset {low} {TOL_SCALE:x} 707')
+                case.step(f'hreset {low} 1 {TOL_SCALE:x} 707')
                 case.eng.ahb_reset()
                 case.eng.ahb_write(TOL_SCALE, 0x707)
                 case.eng.regs['SHIFT_T'] = result.shift_readback['T']
