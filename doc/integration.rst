@@ -187,6 +187,9 @@ Resets
   that the engine takes comes at the seventh ``clk`` edge after ``rst_n``
   rises, in every lane.
 - ``hresetn`` must be released synchronously to ``hclk``, as AHB requires.
+- Nothing orders the two resets at power-up, so ``clk`` must run for at least
+  8 cycles with ``rst_n`` low before ``hresetn`` is released. Otherwise events
+  of the core's power-up state can reach the registers.
 - The ``clk`` period must be at most half the ``hclk`` period (1.0 ns with
   ``hclk`` at 2.0 ns), so that a control write stands in the core's shadows
   when it completes.

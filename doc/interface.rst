@@ -96,7 +96,9 @@ and all AHB ports on the rising edge of ``hclk``.
      - out
      - 1
      - ``hclk``
-     - level interrupt, ``STATUS & IRQ_ENABLE`` non-zero
+     - level interrupt, high while ``CTRL.IRQ_ENABLE`` is set and any of
+       ``STATUS`` bits 0 to 4 is set, one ``hclk`` cycle after they change.
+       BUSY does not raise it
    * - ``scan_en``
      - in
      - 1
@@ -201,8 +203,8 @@ of one swath interleave is free. Every record of a swath leaves before that
 swath's trailer, and no record of the next swath leaves before it.
 
 Each lane queues at most 16 records. A record made while its lane's queue is
-full is dropped and counted in that swath's drop count and in
-``DROP_COUNT``. Records are never dropped anywhere else. With
+full is dropped and counted in that swath's drop count, which the trailer
+carries. Records are never dropped anywhere else. With
 ``m_axis_tready`` high, the engine takes every record without loss as long as
 every 32 consecutive cycles hold fewer than 32 flagged beats in all lanes
 together.
@@ -216,7 +218,8 @@ A skipped swath still measures its lines, so the drift loop and
 ``SHIFT_T``/``SHIFT_R`` go on as in any swath.
 A trailer that is queued but not yet sent on ``m_axis`` does not count, so
 with ``m_axis_tready`` low a third swath is skipped only once the merge's
-queues are too full to take the earlier trailers.
+queues are too full to take the earlier trailers. With ``m_axis_tready``
+held low from an idle engine, 35 swaths end and the 36th is skipped.
 
 Registers
 ---------
@@ -249,15 +252,23 @@ for its answer.
 The engine reads the control values from shadow registers in the core
 domain. Every write of a control register (the seven of the second row) is
 copied into the shadows within three ``clk`` cycles. The write is held for
-three wait states, so the shadows hold its value when it completes, and a
-swath whose first beat is sampled after that runs on it. This holds for a
-``clk`` period of up to 1.0 ns with ``hclk`` at 2.0 ns.
+three wait states, so the shadows hold its value when it completes. This
+holds for a ``clk`` period of up to 1.0 ns with ``hclk`` at 2.0 ns. Which
+swath a write reaches is given under "Tolerance table".
 
 Status events, counter increments and the measured shift are collected in
 the core domain and sent to ``hclk`` by a snapshot handshake. A register
 shows an event at most 17 ns after it (15.3 ns measured from an ``m_axis``
 transfer to ``DEFECT_COUNT``). ``STATUS.BUSY`` follows lane 0 through a
 synchronizer.
+
+The lane finishes line ``c`` only on the first beats of input line ``c+3``,
+so while the input is idle after line ``c+2``, ``SHIFT_T`` and ``SHIFT_R``
+still show line ``c-1``. The drift loop has line ``c`` at ``clk`` edge 36
+after beat 0 of input line ``c+3``, and a read whose address phase comes
+43 ns or more after that beat returns it (30.4 to 33.0 ns measured). The
+swath's last measured line reaches the loop at edge 37 after the swath's
+last beat and shows within 44 ns of that beat.
 
 .. list-table::
    :header-rows: 1
@@ -321,7 +332,8 @@ synchronizer.
      - ``DROP_COUNT``
      - R, W clears
      - 0
-     - records dropped, added at each trailer, saturating
+     - records dropped, added when each trailer is sent on ``m_axis``,
+       saturating
    * - ``0x02C``
      - ``DEFECT_COUNT``
      - R, W clears
@@ -365,17 +377,20 @@ synchronizer.
      - sticky: a line of other than 128 beats
    * - 3
      - DROPPED
-     - sticky: a record was dropped
+     - sticky: a trailer with a non-zero drop count was sent on ``m_axis``
    * - 4
      - SWATH_SKIPPED
      - sticky: a swath was skipped
    * - 8
      - BUSY
-     - live: a swath is in progress in lane 0 (read only)
+     - live: lane 0 is in a swath, as the tolerance table section defines
+       it (read only)
 
-Sticky bits are set by events and cleared by writing 1. All registers,
-counters included, are reset by ``hresetn`` alone. A core reset leaves them
-as they are.
+Bits outside the listed fields read 0 and ignore writes. Sticky bits are
+set by events and cleared by writing 1. All registers, counters included,
+are reset by ``hresetn`` alone. A core reset leaves them as they are, and a
+trailer that it discards adds nothing to ``DROP_COUNT``, ``SWATH_COUNT`` or
+``STATUS.DROPPED``.
 
 Unmapped offsets, reads of ``TABLE`` and any access other than a 32-bit one
 (``hsize`` not 2) return a two-cycle ERROR response and change nothing.
@@ -401,17 +416,32 @@ first:
 - a write of an odd word ``2m+1`` whose staged word is not ``2m`` returns
   ERROR, writes nothing and sets ``STATUS.TABLE_REFUSED``;
 - any table write during a swath (any lane from its ``tuser[0]`` beat until
-  its end-of-swath marker is queued) returns ERROR, writes nothing, clears the
-  staged word and sets ``STATUS.TABLE_REFUSED``;
+  its end-of-swath marker is queued, or for a skipped swath, until its pipe
+  has drained, as if its marker were queued) returns ERROR, writes nothing,
+  clears the staged word and sets ``STATUS.TABLE_REFUSED``;
 - a table write while the core is in reset returns ERROR and changes
   nothing, without ``STATUS.TABLE_REFUSED``;
 - a core reset and an AHB reset each clear the staged word.
 
 A write goes to the lanes that ``LANE_MASK`` selects when the write is made.
+A ``TABLE`` access answered ERROR for its size, and a ``TABLE`` read, do not
+count as a table write between the two words.
 
 An odd write thus needs its even word immediately before it, and a
-descending load is refused word by word. A write that lands in the first 16
-cycles of a swath is complete before the lanes read the table.
+descending load is refused word by word.
+
+A control or table write that completes at or before the ``clk`` edge that
+samples a swath's ``tuser[0]`` beat is used by that swath. A write completes
+at the ``hclk`` edge that ends its data phase. A control write that
+completes 4 ``clk`` edges or more after that edge acts from the next swath
+(one 2.4 edges after was still used, one 2.7 edges after was not). A table
+write that completes 20 ``clk`` edges or more after it is refused until
+``clk`` edge 31 after the swath's ``tuser[1]`` beat, when the swath's pipe
+has drained (one 14.0 edges after was served, one 15.5 edges after was
+refused). A table write that completes between the bounds may be served,
+and is then used by the swath. ``STATUS.BUSY`` reads 0 from 24 ns after the
+``tuser[1]`` beat (21.9 to 23.8 ns measured), so a table write issued once
+BUSY reads 0 is served.
 
 Resets
 ------
@@ -421,10 +451,12 @@ reaches every lane and the top's core logic through the same number of
 registers. While it is asserted:
 
 - stream beats are ignored and not counted;
-- ``m_axis_tvalid`` is low;
+- ``m_axis_tvalid`` is low from ``clk`` edge 6 after ``rst_n`` falls, and at
+  power-up from ``clk`` edge 6 after ``clk`` starts. Before that ``m_axis``
+  may hold any value;
 - every FIFO, queue, pending marker and swath state is emptied;
-- table writes return ERROR, while register reads and writes are served and
-  the registers and shadows keep their values.
+- register reads and writes are served, and the registers and shadows keep
+  their values.
 
 The core reset passes two synchronizer flops, three distribution registers
 and the lane's own input register. With ``rst_n`` rising between ``clk``
@@ -446,20 +478,30 @@ and go, so a reset of one cycle reaches both ends of every handshake. The
 hclk side sees a core reset two or three ``hclk`` edges after the core
 does, and answers table writes with ERROR from then until it has seen the
 reset end. The table writer answers again only once the lanes are reset, so
-no later table write is refused for a swath from before the reset.
+no later table write is refused for a swath from before the reset. A table
+write whose address phase comes 10 ns or more after ``rst_n`` rises is
+served. One whose address phase comes less than 5 ns after it is answered
+ERROR and changes nothing, and between the two either can happen (served
+from 5.4 ns, answered ERROR up to 8.9 ns, for resets of 1 to 40 ``clk``
+cycles).
 ``STATUS.BUSY`` may show a swath from before the reset for up to 12 ns after
 ``rst_n`` falls (9.6 ns measured).
 
 ``hresetn`` resets the registers at once. A transfer whose address phase is
 the first ``hclk`` cycle after ``hresetn`` rises is served, a register access
 at once and a table write with wait states. The shadows, the event
-accumulators and the table writer take the AHB reset through the reset link
-and leave it within 8 ns after ``hresetn`` rises, and the hclk side of the
-handshakes within 14 ns (at most 6.4 ns and 11 ns measured, for resets of
-one and three cycles). An AHB reset alone restores every register and shadow to its reset
-value, and the engine takes the new values from the next swath start. Events
-in those cycles are not counted. An AHB reset alone does not touch the stream
-or ``m_axis``.
+accumulators and the table writer take the AHB reset through the reset link.
+An AHB reset alone restores every register and shadow to its reset value,
+and the engine takes the new values from the next swath start. The shadows
+take the reset values all at once, so a swath runs on either the old values
+or the reset values, never a mix. A swath whose first beat comes up to
+``clk`` edge 8 after the ``hclk`` edge at which ``hresetn`` is first sampled
+low may run on either, and a later one runs on the reset values (edge 6 was
+the last to run on the old values in the runs). The registers count events
+from ``clk`` edge 8 after the ``hclk`` edge at which ``hresetn`` is first
+sampled high, and an event before that edge may be lost (counting started at
+edge 6 or 7 in the runs). An AHB reset alone does not touch
+the stream or ``m_axis``.
 
 Whether a table write that starts shortly before ``rst_n`` falls is served
 depends on where the fall lies against both clocks. The slave raises its
@@ -485,6 +527,12 @@ at 0.1, 0.5, 0.9, 1.3 and 1.7 ns, the first ``clk`` edge after the fall
 A table write answered ERROR may therefore have been written, and a table
 pair whose odd word is answered ERROR must be loaded again. A refusal that a
 core reset cuts off is answered ERROR without ``STATUS.TABLE_REFUSED``.
+
+Nothing orders the two resets at power-up. The reset link's state and the
+synchronizers start at random, and an AHB reset that the core domain never
+clocked can let events of the core's power-up state into the registers. At
+power-up, ``clk`` must run for at least 8 cycles with ``rst_n`` low before
+``hresetn`` is released.
 
 Shift and drift loop
 --------------------

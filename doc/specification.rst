@@ -179,7 +179,11 @@ gain of 1 would ring.
 With a quantized shift, a residual below ``1/(2*gain)`` steps of 1/64 pixel
 gives no update. For an exact estimate the loop thus settles within 1, 2
 and 4 steps at gains 1/2, 1/4 and 1/8. The per-line estimate's own error
-adds to this, since on smooth scenes ``N/D`` falls short of the residual.
+can add to this, since on smooth scenes ``N/D`` falls short of the residual.
+On the reference model's smooth ramp scene (64 lines, with and without
+noise, three shifts) the loop stopped within 1, 2 and 4 steps of the true
+shift at these gains, so the estimate's error stayed inside that bound
+there.
 
 Lane pipeline
 -------------
@@ -275,7 +279,10 @@ Top
   The loop settings run to the centre through five registers and are taken
   there at lane 0's ``tuser[0]`` beat, which arrives through two, so the
   whole engine takes the shadows as they stood three cycles before the
-  swath's first beat and runs the swath on one set of values.
+  swath's first beat and runs the swath on one set of values. The shadows
+  take a control write about two ``hclk`` cycles before it completes, so a
+  write that completes at the swath's first beat is still used. The bounds
+  at the ports are in *getafe-trc interface*, section "Tolerance table".
 
 Clocks, modes and test
 ----------------------
