@@ -134,6 +134,8 @@ proc gate_cells {buffer} {
 set placed {south 0 north 0 west 0}
 set farthest 0
 set gates 0
+set branches 0
+set branch_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 foreach entry [lsort -integer -index 0 $buffers] {
   lassign $entry x y side inst bterm
   set rows [expr {$side eq "south" ? $south_rows : $strip_rows}]
@@ -145,6 +147,29 @@ foreach entry [lsort -integer -index 0 $buffers] {
     incr gates
   }
   if {$side eq "south"} {
+    # BRANCHES
+    # A stream input that the top reads as well as the lane (the drift loop's
+    # swath start) would drag a wire into the strip from the port buffer's
+    # net, which is kept as it is. The top's loads get a buffer of their own
+    # beside the port buffer instead, and its net is left to repair (top_v45
+    # missed the lane input's setup by 21 ps through the shared net).
+    set output_net [[$inst findITerm Y] getNet]
+    set branch_loads {}
+    foreach iterm [$output_net getITerms] {
+      if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock]} { lappend branch_loads $iterm }
+    }
+    if {[llength $branch_loads] && [$bterm getIoType] eq "INPUT"} {
+      set branch [odb::dbInst_create $block $branch_master port_branch_$branches]
+      set branch_net [odb::dbNet_create $block port_branch_net_$branches]
+      [$branch findITerm A] connect $output_net
+      [$branch findITerm Y] connect $branch_net
+      foreach iterm $branch_loads {
+        $iterm disconnect
+        $iterm connect $branch_net
+      }
+      place_near $branch $x $y $rows
+      incr branches
+    }
     foreach cell [concat $inst $cells] { keep_nets $cell }
   } else {
     [$bterm getNet] setDoNotTouch 1
@@ -152,9 +177,9 @@ foreach entry [lsort -integer -index 0 $buffers] {
   dict incr placed $side
   set farthest [expr {max($farthest, $cost)}]
 }
-puts [format "PORTS %d buffers beside their pins: %d south, %d north, %d west, farthest %.2f um from its pin" \
+puts [format "PORTS %d buffers beside their pins: %d south, %d north, %d west, farthest %.2f um from its pin; %d branch buffers" \
   [llength $buffers] [dict get $placed south] [dict get $placed north] [dict get $placed west] \
-  [expr {$farthest / double($dbu)}]]
+  [expr {$farthest / double($dbu)}] $branches]
 
 # SCAN OUTPUT ENABLE REPEATERS
 # Each stands in the strip right above the lane scan output gates that it
