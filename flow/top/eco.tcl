@@ -455,25 +455,22 @@ proc faster {master} {
   }
   return ""
 }
-set shortfalls [input_shortfalls]
-report_shortfalls LAST $shortfalls
-set flavoured 0
-foreach item $shortfalls {
-  lassign $item lane group pin check short
-  set name [get_full_name $pin]
-  set path [lindex [find_timing_paths -through $pin -path_delay max -sort_by_slack] 0]
+# Cells on a path take the faster flavour from the launch on, two rounds,
+# until the given script reads no shortfall.
+proc flavour_path {path short_script} {
   set cells {}
   foreach point [get_property $path points] {
     set owner [get_cells -quiet -of_objects [get_property $point pin]]
     if {![llength $owner]} continue
     set cell [sta::sta_to_db_inst $owner]
-    if {[$cell isDoNotTouch] || [[$cell getMaster] isBlock] || [lsearch -exact $cells $cell] >= 0} continue
+    if {$cell eq "NULL" || [$cell isDoNotTouch] || [[$cell getMaster] isBlock] || [lsearch -exact $cells $cell] >= 0} continue
     if {[regexp {^(SDF|DFF|ICG|DHL|DLL)} [[$cell getMaster] getName]]} continue
     lappend cells $cell
   }
+  set flavoured 0
   foreach round {1 2} {
     foreach cell $cells {
-      if {[setup_short $name] <= 0} break
+      if {[uplevel 1 $short_script] <= 0} break
       set master [$cell getMaster]
       set other [faster $master]
       if {$other eq ""} continue
@@ -489,9 +486,76 @@ foreach item $shortfalls {
       }
     }
   }
+  return $flavoured
+}
+set shortfalls [input_shortfalls]
+report_shortfalls LAST $shortfalls
+set flavoured 0
+foreach item $shortfalls {
+  lassign $item lane group pin check short
+  set name [get_full_name $pin]
+  set path [lindex [find_timing_paths -through $pin -path_delay max -sort_by_slack] 0]
+  incr flavoured [flavour_path $path {setup_short $name}]
   puts [format "LAST budget %s: %.1f ps short before, %.1f ps after" $name $short [setup_short $name]]
 }
 puts "LAST budgets: $flavoured cells took a faster flavour"
+
+# LAST SETUP
+# The ECO's routes cost the paths that the repair left near its margin up to
+# 15 ps, and sign-off's extraction reads the strip's long wires a few
+# picoseconds slower still: top_vB ended at -0.3 ps here and -3.9 ps in
+# sign-off, on the spine between its second and third slice. On the same
+# wires every path under 10 ps of setup at SS takes faster flavours in the
+# same way, which keeps every route.
+set flavoured 0
+set paths [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 10 -sort_by_slack]
+foreach path $paths {
+  set end [get_property $path endpoint]
+  set before [get_property $end slack_max]
+  incr flavoured [flavour_path $path {expr {10.0 - [get_property $end slack_max]}}]
+  puts [format "LAST setup %s: %.1f ps before, %.1f ps after" [get_full_name $end] $before [get_property $end slack_max]]
+}
+puts "LAST setup: [llength $paths] endpoints under 10 ps, $flavoured cells took a faster flavour"
+
+# LAST INSERTION
+# A clock gate whose registers spread over the strip drives a deep tree of
+# its own, and on top_vB the loop settings' gate, the kit's x1 RVT cell,
+# brought its registers to 650.4 ps, over the 650 ps insertion limit. A
+# gate whose latest register arrives after 640 ps at SS, and the buffers
+# under it, take the fastest flavour of their own size, which keeps every
+# route.
+set quickened 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  set cells [list $gate]
+  set registers {}
+  set frontier [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $frontier]} {
+    set net [lindex $frontier 0]
+    set frontier [lrange $frontier 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDF* $master]} {
+        lappend registers [sta::db_to_sta_pin $iterm]
+      } elseif {[string match BUF* $master]} {
+        lappend cells $inst
+        lappend frontier [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  if {![llength $registers]} continue
+  set latest [tcl::mathfunc::max {*}[lmap pin $registers { get_property $pin arrival_max_rise }]]
+  if {$latest < 640.0} continue
+  foreach cell $cells {
+    while {[set other [faster [$cell getMaster]]] ne ""} { $cell swapMaster $other }
+  }
+  incr quickened
+  puts [format "LAST insertion %s: %d registers, latest %.1f ps before, %.1f ps after" [$gate getName] \
+    [llength $registers] $latest [tcl::mathfunc::max {*}[lmap pin $registers { get_property $pin arrival_max_rise }]]]
+}
+puts "LAST insertion: $quickened clock gates took the fastest flavour"
 
 # LAST HOLD
 # The hold repair above counted the ports from the register picked before
