@@ -407,12 +407,14 @@ report_slacks ECO trimmed
 
 # LAST MISSES
 # The ECO's own routes move some strip paths by up to 8 ps (the divider's
-# remainder on top_v32, -3.9 ps after routing). On the extracted wires,
-# registers under 5 ps take delay buffers on their clocks once more, and
-# the new buffers are placed and routed.
+# remainder on top_v32, -3.9 ps after routing), and sign-off's extraction
+# reads the strip's long wires up to 14 ps slower than this one (the spine
+# from slice 2 to 3 on top_vB3, over 6 ps here and -4.0 ps in sign-off).
+# On the extracted wires, registers under 15 ps take delay buffers on their
+# clocks once more, and the new buffers are placed and routed.
 set masters {}
 foreach inst [$block getInsts] { dict set masters [$inst getName] 1 }
-skew_registers LAST 5.0
+skew_registers LAST 15.0
 set added [lmap inst [$block getInsts] { expr {[dict exists $masters [$inst getName]] ? [continue] : $inst} }]
 if {[llength $added]} { route_cells LAST $added }
 
