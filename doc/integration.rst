@@ -35,31 +35,31 @@ with the 5% late derate and at FF:
      - FF
    * - die pin to each lane clock pin
      - 360 ps, within 20 ps
-     - 307.2 to 309.1 ps
-     - 218.7 to 226.7 ps
+     - 316.3 to 319.6 ps
+     - 225.0 to 233.0 ps
    * - lane clock pin to lane registers, mean (the lane budget)
-     - 190 to 250 ps at SS
-     - 210.2 to 211.5 ps
-     - 141.2 to 141.6 ps
+     - 236 ps within 8 ps at SS
+     - 235.6 to 237.7 ps
+     - 159.2 to 159.8 ps
    * - lane clock pin to any lane sink
      -
-     - 186.4 to 225.1 ps
-     - 124.8 to 154.9 ps
+     - 204.8 to 249.2 ps
+     - 137.4 to 170.9 ps
    * - die pin to any flop or SRAM clock pin
      - 650 ps
-     - 567.0 ps
-     - 386.9 ps
+     - 632.2 ps
+     - 443.1 ps
    * - skew within each lane
      - 60 ps
-     - 37.3 ps
-     - 29.6 ps
+     - 42.4 ps
+     - 32.9 ps
    * - skew between communicating registers of different partitions
      - 120 ps
-     - 24.9 ps
-     - 21.5 ps
+     - 19.3 ps
+     - 21.9 ps
 
 The per-instance figures are in the flat timing record. ``hclk`` reaches
-its 96 registers within 72.7 ps at SS.
+its 326 registers within 197.6 ps at SS.
 
 Clock at the port registers
 ---------------------------
@@ -77,17 +77,17 @@ with these arrivals, not with the clock pins:
      - SS (ps)
      - FF (ps)
    * - ``s_axis_*``
-     - the lanes' input registers, 1,560
-     - 505.4 to 532.0, mean 519.1
-     - 352.2 to 375.7, mean 362.6
+     - the lanes' input registers, 1,561
+     - 545.5 to 563.6, mean 554.9
+     - 375.6 to 398.5, mean 388.1
    * - ``m_axis_*``
      - the merge centre's output registers, 101
-     - 516.5 to 525.5, mean 520.6
-     - 358.0 to 364.3, mean 361.7
+     - 548.1 to 557.4, mean 553.1
+     - 374.3 to 386.3, mean 380.8
    * - AHB
-     - the slave's registers on ``hclk``, 87
-     - 70.9 to 72.7, mean 72.2
-     - 43.6 to 45.4, mean 44.6
+     - the registers on ``hclk`` behind the AHB ports, 181
+     - 94.1 to 197.6, mean 137.2
+     - 58.2 to 116.7, mean 82.4
 
 Top port budgets
 ----------------

@@ -1,6 +1,34 @@
 getafe-trc release notes
 ========================
 
+Release 1.5
+-----------
+
+Release 1.5 hands getafe-trc over from the lane ``lane_v22b`` and the top
+``top_vB4``, both built anew from a clean checkout with ``make`` and signed
+off there (run record *Sign-off of the closing build*).
+
+- Registers: the AHB-Lite registers are held on ``hclk`` and reset by
+  ``hresetn`` alone, so register accesses no longer wait for the core and
+  are served while it is in reset. Control values reach core-side shadows by
+  a toggle over held data, and status, counters and the measured shift come
+  back by a snapshot handshake. Table writes still wait for the core and are
+  answered ERROR while it is in reset. The wait states and lags are in
+  *getafe-trc interface*, section "Registers".
+- Loop settings: the drift loop takes LOOP_ENABLE, GAIN and MIN_ENERGY at
+  each swath's first beat, as the lanes take theirs, so a write or an AHB
+  reset during a swath acts from the next swath.
+- Test delay: a read that meets its pending write on one address is
+  withheld, so a swath started right after a reset or a line error no longer
+  trips the line store's same-address assertion.
+- Lane clock budget: fixed at 236 ps within 8 ps, held in every instance by
+  the flat run, with the top's taps balanced to it.
+- Hand-off: the top's abstract and its timing models at SS, TT and FF join
+  the lane's.
+- Interface: the figures at the ports that were left open (power-up order,
+  register lags, writes that meet a swath's first beat, the skip count and
+  more) are measured and stated (run record of the interface figures).
+
 Release 1.4
 -----------
 

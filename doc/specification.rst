@@ -402,13 +402,17 @@ latency of the lanes' registers.
      - under 7% of standard-cell area, each level and in all
 
 Every latency is an arrival at SS with the 5% late derate, as the flat run
-measures it. The lane budget stands at 190 to 250 ps for the mean arrival
-at the lane's registers, and a rebuilt lane must land inside it. In the
-closing build the lane's registers and SRAM clock pins lie 190.9 to 231.4 ps
-after its clock pin, with a register mean of 218.8 to 220.9 ps, in every one
-of the six instances. SRAM clock pins hang on the register tree, not on a
-separate macro tree, about 25 ps ahead of the register leaves, which covers
-most of the macros' 50 ps input hold without buffers.
+measures it. The lane budget holds the mean arrival at the lane's registers
+after its clock pin to 236 ps within 8 ps in every placed instance, and the
+trunk delays the top's own registers to the lanes' mean pin arrival plus
+236 ps, so that both levels' registers are clocked together. The 8 ps leave
+at least 12 ps of the 20 ps that every lane port budget keeps in hand. In
+the closing build the lane's registers and SRAM clock pins lie 204.8 to
+249.2 ps after its clock pin, with a register mean of 235.6 to 237.7 ps, in
+every one of the six instances. SRAM clock pins hang on the register tree,
+not on a separate macro tree, and come about 8 ps ahead of the register
+leaves on average, since a macro moved further up its tree would take the
+lane's skew past 60 ps.
 
 Port budgets
 ------------

@@ -127,3 +127,21 @@ top_v38c,top,final,3.7,0.0,8.6,0,0,6809.5,,"top_v38b's routed top with no useful
 clean_signoff_lane_6db346f,lane,signoff,9.4,0.0,5.6,0,0,9536.9,67.7,"make signoff SIGNOFF_FLAGS=--record on a clean checkout of 6db346f: SIGNOFF PASS, 27 checks; IR 0.72% and 0.84%; final DEF as in-tree (lane_v21)"
 clean_signoff_top_6db346f,top,signoff,7.2,0.0,8.4,0,0,6767.1,,"make signoff SIGNOFF_FLAGS=--record on a clean checkout of 6db346f: SIGNOFF OPEN on ir only (tool, 4.97% and 5.21%); 1003.2 mW; final DEF as in-tree (top_v38c); own checks pass, flat passes at SS and FF in both modes"
 ci_4ec0a2a,both,ci,,,,,0,,,".ci/run on a clean clone of 4ec0a2a with an empty home folder: passed in 1984 s, both routed gates 30 results without a finding, both levels proved equal; top final DEF as the closing build's"
+lane_v22,lane,final,1.96,0.0,8.80,0,0,9597.3,67.2,"test delay withholds a read that meets its pending write, same flow as lane_v21: register mean 235.7 to 238.0 ps flat (lane_v21 210.2 to 211.5), the tree 25 ps slower than lane_v21's; sign-off failed slew in both modes on a scan enable repair inverter (0.344 ns of 0.32), held by case analysis in the ECO's repair"
+lane_v22b,lane,final,1.96,0.0,8.80,0,0,9597.3,67.2,"lane_v22 with the scan enable freed from case analysis for the ECO's slew repair: sign-off electrical 13 of 13, slack 36 of 36"
+top_v39,top,final,14.9,0.0,-6.5,0,0,6771.7,,"earlier RTL on lane_v22, taps balanced to a lane budget of 211 ps: the top sat 25 ps ahead of the lanes; flat SS failed on m_axis_tready (-6.7 ps), every lane's latency (235.7 to 238.0 ps) and a north output margin"
+top_v39b,top,final,7.5,0.0,7.9,0,0,6780.4,,"top_v39 from the trunk with the taps at the fixed lane budget of 236 ps: flat passes at SS and FF, lane port margins 20.7 ps or more, partition skew 18.8 ps; views of the top written and read back"
+top_v40,top,groute,-108.5,,28.0,3293,,7169.1,,"registers on hclk and loop settings taken at lane 0's swath start: the settings register and the dividers drawn to the west end (x 131 to 337 um), spine slices 2 and 3 500 um apart; stopped"
+top_v41,top,groute,-93.5,,29.1,2289,,,,"swath start taken from lane NUM_LANES/2: the dividers stayed west; the spine hop and the settings to the dividers 91 to 94 ps short; stopped"
+top_v42,top,place,-330.0,,,,,,,"drift loop fenced within 100 um of the middle: the merge centre pushed off its hops (-330 ps at placement); stopped"
+top_v43,top,trunk,-197.4,,26.9,,,,,"drift loop fenced west of the middle and spine slices held at their lanes: four regions crashed the placer (LPN-0009), three rows of anchors in their place left the top registers 424 to 702 ps; stopped"
+top_v44,top,groute,-97.7,,28.1,8512,,,,"spine slices and the settings register held at their lanes and the middle: overflow 8512 at global route; stopped"
+top_v45,top,trunk,-21.2,,31.0,,,,,"top_v44 with the merge event registers held at the middle: lane 3's tuser input 21 ps short, the tap of the drift loop's swath start on its kept port net; stopped"
+top_v46,top,groute,-199.0,,27.3,9992,,,,"top_v45 with the measured shift register held too and a branch buffer for the tap: dividers still west, spine and hops short at global route; stopped"
+top_v47,top,groute,,,,,,,,"top_v45 anchors with the branch buffer: global routing failed with congestion at the lane edge above lane 3 (130%)"
+top_v48,top,place,-211.8,,,,,,,"fence on the dividers with the anchors of top_v46: -211.8 ps at placement; stopped"
+top_vA,top,groute,-103.0,,33.1,7732,,,,"spine slices held at their lanes in the rows of the lane port registers, with the branch buffer: overflow 7732 at global route; stopped"
+top_vB,top,final,-0.3,0.0,5.7,0,0,7204.6,,"committed anchors with the branch buffer: +2.5 ps after the trunk, -88.3 ps at global route, -0.3 ps and +5.7 ps at the final stage; sign-off slack -3.9 ps on 2 endpoints (spine slice 2 to 3), electrical passes; flat SS -3.34 ps (m_axis_tready) and insertion 650.4 ps at the loop settings register; FF passes"
+top_vC,top,groute,,,,,,,,"spine slices held in a band of rows halfway up the strip: +3.1 ps after the trunk, then global routing failed with congestion at the lane edge (472.0, 150.5) um"
+top_vB3,top,final,6.3,0.0,5.7,0,0,7204.6,,"top_vB's routed top through an ECO that ends with a setup round and an insertion round, both by flavour swaps: flat passes at SS and FF (latest sink 632.2 ps, lane register mean 235.6 to 237.7 ps, port margins 27.4 ps or more); sign-off slack -4.0 ps on one spine endpoint (slice 2 to 3), electrical passes"
+top_vB4,top,final,7.0,0.0,5.7,0,0,7206.0,,"top_vB3 with the ECO's last useful skew round at 15 ps: 20 delay buffers on register clocks, the spine slice 3 registers among them; flat passes at SS and FF; closing top"
