@@ -14,6 +14,9 @@ FUNCTION = re.compile(r"^([A-Z][A-Z0-9]*?)x(?:p\d+|\d+f?)_ASAP7_75t_(?:R|L|SL)$"
 SYMMETRIC = ("AND", "NAND", "OR", "NOR", "XOR", "XNOR")
 OUTPUTS = {"Y", "CON", "SN", "QN", "Q", "GCLK", "H", "L"}
 COPY_NAME = re.compile(r"^(.+)_lane_(\d+)$")
+# A copy may stand in another threshold flavour of its original's cell, as
+# the ECO gives a gate whose registers come late the fastest one.
+FLAVOUR = re.compile(r"_(R|L|SL)$")
 GATE_INPUTS = ("CLK", "ENA", "SE")
 KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "reg", "assign", "supply0", "supply1"}
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\\\S+|[^\s()]+)?\s*\)")
@@ -356,7 +359,7 @@ def main():
             faults.append(f"{name} is no copy of a gate of synthesis")
             continue
         original = gates[match.group(1)]
-        if master != original[0]:
+        if FLAVOUR.sub("", master) != FLAVOUR.sub("", original[0]):
             faults.append(f"{name} is a {master}, its original a {original[0]}")
         for pin in GATE_INPUTS:
             if pin not in pins or pin not in original[2]:
