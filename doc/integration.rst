@@ -4,7 +4,7 @@ getafe-trc integration notes
 These notes are for the team that places getafe-trc on the image processor
 die. The ports and registers are in *getafe-trc interface*, and the plan in
 *getafe-trc specification*. Every figure below names the run that made it:
-the closing build is ``lane_v21`` and ``top_v38c``, its flat timing is the
+the closing build is ``lane_v22b`` and ``top_vB4``, its flat timing is the
 run record *Flat timing and clocks of the closing build*, and its sign-off
 is the run record *Sign-off of the closing build*.
 
@@ -55,7 +55,7 @@ with the 5% late derate and at FF:
      - 32.9 ps
    * - skew between communicating registers of different partitions
      - 120 ps
-     - 19.3 ps
+     - 27.0 ps
      - 21.9 ps
 
 The per-instance figures are in the flat timing record. ``hclk`` reaches
@@ -82,8 +82,8 @@ with these arrivals, not with the clock pins:
      - 375.6 to 398.5, mean 388.1
    * - ``m_axis_*``
      - the merge centre's output registers, 101
-     - 548.1 to 557.4, mean 553.1
-     - 374.3 to 386.3, mean 380.8
+     - 548.1 to 558.0, mean 553.1
+     - 374.3 to 386.4, mean 380.8
    * - AHB
      - the registers on ``hclk`` behind the AHB ports, 181
      - 94.1 to 197.6, mean 137.2
@@ -219,19 +219,19 @@ mesh of M9 (3.0 um on 8 um), M8 (2.0 um on 6 um) and M7 (0.544 um on
      - value
      - run
    * - lane power at TT, input activity 0.2, macros at 1.5 and 2.0 mW
-     - 185 mW each (an estimate: the macros are typical-only)
-     - ``make ir-top`` on ``lane_v21``
+     - 181 mW each (an estimate: the macros are typical-only)
+     - ``make ir-top`` on ``lane_v22b``
    * - lane power in the bench's workload
-     - 165.0 mW
-     - sign-off of ``lane_v21``
+     - 164.8 mW
+     - sign-off of ``lane_v22b``
    * - static IR drop in the lane, its 1.0% share
-     - 0.72% on VDD, 0.84% on VSS
-     - sign-off of ``lane_v21``
+     - 0.72% on VDD, 0.83% on VSS
+     - sign-off of ``lane_v22b``
    * - static IR drop of the top, its 2.0% share
-     - 1.70% on VDD, 1.70% on VSS
-     - ``make ir-top`` on ``top_v38c``
+     - 1.66% on VDD, 1.73% on VSS
+     - ``make ir-top`` on ``top_vB4``
    * - lane and top together, 3% per rail
-     - 2.42% on VDD, 2.54% on VSS
+     - 2.38% on VDD, 2.56% on VSS
      -
 
 The sign-off command's own IR check of the top loads each lane as one
@@ -293,8 +293,8 @@ beside their port buffers in the rows under the lanes, each followed by an
 ``HB1xp67`` hold buffer, and one repeater per lane in the strip above takes
 ``scan_en`` down to its four gates. Between a lane's ``scan_out`` pin and
 its port the gate and the hold buffer add 23.7 ps at FF (flat run of
-``top_v38``), which keeps the lanes' scan outputs 31.7 ps or more inside
-their -35 ps hold budget. Their delay at SS is of no account against the
+``top_v38``), and in the closing build the lanes' scan outputs keep 28.7 ps
+or more inside their -35 ps hold budget. Their delay at SS is of no account against the
 10 ns shift period. Each chain is shifted end to end by
 ``make checks`` (``scan-shift-lane`` and ``scan-shift-top``).
 
