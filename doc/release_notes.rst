@@ -29,6 +29,27 @@ off there (run record *Sign-off of the closing build*).
   register lags, writes that meet a swath's first beat, the skip count and
   more) are measured and stated (run record of the interface figures).
 
+It is still not signed off: the sign-off command's IR check of the top stays
+open under its ``tool:`` row, where the project's estimate reads 1.66% on
+VDD and 1.73% on VSS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - sign-off of the lane on a clean clone (``--record``)
+     - SIGNOFF PASS (+7.6 ps, +8.2 ps)
+   * - sign-off of the top on the same clone (``--record``)
+     - SIGNOFF OPEN on ir alone (+4.3 ps, +5.6 ps)
+   * - ``make checks`` on the same clone
+     - pass: scan shift, four-state reset run, equivalence of both levels,
+       flat timing at SS and FF in both modes, area figures
+
+Both final DEFs of the clone are those of the in-tree build. ``make
+handoff`` gathered the views on the clone. Not run for this release:
+``signoff run --release`` and ``.ci/run`` by hand.
+
 Release 1.4
 -----------
 

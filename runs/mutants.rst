@@ -471,3 +471,13 @@ Figures the interface leaves open:
 - The outcome of a refused table write at edge -2 before a core reset, and
   the wait states of a table write that either reset meets. Neither is
   checked.
+
+The sign-off runs of the closing build drew the mutants again on the final
+RTL, the ``table`` test included: the lane caught 28 of 30 (20 of 20 in
+control) and the top 28 of 30 (18 of 20 in control, one more proved
+equivalent), with coverage of 100% and 100% in the lane and 99.4% and 97.9%
+in the top. The top's survivors there are 17, 29, 95 and 109 as above (run
+record of the closing build's sign-off). *getafe-trc interface* gives bounds
+for the first three open figures above (run record of the interface
+figures); the bench's waits were set before those bounds and were not
+checked against them.

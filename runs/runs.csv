@@ -145,3 +145,5 @@ top_vB,top,final,-0.3,0.0,5.7,0,0,7204.6,,"committed anchors with the branch buf
 top_vC,top,groute,,,,,,,,"spine slices held in a band of rows halfway up the strip: +3.1 ps after the trunk, then global routing failed with congestion at the lane edge (472.0, 150.5) um"
 top_vB3,top,final,6.3,0.0,5.7,0,0,7204.6,,"top_vB's routed top through an ECO that ends with a setup round and an insertion round, both by flavour swaps: flat passes at SS and FF (latest sink 632.2 ps, lane register mean 235.6 to 237.7 ps, port margins 27.4 ps or more); sign-off slack -4.0 ps on one spine endpoint (slice 2 to 3), electrical passes"
 top_vB4,top,final,7.0,0.0,5.7,0,0,7206.0,,"top_vB3 with the ECO's last useful skew round at 15 ps: 20 delay buffers on register clocks, the spine slice 3 registers among them; flat passes at SS and FF; closing top"
+clean_signoff_lane_ea411bd,lane,signoff,7.6,0.0,8.2,0,0,9415.6,67.2,"make signoff-lane SIGNOFF_FLAGS=--record on a clean clone of ea411bd: SIGNOFF PASS, 27 checks; IR 0.72% and 0.83%; mutants 28 of 30 and 20 of 20; final DEF as in-tree (lane_v22b)"
+clean_signoff_top_202700e,top,signoff,4.3,0.0,5.6,0,0,7163.6,,"the top built by make on the same clone at 202700e and signed off with --record: SIGNOFF OPEN on ir only (tool, 4.97% and 5.21%); port skew 5.4 of 35.7 ps and 66.9 of 100 ps; 1002.7 mW; final DEF as in-tree (top_vB4); make checks pass at d406359"
