@@ -23,6 +23,21 @@ module trc_ref_ring (
   logic [255:0] read_data_t;
   logic [255:0] read_data_r;
 
+  // READ AGAINST A RESTART
+  // A swath start right after beat 5 of a line writes word 0 of store 0 in the cycle where
+  // that beat reads word 0 of the next rows. The read belongs to the abandoned swath, so it is
+  // withheld and the capture keeps its old words.
+  logic [3:0] read_meets_write;
+  logic       read_withheld;
+
+  for (genvar store = 0; store < 4; store++) begin : g_meet
+    assign read_meets_write[store] = read_enable[store] & write_valid & (write_store == store) & (write_addr == read_addr);
+  end
+
+  always_ff @(posedge clk) begin
+    read_withheld <= |read_meets_write;
+  end
+
   // LINE STORES
   for (genvar store = 0; store < 4; store++) begin : g_store
     logic write_enable;
@@ -34,7 +49,7 @@ module trc_ref_ring (
       .write_enable (write_enable),
       .write_addr   (write_addr),
       .write_data   (write_data_t),
-      .read_enable  (read_enable[store]),
+      .read_enable  (read_enable[store] & ~read_meets_write[store]),
       .read_addr    (read_addr),
       .read_data    (read_data_t[64*store +: 64])
     );
@@ -44,7 +59,7 @@ module trc_ref_ring (
       .write_enable (write_enable),
       .write_addr   (write_addr),
       .write_data   (write_data_r),
-      .read_enable  (read_enable[store]),
+      .read_enable  (read_enable[store] & ~read_meets_write[store]),
       .read_addr    (read_addr),
       .read_data    (read_data_r[64*store +: 64])
     );
@@ -57,7 +72,7 @@ module trc_ref_ring (
 
   trc_clock_gate u_capture_gate (
     .clk         (clk),
-    .enable      (read_done),
+    .enable      (read_done & ~read_withheld),
     .test_enable (scan_en),
     .gated_clk   (capture_clk)
   );

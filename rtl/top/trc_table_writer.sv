@@ -28,6 +28,7 @@ module trc_table_writer #(
   logic        responder_rst;
   logic        request_seen;
   logic        table_write;
+  logic        table_taken;
   logic        table_refused;
   logic [7:0]  macro_word;
   logic        odd_word;
@@ -50,12 +51,24 @@ module trc_table_writer #(
     .sync_out (request_seen)
   );
 
-  assign table_write = !responder_rst && request_seen && !table_acknowledge;
+  assign table_write = !responder_rst && request_seen && !table_taken && !table_acknowledge;
+
+  // The macro word and the lane reset run to the lanes in step, so a reset that
+  // rises at the edge that takes the write drops it there. The acknowledge
+  // waits one cycle and is never given if the core reset has begun, so a
+  // write answered OKAY is written.
+  always_ff @(posedge clk) begin
+    if (responder_rst) begin
+      table_taken <= 1'b0;
+    end else begin
+      table_taken <= table_write;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (responder_rst) begin
       table_acknowledge <= 1'b0;
-    end else if (table_write) begin
+    end else if (table_taken) begin
       table_acknowledge <= 1'b1;
     end else if (!request_seen) begin
       table_acknowledge <= 1'b0;
