@@ -101,9 +101,14 @@ module trc_test_delay #(
   logic [63:0]              entry_r [DEPTH];
   logic                     queue_clk;
   logic                     pop_clk;
+  logic                     queue_clear;
+
+  // A swath start in mid-line leaves words that no step will take. The queue
+  // is emptied at the first beat of line 1, where no push or pop is pending.
+  assign queue_clear = beat_valid & (beat_line == 16'd1) & (beat_word == 7'd0);
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst | queue_clear) begin
       write_pointer <= '0;
       read_pointer <= '0;
       count <= '0;
