@@ -243,8 +243,8 @@ for its answer.
      - 3
      - OKAY
    * - ``TABLE`` write
-     - 5 or 6 (measured)
-     - OKAY, or ERROR after 5 or 6 when refused
+     - 6 (measured)
+     - OKAY, or ERROR after 6 when refused
    * - ``TABLE`` write while the core is in reset, unmapped offset, ``TABLE`` read, size other than 32 bits
      - 1
      - ERROR
@@ -253,8 +253,10 @@ The engine reads the control values from shadow registers in the core
 domain. Every write of a control register (the seven of the second row) is
 copied into the shadows within three ``clk`` cycles. The write is held for
 three wait states, so the shadows hold its value when it completes. This
-holds for a ``clk`` period of up to 1.0 ns with ``hclk`` at 2.0 ns. Which
-swath a write reaches is given under "Tolerance table".
+holds for a ``clk`` period of up to 1.0 ns with ``hclk`` at 2.0 ns, for every
+write that completes after the ``clk`` edge that "Resets" gives for the end
+of an AHB reset. Which swath a write reaches is given under "Tolerance
+table".
 
 Status events, counter increments and the measured shift are collected in
 the core domain and sent to ``hclk`` by a snapshot handshake. A register
@@ -264,11 +266,14 @@ synchronizer.
 
 The lane finishes line ``c`` only on the first beats of input line ``c+3``,
 so while the input is idle after line ``c+2``, ``SHIFT_T`` and ``SHIFT_R``
-still show line ``c-1``. The drift loop has line ``c`` at ``clk`` edge 36
-after beat 0 of input line ``c+3``, and a read whose address phase comes
-43 ns or more after that beat returns it (30.4 to 33.0 ns measured). The
-swath's last measured line reaches the loop at edge 37 after the swath's
-last beat and shows within 44 ns of that beat.
+still show line ``c-1``. The lane steps the last six words of line ``c`` on
+beats 0 to 5 of input line ``c+3``, and idle cycles may stand among those
+beats. The drift loop has line ``c`` at ``clk`` edge 31 after beat 5 of
+input line ``c+3``, and a read whose address phase comes 40 ns or more after
+that beat returns it (26.9 to 28.8 ns measured, with and without idle cycles
+among beats 0 to 5, and after an idle gap). The swath's last measured line
+reaches the loop at edge 37 after the swath's last beat and shows within
+44 ns of that beat (31.1 to 33.1 ns measured).
 
 .. list-table::
    :header-rows: 1
@@ -431,17 +436,23 @@ An odd write thus needs its even word immediately before it, and a
 descending load is refused word by word.
 
 A control or table write that completes at or before the ``clk`` edge that
-samples a swath's ``tuser[0]`` beat is used by that swath. A write completes
-at the ``hclk`` edge that ends its data phase. A control write that
-completes 4 ``clk`` edges or more after that edge acts from the next swath
-(one 2.4 edges after was still used, one 2.7 edges after was not). A table
-write that completes 20 ``clk`` edges or more after it is refused until
-``clk`` edge 31 after the swath's ``tuser[1]`` beat, when the swath's pipe
-has drained (one 14.0 edges after was served, one 15.5 edges after was
-refused). A table write that completes between the bounds may be served,
-and is then used by the swath. ``STATUS.BUSY`` reads 0 from 24 ns after the
-``tuser[1]`` beat (21.9 to 23.8 ns measured), so a table write issued once
-BUSY reads 0 is served.
+samples a swath's ``tuser[0]`` beat is used by that swath, except a control
+write in the first ``clk`` cycles after an AHB reset, which "Resets" bounds.
+A write completes at the ``hclk`` edge that ends its data phase. A control
+write that completes 4 ``clk`` edges or more after that edge acts from the
+next swath (one 2.4 edges after was still used, one 2.7 edges after was
+not). A table write that completes 20 ``clk`` edges or more after it is
+refused until ``clk`` edge 31 after the swath's ``tuser[1]`` beat, when the
+swath's pipe has drained (one 15.0 edges after was served, one 17.8 edges
+after was refused). A table write that completes between the bounds may be
+served, and is then used by the swath. ``STATUS.BUSY`` reads 0 from 24 ns
+after the ``tuser[1]`` beat (21.9 to 23.8 ns measured), so a table write
+issued once BUSY reads 0 is served (served from an address phase 17.3 ns
+after the beat).
+
+These edge counts hold for ``clk`` at 714 ps. With ``clk`` at 1.0 ns, a
+control write that completed 1.0 ns before the ``tuser[0]`` edge was used,
+and one whose last ``hclk`` edge coincided with that ``clk`` edge was not.
 
 Resets
 ------
@@ -482,10 +493,13 @@ no later table write is refused for a swath from before the reset. A table
 write whose address phase comes 10 ns or more after ``rst_n`` rises is
 served. One whose address phase comes less than 5 ns after it is answered
 ERROR and changes nothing, and between the two either can happen (served
-from 5.4 ns, answered ERROR up to 8.9 ns, for resets of 1 to 40 ``clk``
+from 5.8 ns, answered ERROR up to 8.3 ns, for resets of 1 to 40 ``clk``
 cycles).
-``STATUS.BUSY`` may show a swath from before the reset for up to 12 ns after
-``rst_n`` falls (9.6 ns measured).
+
+``STATUS.BUSY`` may read 1 for up to 12 ns after ``rst_n`` falls (7.6 ns
+measured). This covers a swath from before the reset, and also a
+``tuser[0]`` beat just after the fall, which the engine ignores but which
+lane 0 still takes on its old state.
 
 ``hresetn`` resets the registers at once. A transfer whose address phase is
 the first ``hclk`` cycle after ``hresetn`` rises is served, a register access
@@ -497,11 +511,19 @@ take the reset values all at once, so a swath runs on either the old values
 or the reset values, never a mix. A swath whose first beat comes up to
 ``clk`` edge 8 after the ``hclk`` edge at which ``hresetn`` is first sampled
 low may run on either, and a later one runs on the reset values (edge 6 was
-the last to run on the old values in the runs). The registers count events
-from ``clk`` edge 8 after the ``hclk`` edge at which ``hresetn`` is first
-sampled high, and an event before that edge may be lost (counting started at
-edge 6 or 7 in the runs). An AHB reset alone does not touch
-the stream or ``m_axis``.
+the last to run on the old values in the runs). An AHB reset alone does not
+touch the stream or ``m_axis``.
+
+Control writes reach the shadows in time, and the registers count events,
+from ``clk`` edge 20 after the ``hclk`` edge at which ``hresetn`` is last
+sampled high. A control write that completes before then is used from the
+first swath whose first beat comes after that edge, and an event before that
+edge may be lost. The bound is set by a second AHB reset that follows the
+first while the core side still follows the first, and with ``clk`` at
+1.0 ns by a single AHB reset. In the runs the core side left its AHB reset by
+``clk`` edge 12 (714 ps) and 11 (1.0 ns), counting started at edge 5 to 10,
+and a swath whose first beat came at edge 15 still ran on the reset values
+while one at edge 16 used the write.
 
 Whether a table write that starts shortly before ``rst_n`` falls is served
 depends on where the fall lies against both clocks. The slave raises its
@@ -510,23 +532,28 @@ the outcome measured for a write of an odd table word right after its even
 word, outside a swath, by the ``hclk`` edge of its address phase, with
 ``rst_n`` falling t after ``hclk`` edge 0 and before edge 1. The runs took t
 at 0.1, 0.5, 0.9, 1.3 and 1.7 ns, the first ``clk`` edge after the fall
-0.1, 0.4 and 0.7 ns later, and resets of one and four ``clk`` cycles.
+0.1, 0.4 and 0.7 ns later, and resets of one and four ``clk`` cycles, and
+looked for the write in the four copies of every lane.
 
 .. list-table::
    :header-rows: 1
 
    * - address phase at ``hclk`` edge
      - outcome
-   * - -3 or earlier
+   * - -4 or earlier
      - OKAY, written
+   * - -3
+     - OKAY and written, or ERROR and written, by the phase of both clocks
    * - -2
-     - OKAY and written, ERROR and written, or ERROR and nothing done, by the phase of both clocks
+     - ERROR and written, or ERROR and nothing done, by the phase of both clocks
    * - -1, and later while ``rst_n`` is low
      - ERROR, nothing done
 
-A table write answered ERROR may therefore have been written, and a table
-pair whose odd word is answered ERROR must be loaded again. A refusal that a
-core reset cuts off is answered ERROR without ``STATUS.TABLE_REFUSED``.
+A table write answered OKAY is written into the four copies of every lane
+that ``LANE_MASK`` selects. A table write answered ERROR may have been
+written, so a table pair whose odd word is answered ERROR must be loaded
+again. A refusal that a core reset cuts off is answered ERROR without
+``STATUS.TABLE_REFUSED``.
 
 Nothing orders the two resets at power-up. The reset link's state and the
 synchronizers start at random, and an AHB reset that the core domain never
