@@ -196,12 +196,17 @@ the pipe as an empty slot.
    registered at the south edge.
 2. **Reference ring.** Per channel, four 128 x 64 line stores. Line ``n`` is
    written to store ``n mod 4`` while the stores of lines ``n-1``, ``n-2`` and
-   ``n-3`` are read.
+   ``n-3`` are read. Beat 5 of a line reads word 0 of the next rows. A swath
+   start on the following beat writes word 0 of store 0 in the cycle of that
+   read, so a read that meets a write of its own address is withheld and the
+   capture keeps its words.
 3. **Test delay.** Per channel, two 128 x 64 line stores. Test line ``n`` is
    written to store ``n mod 2``, from which test line ``n-2`` is read. Word
-   ``w`` is read on its beat and written one cycle later, so a read and a
-   write never meet on one address. The test words then wait in a short
-   queue for the window.
+   ``w`` is read on its beat and written one cycle later. A swath start in
+   mid-line can make a read meet the pending write of its address, and such
+   a read is withheld. The test words then wait in a short queue for the
+   window, which is emptied at the first beat of line 1, because a swath
+   start in mid-line leaves words in it that no step takes.
 4. **Window shifter.** The window runs a fixed number of words behind the
    beats (six in the RTL), so that the west neighbour's columns of line
    ``n-1``, which arrive a few cycles after that line's last beat, are in the
@@ -256,7 +261,10 @@ Top
   - Table writes. A four-phase request and acknowledge with the word, its
     data and ``LANE_MASK`` held on ``hclk``, one write at a time. The AHB
     transfer waits for the answer, and a refusal comes back held with the
-    acknowledge. The hclk side answers ERROR while it sees the core in reset.
+    acknowledge. The writer acknowledges one cycle after it takes a write,
+    and not at all once the core reset has begun, because the macro word and
+    the lane reset travel to the lanes in step. The hclk side answers ERROR
+    while it sees the core in reset.
   - Events. The core accumulates status events, 8-bit counts of records and
     trailers, the swath drop counts and the last measured shift, and moves
     them into a snapshot register by a two-phase toggle handshake. The hclk
