@@ -60,7 +60,8 @@ final-lane: $(LANE_DIR)/6_final.gds
 views-lane: $(LANE_DIR)/views/trc_lane.lef
 
 $(LANE_DIR)/5_cts.odb: $(LANE_DIR)/4_place.odb constraints/trc_lane.sdc \
-		$(LANE_FLOW)/cts.tcl $(LANE_FLOW)/port_buffers.tcl $(LANE_FLOW)/corners.tcl $(LANE_FLOW)/clock_report.tcl
+		$(LANE_FLOW)/cts.tcl $(LANE_FLOW)/port_buffers.tcl $(LANE_FLOW)/corners.tcl $(LANE_FLOW)/clock_report.tcl \
+		flow/common/lane_budgets.tcl doc/specification.rst
 	$(call layout,$(LANE_FLOW)/cts.tcl,$(LANE_DIR)/5_cts.log)
 	grep -E '^(CTS|CLOCK|HOLD|worst slack|tns)' $(LANE_DIR)/5_cts.log
 

@@ -140,13 +140,44 @@ estimate_parasitics -placement
 report_clock_arrivals macros
 
 # INSERTION DELAY
-# The tree alone brings the earliest macro to about 183 ps once the routes are
-# extracted, under the 190 ps floor of the lane budget. A buffer between the
-# clock port and the root lifts every sink alike, by about 15 ps. A BUFx2
-# lifted them by 20 ps and put the latest sinks over the 250 ps ceiling.
-insert_buffer -buffer_cell BUFx4f_ASAP7_75t_SL -net clk -buffer_name clock_delay -net_name clock_delayed
+# The lane clock budget is fixed in the specification, and the tree alone
+# lands up to 25 ps either side of it from one placement to the next. A
+# chain of buffers between the clock port and the root lifts every sink
+# alike. It grows until the estimated mean register arrival reaches the aim,
+# and the last buffer then takes the size that comes nearest to it. The aim
+# is the budget plus the 14 ps by which the routed lane reads below this
+# estimate in the flat run (lane_v22b: 250.1 ps here, 236.5 ps flat).
+source flow/common/lane_budgets.tcl
+lassign [read_lane_clock_budget doc/specification.rst] lane_budget lane_tolerance
+set aim [expr {$lane_budget + 14.0}]
+set mean [report_clock_arrivals root]
+set chain {}
+while {[llength $chain] == 0 || $mean < $aim - 3.0} {
+  if {[llength $chain] == 4} { error "CTS four root buffers leave the register mean at $mean ps, short of $aim ps" }
+  set name clock_delay_[llength $chain]
+  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_SL -net clk -buffer_name $name -net_name ${name}ed
+  lappend chain $name
+  estimate_parasitics -placement
+  set mean [report_clock_arrivals "root buffer [llength $chain]"]
+}
+
+set last [sta::sta_to_db_inst [lindex [get_cells [lindex $chain end]*] 0]]
+set best ""
+set best_error inf
+foreach size {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL} {
+  $last swapMaster [$db findMaster $size]
+  estimate_parasitics -placement
+  set error [expr {abs([report_clock_arrivals "last root buffer $size"] - $aim)}]
+  if {$error < $best_error} {
+    set best $size
+    set best_error $error
+  }
+}
+$last swapMaster [$db findMaster $best]
 estimate_parasitics -placement
-report_clock_arrivals delayed
+set mean [report_clock_arrivals delayed]
+puts [format "CTS %d root buffers, the last %s: register mean %.1f ps against an aim of %.1f ps" \
+  [llength $chain] $best $mean $aim]
 
 # TRUNK RULE
 # Nets above the leaves get double spacing. The kit's width tables allow
