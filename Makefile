@@ -77,7 +77,7 @@ $(LANE_DIR)/6_route.odb: $(LANE_DIR)/6_1_groute.odb $(LANE_FLOW)/route.tcl
 # The router's last markers sit at line-store pins beside the macros' supply
 # bars. The ECO stage routes those nets again from outside the macro edge.
 $(LANE_DIR)/6_eco.odb: $(LANE_DIR)/6_route.odb constraints/trc_lane.sdc $(LANE_FLOW)/eco.tcl \
-		$(LANE_FLOW)/corners.tcl $(LANE_FLOW)/clock_report.tcl
+		$(LANE_FLOW)/corners.tcl $(LANE_FLOW)/clock_report.tcl flow/common/flavours.tcl
 	$(call layout,$(LANE_FLOW)/eco.tcl,$(LANE_DIR)/6_eco.log)
 	grep -E '^ECO (markers|run)|^ECO .* -> ' $(LANE_DIR)/6_eco.log
 

@@ -70,7 +70,7 @@ eco-top: $(TOP_DIR)/6_eco.odb
 
 TOP_BUDGETS := $(TOP_FLOW)/port_budgets.tcl flow/common/lane_budgets.tcl constraints/trc_lane.sdc
 
-$(TOP_DIR)/6_eco.odb: $(TOP_DIR)/6_route.odb $(TOP_TIMING) $(TOP_BUDGETS) $(TOP_FLOW)/eco.tcl
+$(TOP_DIR)/6_eco.odb: $(TOP_DIR)/6_route.odb $(TOP_TIMING) $(TOP_BUDGETS) $(TOP_FLOW)/eco.tcl flow/common/flavours.tcl
 	$(call layout,$(TOP_FLOW)/eco.tcl,$(TOP_DIR)/6_eco.log)
 	grep -E '^ECO' $(TOP_DIR)/6_eco.log
 

@@ -247,6 +247,25 @@ puts "ECO markers $marker_count -> [llength $markers]"
 if {[llength $markers]} { error "[llength $markers] markers left, see $lane_dir/6_eco_drc.rpt" }
 if {[llength $unrouted]} { error "[llength $unrouted] nets unrouted: [lrange $unrouted 0 9]" }
 
+# LAST SETUP
+# An output port whose hold buffers fill the window between its -min and -max
+# budgets can miss setup by a few picoseconds once routed, and the repair
+# then takes its moves back (flag_data and grad_data, -2.0 ps on the lane of
+# c225c03). On the extracted wires every path under 5 ps of setup at SS
+# takes faster flavours cell by cell, as long as hold keeps 10 ps, which
+# keeps every route.
+source flow/common/flavours.tcl
+report_slacks last $lane_dir/6_eco_last.spef
+set flavoured 0
+set paths [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 5 -sort_by_slack]
+foreach path $paths {
+  set end [get_property $path endpoint]
+  set before [get_property $end slack_max]
+  incr flavoured [flavour_path $path {expr {5.0 - [get_property $end slack_max]}}]
+  puts [format "ECO last setup %s: %.1f ps before, %.1f ps after" [get_full_name $end] $before [get_property $end slack_max]]
+}
+puts "ECO last setup: [llength $paths] endpoints under 5 ps, $flavoured cells took a faster flavour"
+
 # DATABASE
 write_db $lane_dir/6_eco.odb
 write_def $lane_dir/6_eco.def
