@@ -481,3 +481,172 @@ record of the closing build's sign-off). *getafe-trc interface* gives bounds
 for the first three open figures above (run record of the interface
 figures); the bench's waits were set before those bounds and were not
 checked against them.
+
+Restart against a reference-ring read and table writes across a core reset (runs ``tb_bench_top``, ``tb_bench_lane``, ``tb_mut_top`` and ``tb_mut_lane``)
+---------------------------------------------------------------------------------------------------------------------------------------------------------
+
+We added two groups of tests from *getafe-trc interface*, sections "Stream
+input", "Tolerance table" and "Resets", inside existing runs, and held the
+bench to that interface's outcome table for a table write against a fall of
+``rst_n`` and to its 6 wait states for a table write (section "Registers").
+
+- ``reset_start``: a 12-line swath is abandoned after word 5 of line 3, 6
+  or 9, and a new swath has its first beat in the next cycle. ``rst_n``
+  falls between the beats of words 4 and 5 for 10, 25 or 40 cycles, so the
+  lanes still see word 5 and the new first beat. No assertion may fire,
+  ``STATUS`` must stay clear and the next swath must match the model.
+  Without a reset the same restart after line 3 or 9 must set LINE_ERROR,
+  and a clean swath after a core reset must match the model.
+- ``table``: with ``LANE_MASK`` selecting every lane, the even word of macro
+  word 50 is written outside any swath, and the odd word has its address
+  phase at ``hclk`` edge -2 of the fall of ``rst_n``. The fall sweeps 63 to
+  1,968 ps after edge 0 in steps of 127 ps, and the first ``clk`` edge after
+  it 20 to 698 ps later in steps of 97 ps, for resets of one and four
+  cycles. Two placements each at edges -4, -3 and -1 follow. The pair raises
+  the tolerances of its four cells from 16 to 96, and a four-line swath
+  carries defects of 50 at those cells on one beat per lane, pixel and
+  channel, and at cells of macro words 49 and 51. The answer and the swath's
+  records are checked as in the table below.
+- ``core_reset``: a table write refused during a swath is answered ERROR at
+  every edge from -4 to 1. It must set ``TABLE_REFUSED`` at edge -4 and must
+  not from edge -1 on. At edges -3 and -2 the bit is not checked, since the
+  reset may cut the refusal off.
+- Every run: a table write served in full must take 6 wait states, where the
+  bench accepted 5 or 6 before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - odd word at ``hclk`` edge
+     - answer
+     - swath records
+   * - -4
+     - OKAY
+     - with the pair
+   * - -3
+     - OKAY or ERROR
+     - with the pair
+   * - -2
+     - ERROR
+     - with or without the pair
+   * - -1
+     - ERROR
+     - without the pair
+
+The bench can run at another ``hclk`` period (``+hclk_ns=1.43``). The
+AHB master then samples 0.1 ns before the rising edge, the fall of
+``rst_n`` keeps its phase to ``hclk``, and table writes are not held to
+their wait states.
+
+Both groups were first seen to fail in the simulator on scratch copies of
+the RTL without the ring's and the table writer's mends. Without the ring's
+mend every new restart of ``reset_start`` fails four ``clk`` edges after
+the beat of word 4, in both stores 0 of every lane. Without the writer's
+mend 9 of the 16 writes at edge -2 were answered OKAY, and in 4 of them
+(falls of 444, 571, 698 and 1,079 ps) every lane still held the old entries:
+
+.. code-block:: text
+
+   ERROR: trc_line_store.sv:25: [ProcAssertFail] concurrent assertion failed
+          Time: 77209461  Scope: trc_tb.dut.u_lane_0.u_front.u_ring.g_store[0].u_store_t.same_address_read_write
+   BENCH FAIL: swath 7 trailer 8000003c00000000, expected 8000000c00000000 (table pair with its odd word at hclk edge -2, rst_n falling 444 ps after edge 0 and sampled 311 ps later, for 4 cycles) at 24417.015 ns
+
+On this tree, with the bench held to the outcome table from before the
+writer's one-cycle acknowledge, ``table`` and ``core_reset`` failed at edge
+-3, where the table allows ERROR with the write made and a refusal cut off:
+
+.. code-block:: text
+
+   fail run/test=table: BENCH FAIL: write 60606060 to 0994 at hclk edge -3 of a core reset answered ERROR, expected OKAY (table pair with its odd word at hclk edge -3, rst_n falling 221 ps after edge 0 and sampled 62 ps later, for 1 cycles) at 37322.900 ns
+   fail run/test=core_reset: BENCH FAIL: register 0024 read 00000000, expected 00000001 under mask 0000011f (table write at hclk edge -3, rst_n falling 221 ps after edge 0 and sampled 62 ps later, for 4 cycles) at 38066.900 ns
+
+With the checks above all twelve runs pass at both levels. In ``table``
+every write at edge -2 was answered ERROR and 7 of the 16 were written
+(falls of 952 ps and from 1,333 ps on). Both writes at edge -4 were
+answered OKAY and both at edge -1 ERROR. At edge -3 the fall at 221 ps
+(first ``clk`` edge 62 ps later, one cycle) was answered ERROR and the one
+at 1,361 ps OKAY, and both were written.
+
+The commands, on the working tree, with the two levels' mutant and coverage
+runs one after the other:
+
+.. code-block:: text
+
+   signoff run signoff/trc_top.toml --only design,bench -j 4 --out build/signoff/tb_bench_top
+   signoff run signoff/trc_lane.toml --only design,bench -j 4 --out build/signoff/tb_bench_lane
+   signoff run signoff/trc_top.toml --only mutants,coverage -j 4 --out build/signoff/tb_mut_top
+   signoff run signoff/trc_lane.toml --only mutants,coverage -j 4 --out build/signoff/tb_mut_lane
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 68 s
+           note: the runs took 59 s in all; over 40 s makes gatesim and mutants slow
+   PASS  mutants      2 of 2 items passed, 771 s
+           note: survivor 103 (control): rtl/lane/trc_ref_ring.sv:34: 'write_addr == read_addr' stuck at 0, in the logic of u_lane_2.u_front.u_ring.read_meets_write
+   PASS  mutants      2 of 2 items passed, 406 s
+           note: survivor 9 (all): rtl/lane/trc_ref_ring.sv:62: u_front.u_ring.read_meets_write[0] stuck at 0 in '~read_meets_write[store]', in the logic of u_front.u_ring.g_store[0].u_store_r.read_enable
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - previous record
+     - ``tb_bench_top``, ``tb_bench_lane``, ``tb_mut_top``, ``tb_mut_lane``
+     - bar
+   * - bench, top and lane
+     - 13 of 16 and 12 of 15 items, ``table``, ``core_reset`` and ``reset_start`` fail
+     - 16 of 16 and 15 of 15 items
+     - all
+   * - lane, all modules
+     - 28 of 30, survivors 23 and 25
+     - 27 of 30, 2 set aside (13 and 15), survivors 9, 23 and 25
+     - 26 of 30
+   * - lane, control logic
+     - 20 of 20
+     - 20 of 20
+     - 14 of 20
+   * - top, all modules
+     - 28 of 30, survivors 17 and 29
+     - 28 of 30, 1 proved equivalent, survivors 17 and 29
+     - 26 of 30
+   * - top, control logic
+     - 18 of 20, survivors 95 and 109
+     - 18 of 20, survivors 95 and 103
+     - 14 of 20
+   * - coverage, lines and branches
+     - lane 100% and 100%, top 99.4% and 97.9%
+     - lane 100% (699 of 699) and 100% (252 of 252), top 99.4% (1,128 of 1,135) and 98.0% (478 of 488)
+     - 90%
+
+The previous record's mutant and coverage figures are those of the closing
+build's sign-off. The mutant check of the earlier bench on this tree did not
+run, since ``table`` failed with no mutant on.
+
+Survivors left
+~~~~~~~~~~~~~~
+
+- Lane 9 and top 103, the ring's guard against a read that meets a write of
+  the same address, which ``reset_start`` reaches. The withheld read belongs
+  to the abandoned swath, whose words the core reset discards, so no port
+  shows the mutant. The bench sees it only through the line store's
+  assertion and the macro model's unknown read data, and the mutant check
+  runs the RTL without assertions, in two states. We applied lane 9 by hand
+  in a scratch copy. In the simulator ``reset_start`` then ends with BENCH
+  PASS, but ``same_address_read_write`` fires 30 times, in store 0 of every
+  lane, and the run exits 1. Top 103 was not applied by hand. No test was
+  added.
+- Top 17, 29 and 95, and lane 23 and 25, for the reasons given above. Top
+  109 is not in this draw.
+
+``table``, ``reset_start`` and ``core_reset`` also pass in the four-state
+simulator, with the same answers and the same swath outcomes that Verilator
+printed.
+
+At ``hclk`` 1.43 ns ``table`` fails in the simulator. Five writes at edge -2
+(falls of 1,460 ps and later) were answered OKAY and written, and the bench
+expects ERROR there. *getafe-trc interface* gives the outcome table at the
+nominal ``hclk`` alone, so the bench's checks at another period go beyond
+it.
+
+Not run: the gate-level simulations, the other sign-off checks, the runs at
+``hclk`` 1.43 ns in Verilator, and top 103 by hand.

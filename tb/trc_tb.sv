@@ -9,7 +9,7 @@ module trc_tb;
   localparam int CACHE_WIDTH = COLUMNS + 2 * CACHE_OFFSET;
   localparam int MAX_SWATHS = 128;
   localparam int MAX_LINES = 64;
-  localparam int HCLK_PS = 2000;
+  localparam int HCLK_PS = 2000;             // nominal hclk period
   localparam real EVENT_LAG_NS = 17.0;       // event to its register, snapshot handshake
   localparam real RESET_SEEN_NS = 8.0;       // rst_n fall to table writes answered at once
   localparam real RESET_CLEAR_NS = 20.0;     // rst_n rise to table writes served in full, our own margin
@@ -17,10 +17,12 @@ module trc_tb;
   localparam int OKAY = 0;
   localparam int ERROR = 1;
   localparam int ABORTED = 2;
+  localparam int OKAY_OR_ERROR = 3;          // expected answer where the interface allows both
 
   localparam int EXACT = 0;
   localparam int TOLERANT = 1;
   localparam int INTERRUPTED = 2;
+  localparam int EITHER = 3;
 
   localparam int RAMPS = 0;
   localparam int LINECODE = 1;
@@ -125,9 +127,16 @@ module trc_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
+  // A run at another hclk period keeps every sweep's phase to hclk
+  int hclk_ps;
+
   initial begin
+    real hclk_ns;
+    hclk_ns = HCLK_PS / 1000.0;
+    void'($value$plusargs("hclk_ns=%f", hclk_ns));
+    hclk_ps = int'(hclk_ns * 1000.0);
     hclk = 1'b0;
-    forever #(HCLK_PS / 2000.0) hclk = ~hclk;
+    forever #(hclk_ps / 2000.0) hclk = ~hclk;
   end
 
   initial cycle = 0;
@@ -350,6 +359,14 @@ module trc_tb;
   int          out_slot;
   int          pending_slot;
 
+  // A swath after a table write that may or may not have been written is
+  // held to one of two outcomes, which the case gives in turn
+  record_queue other_records[MAX_SWATHS][LANES];
+  logic [63:0] other_trailer[MAX_SWATHS];
+  record_queue received_records[MAX_SWATHS][LANES];
+  bit          filling_other;
+  int          table_answer;
+
   // Output tallies, checked against the counter registers
   longint defect_tally;
   longint swath_tally;
@@ -374,6 +391,31 @@ module trc_tb;
     advance_out_slot();
   endfunction
 
+  function automatic bit same_records(input int slot, input bit other);
+    record_queue got;
+    record_queue wanted;
+    for (int lane = 0; lane < LANES; lane++) begin
+      got = received_records[slot][lane];
+      wanted = other ? other_records[slot][lane] : expected_records[slot][lane];
+      if (got.size() != wanted.size()) return 1'b0;
+      for (int index = 0; index < got.size(); index++) begin
+        if (got[index] !== wanted[index]) return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic void close_either(input int slot, input logic [63:0] data);
+    bit written;
+    bit kept;
+    written = same_records(slot, 1'b0) && data === slot_trailer[slot];
+    kept = same_records(slot, 1'b1) && data === other_trailer[slot];
+    if (written) $display("swath %0d matches the table with the write", slot);
+    else if (kept) $display("swath %0d matches the table without the write", slot);
+    else fail($sformatf("swath %0d: %0d records and trailer %h match neither table (trailer %h with the write, %h without)",
+                        slot, slot_received[slot], data, slot_trailer[slot], other_trailer[slot]));
+  endfunction
+
   bit verbose;
 
   function automatic void take_record(input logic [63:0] data, input logic last);
@@ -391,6 +433,8 @@ module trc_tb;
       end
       if (slot_mode[slot] == INTERRUPTED) begin
         fail($sformatf("trailer %h of a swath cut by a core reset", data));
+      end else if (slot_mode[slot] == EITHER) begin
+        close_either(slot, data);
       end else if (slot_mode[slot] == EXACT) begin
         for (int index = 0; index < LANES; index++) begin
           if (expected_records[slot][index].size() != 0) begin
@@ -420,7 +464,9 @@ module trc_tb;
       return;
     end
     lane = int'(data[62:60]);
-    if (slot_mode[slot] == EXACT) begin
+    if (slot_mode[slot] == EITHER) begin
+      received_records[slot][lane] = {received_records[slot][lane], data};
+    end else if (slot_mode[slot] == EXACT) begin
       if (expected_records[slot][lane].size() == 0) begin
         fail($sformatf("swath %0d lane %0d: record %h not expected", slot, lane, data));
       end else begin
@@ -545,8 +591,9 @@ module trc_tb;
   endfunction
 
   // Fewest and most wait states of an access, -1 where the interface leaves
-  // them open: table writes that meet either reset on their way. The first
-  // cycle of an ERROR response is not a wait state.
+  // them open: table writes that meet either reset on their way, and table
+  // writes at an hclk period other than the nominal one. The first cycle of
+  // an ERROR response is not a wait state.
   function automatic void wait_bounds(input bit write, input logic [15:0] address, input int size,
                                       input realtime address_time, input int hreset_start,
                                       output int fewest, output int most);
@@ -562,8 +609,8 @@ module trc_tb;
     end
     if (!rst_n && address_time - last_core_reset_time >= RESET_SEEN_NS) return;
     if (rst_n && last_core_rise_time > last_core_reset_time && address_time - last_core_rise_time >= RESET_CLEAR_NS
-        && hreset_start > 8) begin
-      fewest = 5;
+        && hreset_start > 8 && hclk_ps == HCLK_PS) begin
+      fewest = 6;
       most = 6;
       return;
     end
@@ -571,14 +618,16 @@ module trc_tb;
     most = -1;
   endfunction
 
-  // Inputs change at the falling edge, a full 1.0 ns input delay, and
-  // outputs are sampled 0.1 ns before the rising edge.
+  // Inputs change at the falling edge, a full 1.0 ns input delay at the
+  // nominal hclk, and outputs are sampled 0.1 ns before the rising edge.
   task automatic ahb_transfer(input bit write, input logic [15:0] address, input logic [31:0] data, input int size,
                               input bit immediate, output logic [31:0] rdata, output int response);
     realtime address_time;
     int hreset_start;
     int fewest;
     int most;
+    real sample_ns;
+    sample_ns = hclk_ps / 2000.0 - 0.1;
     if (!immediate) @(negedge hclk);
     hreset_start = hreset_age;
     hsel = 1'b1;
@@ -587,7 +636,7 @@ module trc_tb;
     hwrite = write;
     hsize = 3'(size);
     forever begin
-      #0.9;
+      #(sample_ns);
       if (!hresetn) begin
         ahb_idle();
         response = ABORTED;
@@ -604,7 +653,7 @@ module trc_tb;
     hwdata = write ? data : 32'h0;
     ahb_waits = 0;
     forever begin
-      #0.9;
+      #(sample_ns);
       if (!hresetn) begin
         response = ABORTED;
         rdata = '0;
@@ -646,12 +695,13 @@ module trc_tb;
     case (response)
       OKAY: return "OKAY";
       ERROR: return "ERROR";
+      OKAY_OR_ERROR: return "OKAY or ERROR";
       default: return "ABORTED";
     endcase
   endfunction
 
   function automatic void check_response(input string what, input int response, input int expected);
-    if (response != expected) begin
+    if (expected == OKAY_OR_ERROR ? response == ABORTED : response != expected) begin
       fail($sformatf("%s answered %s, expected %s", what, response_name(response), response_name(expected)));
     end
   endfunction
@@ -861,7 +911,13 @@ module trc_tb;
     slot_last_line[slot] = last_line;
     slot_trailer[slot] = 64'h0;
     for (int axis = 0; axis < 4; axis++) settle_on[slot][axis] = 1'b0;
-    for (int lane = 0; lane < LANES; lane++) expected_records[slot][lane] = {};
+    for (int lane = 0; lane < LANES; lane++) begin
+      expected_records[slot][lane] = {};
+      other_records[slot][lane] = {};
+      received_records[slot][lane] = {};
+    end
+    other_trailer[slot] = 64'h0;
+    filling_other = 1'b0;
     slot_count++;
     pending_slot = slot;
   endfunction
@@ -950,30 +1006,47 @@ module trc_tb;
 
   // The running stream is abandoned after its beat of line `line` and word
   // `word`, sampled at edge 0, and a new swath has its first beat sampled at
-  // edge 1. With reset_low above 0, rst_n falls at the falling edge between
-  // them for reset_low cycles. The new swath has no expectation. Its first
-  // beat is driven after the old stream's last, whichever of the two threads
-  // wakes first on that falling edge.
-  task automatic restart_swath(input int lines, input int line, input int word, input int reset_low);
+  // edge 1. With reset_low above 0, rst_n falls for reset_low cycles at the
+  // falling edge between them, or with lead above 0 a quarter period after
+  // the edge that samples the beat lead words earlier. The old stream still
+  // sends its last beats, since the count of core resets that cuts it is
+  // raised only as the new swath starts. The new swath has no expectation.
+  // Its first beat is driven after the old stream's last, whichever of the
+  // two threads wakes first on that falling edge.
+  task automatic restart_swath(input int lines, input int line, input int word, input int reset_low, input int lead);
     int generation;
     pending_slot = -1;
     do @(posedge clk);
-    while (stream_active && !(stream_line == line && stream_beat == word));
+    while (stream_active && !(stream_line == line && stream_beat == word - lead));
     if (!stream_active) begin
-      fail($sformatf("stream ended before line %0d word %0d", line, word));
+      fail($sformatf("stream ended before line %0d word %0d", line, word - lead));
       return;
     end
 
-    @(negedge clk);
-    if (reset_low > 0) begin
+    if (reset_low > 0 && lead > 0) begin
+      #(period_ns / 4.0);
       rst_n = 1'b0;
-      core_reset_count++;
       fork
         begin
           repeat (reset_low) @(negedge clk);
           rst_n = 1'b1;
         end
       join_none
+      repeat (lead) @(negedge clk);
+    end
+
+    @(negedge clk);
+    if (reset_low > 0) begin
+      if (lead == 0) begin
+        rst_n = 1'b0;
+        fork
+          begin
+            repeat (reset_low) @(negedge clk);
+            rst_n = 1'b1;
+          end
+        join_none
+      end
+      core_reset_count++;
     end
 
     stream_generation++;
@@ -1040,7 +1113,7 @@ module trc_tb;
     logic [31:0] value;
     int answer;
     int lead;
-    lead = delay_ps < 0 ? (HCLK_PS - 1 - delay_ps) / HCLK_PS : 0;
+    lead = delay_ps < 0 ? (hclk_ps - 1 - delay_ps) / hclk_ps : 0;
     ahb_acquire();
     @(negedge hclk);
     fork
@@ -1049,7 +1122,7 @@ module trc_tb;
         ahb_transfer(write, address, data, 2, 1'b1, value, answer);
       end
       begin
-        #((delay_ps + lead * HCLK_PS) / 1000.0);
+        #((delay_ps + lead * hclk_ps) / 1000.0);
         rst_n = 1'b0;
         core_reset_count++;
         repeat (low_cycles) @(negedge clk);
@@ -1102,15 +1175,31 @@ module trc_tb;
 
   always @(posedge clk) clk_edge_ps = now_ps();
 
+  function automatic longint common_factor(input longint a, input longint b);
+    while (b != 0) begin
+      longint rest;
+      rest = a % b;
+      a = b;
+      b = rest;
+    end
+    return a;
+  endfunction
+
   // Write whose address phase is sampled at hclk edge address_edge, with
   // rst_n falling fall_ps after hclk edge 0 and the first clk edge after the
-  // fall first_ps later. The reset is sampled by low_cycles clk edges.
+  // fall first_ps later. The reset is sampled by low_cycles clk edges. At
+  // another hclk period the fall is scaled with it, and the first clk edge
+  // moves by the few picoseconds that the two periods cannot place.
   task automatic reset_write(input logic [15:0] address, input logic [31:0] data, input int address_edge,
                              input int fall_ps, input int first_ps, input int low_cycles, output int response);
     localparam int LEAD = 8;
     longint clk_ps;
+    longint fall;
+    longint first;
+    longint step;
     longint lag;
     longint target;
+    longint offset;
     int searched;
     logic [31:0] unused;
     clk_ps = 2 * longint'(period_ns * 500.0);
@@ -1121,15 +1210,22 @@ module trc_tb;
                      address_edge, fall_ps, first_ps, low_cycles));
       return;
     end
+    fall = longint'(fall_ps) * hclk_ps / HCLK_PS;
+    first = first_ps;
 
     // hclk edge 0 is found LEAD edges ahead, by the time from the last clk
     // edge that it will have
-    target = (clk_ps - (fall_ps + first_ps) % clk_ps) % clk_ps;
     ahb_acquire();
+    step = common_factor(clk_ps, hclk_ps);
     searched = 0;
     forever begin
       @(posedge hclk);
-      lag = (now_ps() - clk_edge_ps + LEAD * HCLK_PS) % clk_ps;
+      lag = (now_ps() - clk_edge_ps + LEAD * hclk_ps) % clk_ps;
+      if (searched == 0) begin
+        offset = positive_mod(int'(lag - (clk_ps - (fall + first) % clk_ps)), int'(step));
+        if (offset != 0) first = first > offset ? first - offset : first + step - offset;
+        target = (clk_ps - (fall + first) % clk_ps) % clk_ps;
+      end
       if (lag == target) break;
       searched++;
       if (searched > clk_ps) begin
@@ -1138,6 +1234,9 @@ module trc_tb;
         return;
       end
     end
+    if (fall != fall_ps || first != first_ps) begin
+      $display("rst_n falls %0d ps after hclk edge 0 and is sampled %0d ps later", fall, first);
+    end
 
     fork
       begin
@@ -1145,7 +1244,7 @@ module trc_tb;
         ahb_transfer(1'b1, address, data, 2, 1'b1, unused, response);
       end
       begin
-        #((LEAD * HCLK_PS + fall_ps) / 1000.0);
+        #((LEAD * hclk_ps + fall) / 1000.0);
         rst_n = 1'b0;
         core_reset_count++;
         repeat (low_cycles) @(posedge clk);
@@ -1256,6 +1355,7 @@ module trc_tb;
           reset_write(first[15:0], second, values[0], values[1], values[2], values[3], response);
           $display("write %h to %h at hclk edge %0d, rst_n falling %0d ps after edge 0: %s", second, first[15:0],
                    values[0], values[1], response_name(response));
+          if (is_table(first[15:0])) table_answer = response;
           check_response($sformatf("write %h to %h at hclk edge %0d of a core reset", second, first[15:0], values[0]),
                          response, values[4]);
         end
@@ -1327,14 +1427,27 @@ module trc_tb;
           void'($sscanf(text, "%s %d %d", key, values[0], values[1]));
           open_slot(values[0], values[1]);
         end
+        "expect_either": begin
+          void'($sscanf(text, "%s %d", key, values[0]));
+          open_slot(EXACT, values[0]);
+          if (table_answer != OKAY) slot_mode[slot_count - 1] = EITHER;
+        end
+        "otherwise": begin
+          filling_other = 1'b1;
+        end
         "rec": begin
           void'($sscanf(text, "%s %d %h", key, values[0], word));
-          expected_records[slot_count - 1][values[0]] = {expected_records[slot_count - 1][values[0]], word};
-          slot_total[slot_count - 1]++;
+          if (filling_other) begin
+            other_records[slot_count - 1][values[0]] = {other_records[slot_count - 1][values[0]], word};
+          end else begin
+            expected_records[slot_count - 1][values[0]] = {expected_records[slot_count - 1][values[0]], word};
+            slot_total[slot_count - 1]++;
+          end
         end
         "trailer": begin
           void'($sscanf(text, "%s %h", key, word));
-          slot_trailer[slot_count - 1] = word;
+          if (filling_other) other_trailer[slot_count - 1] = word;
+          else slot_trailer[slot_count - 1] = word;
         end
         "shift": begin
           void'($sscanf(text, "%s %d %h %h", key, values[0], first, second));
@@ -1366,8 +1479,9 @@ module trc_tb;
                       values[7] != 0, values[8] != 0, values[9], values[10], 1'b1);
         end
         "restart": begin
-          void'($sscanf(text, "%s %d %d %d %d", key, values[0], values[1], values[2], values[3]));
-          restart_swath(values[0], values[1], values[2], values[3]);
+          values[4] = 0;
+          void'($sscanf(text, "%s %d %d %d %d %d", key, values[0], values[1], values[2], values[3], values[4]));
+          restart_swath(values[0], values[1], values[2], values[3], values[4]);
         end
         "junk": begin
           void'($sscanf(text, "%s %d", key, values[0]));
@@ -1496,6 +1610,8 @@ module trc_tb;
     slot_count = 0;
     out_slot = 0;
     pending_slot = -1;
+    filling_other = 1'b0;
+    table_answer = ABORTED;
     defect_tally = 0;
     swath_tally = 0;
     drop_tally = 0;

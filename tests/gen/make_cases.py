@@ -22,7 +22,7 @@ CACHE_OFFSET = 8
 M32 = 0xFFFF_FFFF
 
 # bench codes
-OKAY, ERROR = 0, 1
+OKAY, ERROR, OKAY_OR_ERROR = 0, 1, 3
 EXACT, TOLERANT, INTERRUPTED = 0, 1, 2
 RAMPS, LINECODE, CELLS, EDGE, BLANK, DIAGONAL = range(6)
 
@@ -324,8 +324,8 @@ class Case:
                   f'{int(measure)} {reset_edge} {reset_low}')
         self.streaming = True
 
-    def restart(self, lines, line, word, reset_low):
-        self.step(f'restart {lines} {line} {word} {reset_low}')
+    def restart(self, lines, line, word, reset_low, lead=0):
+        self.step(f'restart {lines} {line} {word} {reset_low}' + (f' {lead}' if lead else ''))
         self.streaming = True
 
     def swath(self, image, lines, mode=EXACT, poll=False, settle=(), stream=None):
@@ -662,7 +662,139 @@ def case_table():
     case.step('drain 3000')
     case.read(STATUS)
     case.step('counters 7')
+    pairs_at_reset(case)
     return case
+
+
+def pair_sweep(count):
+    """(fall, first) placements of rst_n, in ps after hclk edge 0 and from the fall to the next clk edge.
+
+    Steps of 127 ps and 97 ps share no factor with either period. The sum is
+    kept odd, which the bench's clock edges need at the nominal hclk.
+    """
+    points = []
+    for index in range(count):
+        fall = 63 + 127 * index
+        first = 20 + 97 * index % 680
+        points.append((fall, first + (fall + first + 1) % 2))
+    return points
+
+
+def pair_image(quant, macro, contrast):
+    """Four-line swath whose compared line hits one macro word with every pixel of every lane.
+
+    T holds one quantizer cell and R climbs and falls over 64 columns, so a
+    line crosses the cells of the macro word and of its neighbours many times
+    in each lane. Line 1 carries a defect of 50 on one beat per lane, pixel
+    and channel at a cell of the macro word, and on beats at cells of the
+    neighbours for contrast.
+    """
+    base = Image(RAMPS, [13312, 0, 512, 0, 64, 0, 0, 0, 12])
+    line = base.lines(2)[1]
+    shift_t, shift_r = quant & 0xF, (quant >> 8) & 0xF
+    cells = 32 * np.minimum(line['t_ref'] >> shift_t, 31) + np.minimum(line['r_ref'] >> shift_r, 31)
+    defects = []
+    used = set()
+    for lane in range(LANES):
+        for channel in (0, 1):
+            for pixel in range(4):
+                start = 16 * (2 * pixel + channel) + 2 * lane
+                for word in range(start, start + BEATS):
+                    word %= BEATS - 1
+                    column = 512 * lane + 4 * word + pixel
+                    if cells[column] >> 2 == macro and (lane, word) not in used:
+                        used.add((lane, word))
+                        defects.append((1, column, channel, 50 if (word + pixel) % 2 else -50))
+                        break
+                else:
+                    raise AssertionError(f'lane {lane} pixel {pixel} never reaches macro word {macro}')
+        for index, other in enumerate(contrast):
+            start = 64 * index + 8 + 2 * lane
+            for word in range(start, start + BEATS):
+                word %= BEATS - 1
+                column = 512 * lane + 4 * word + index % 4
+                if cells[column] >> 2 == other and (lane, word) not in used:
+                    used.add((lane, word))
+                    defects.append((1, column, index % 2, 50))
+                    break
+    return Image(RAMPS, [13312, 0, 512, 0, 64, 0, 0, 0, 12], defects=defects)
+
+
+def pairs_at_reset(case):
+    """A table pair whose odd word is written as rst_n falls, then a swath on the macro word.
+
+    The even word is written outside any swath and answered OKAY. The odd
+    word's address phase lies at hclk edge -2 of the fall of rst_n, swept
+    across both clocks' phases, and at two placements each at edges -4, -3
+    and -1. Its entries raise the tolerances from 16 to 96, so the defects of
+    50 at the macro word's cells flag nothing once it is written, in every
+    lane and every pixel's copy. The answer and the swath follow the
+    interface's outcome table:
+
+    - edge -4: OKAY, and the swath runs on the written pair;
+    - edge -3: OKAY or ERROR, and the swath runs on the written pair;
+    - edge -2: ERROR, and the swath runs on either table, or on the written
+      pair if the write was answered OKAY;
+    - edge -1: ERROR, and the swath runs on the old table.
+    """
+    quant = 0x0B0B
+    macro = (32 * 6 + 8) >> 2
+    contrast = (macro - 1, macro + 1)
+    image = pair_image(quant, macro, contrast)
+    rows = image.lines(4)
+    entries = [0x1010] * 1024
+    case.load_table(entries, cells_used(rows, quant))
+    program(case, quant=quant, scale=0, ctrl=0)
+    case.write(LANE_MASK, 0xFF, expect=OKAY)
+    raised = 0x6060_6060
+    old = (entries[4 * macro] | entries[4 * macro + 1] << 16, entries[4 * macro + 2] | entries[4 * macro + 3] << 16)
+
+    kept = copy.deepcopy(case.eng)
+    kept.core_reset()
+    written = copy.deepcopy(kept)
+    written.ahb_write(TABLE + 8 * macro, raised)
+    written.ahb_write(TABLE + 8 * macro + 4, raised)
+    results = (written.run_swath(rows), kept.run_swath(rows))
+    for result in results:
+        assert_lossless(case.name, result)
+    for lane in range(LANES):
+        flags = [{record >> 37 & 0x7F: record >> 29 & 0xFF for record in result.records[lane]} for result in results]
+        for pixel in range(4):
+            mask = 0x11 << pixel
+            assert any(value & mask & ~flags[0].get(word, 0) for word, value in flags[1].items()), \
+                f'lane {lane} pixel {pixel}: the pair changes no flag'
+        assert results[0].records[lane], f'lane {lane}: no record off the macro word'
+
+    case.image(image)
+    points = [(-2, fall, first, 1 + 3 * (index % 2)) for index, (fall, first) in enumerate(pair_sweep(16))]
+    points += [(edge, fall, first, low) for edge in (-4, -3, -1) for fall, first, low in ((221, 62, 1), (1361, 362, 4))]
+    for edge, fall, first, low in points:
+        case.step(f'phase table pair with its odd word at hclk edge {edge}, rst_n falling {fall} ps after edge 0 '
+                  f'and sampled {first} ps later, for {low} cycles')
+        case.step('watchdog 5000')
+        case.write(TABLE + 8 * macro, raised, expect=OKAY)
+        answer = {-4: OKAY, -3: OKAY_OR_ERROR}.get(edge, ERROR)
+        case.step(f'reset_write {TABLE + 8 * macro + 4:x} {raised:x} {edge} {fall} {first} {low} {answer}')
+        case.eng.core_reset()
+        case.step('idle 30')
+        if edge == -2:
+            case.step('expect_either 1')
+            for result in results:
+                for lane in range(LANES):
+                    for record in result.records[lane]:
+                        case.step(f'rec {lane} {record:016x}')
+                case.step(f'trailer {result.trailer:016x}')
+                if result is results[0]:
+                    case.step('otherwise')
+        else:
+            case.expect(results[0] if edge <= -3 else results[1], 4)
+        case.stream(4)
+        case.step('drain 1500')
+        case.write(STATUS, STICKY_BITS, expect=OKAY)
+        case.write(TABLE + 8 * macro, old[0], expect=OKAY)
+        case.write(TABLE + 8 * macro + 4, old[1], expect=OKAY)
+    case.step('phase')
+    case.step('counters 7')
 
 
 def case_halo():
@@ -973,9 +1105,9 @@ def accesses_before_reset(case):
     For each placement of the fall against both clocks, a QUANT write at hclk
     edges -4 to 1 of a four-cycle reset and -4 to -1 of a one-cycle reset is
     answered OKAY and reads back, since register writes complete on hclk. A
-    table write at the same edges, with a swath streaming, is refused. From
-    edge -3 back the refusal sets TABLE_REFUSED, from edge -1 on the reset
-    cuts it off without TABLE_REFUSED, and at edge -2 either may happen.
+    table write at the same edges, with a swath streaming, is answered ERROR.
+    At edge -4 the refusal sets TABLE_REFUSED, from edge -1 on the reset cuts
+    it off without TABLE_REFUSED, and at edges -3 and -2 either may happen.
     """
     program(case, quant=0x0B0B, scale=0, ctrl=0)
     image = ramps((0, 0, 0, 0), 2, 0, 36, defect_list(736, 16, 1, (1000, 2000)))
@@ -1003,7 +1135,7 @@ def accesses_before_reset(case):
                 case.stream(16)
                 case.step('wait 1 0')
                 case.step(f'reset_write {TABLE:x} 300030 {edge} {fall} {first} {low} {ERROR}')
-                if edge <= -3:
+                if edge <= -4:
                     case.eng.swath_in_progress = True
                     assert case.eng.ahb_write(TABLE, 0x00300030) == 'ERROR'
                     case.eng.swath_in_progress = False
@@ -1012,7 +1144,7 @@ def accesses_before_reset(case):
                 case.step('drain 1000')
                 case.step('idle 30')
                 mask = STICKY_BITS | BUSY
-                if edge == -2:
+                if edge in (-3, -2):
                     mask &= ~TABLE_REFUSED
                 case.read(STATUS, mask=mask)
                 case.write(STATUS, STICKY_BITS, expect=OKAY)
@@ -1173,26 +1305,39 @@ def accesses_after_reset(case, image, table):
 
 
 def restarts(case, image, busy):
-    """A swath abandoned after word 0 of line 2 or 0 for a new one whose first beat follows in the next cycle.
+    """A swath abandoned for a new one whose first beat follows in the next cycle.
 
-    With rst_n falling between the two beats for 10 to 40 cycles, the new
-    swath is ignored and the swath after it is taken as the model gives it.
-    Without a reset the new first beat sets LINE_ERROR and the output is
-    unspecified until a core reset, so m_axis_tready is held low until then
-    and only LINE_ERROR is checked.
+    The old swath stops after word 0 of line 2 or 0, with rst_n falling
+    between its last beat and the new first beat for 10 to 40 cycles. Or it
+    stops after word 5 of line 3, 6 or 9, with rst_n falling one beat
+    earlier, so that the lanes see word 5 and the new first beat in the
+    cycles before the reset reaches them. The new swath is ignored and the
+    swath after it is taken as the model gives it. Without a reset the new
+    first beat sets LINE_ERROR and the output is unspecified until a core
+    reset, so m_axis_tready is held low until then and only LINE_ERROR is
+    checked.
     """
     cut, _ = case.run(busy, 8, engine=copy.deepcopy(case.eng))
-    for line, low in ((2, 10), (2, 40), (0, 25), (2, 0), (0, 0)):
-        reset = f'a core reset of {low} cycles' if low else 'no core reset'
-        case.step(f'phase swath restarted after word 0 of line {line}, {reset}')
+    long_cut, _ = case.run(busy, 12, engine=copy.deepcopy(case.eng))
+    points = ((2, 0, 10, 0), (2, 0, 40, 0), (0, 0, 25, 0), (2, 0, 0, 0), (0, 0, 0, 0),
+              (3, 5, 10, 1), (6, 5, 25, 1), (9, 5, 40, 1), (3, 5, 0, 0), (9, 5, 0, 0))
+    for line, word, low, lead in points:
+        if low and lead:
+            reset = f'rst_n falling after word {word - lead} for {low} cycles'
+        elif low:
+            reset = f'a core reset of {low} cycles'
+        else:
+            reset = 'no core reset'
+        case.step(f'phase swath restarted after word {word} of line {line}, {reset}')
         case.step('watchdog 8000')
         case.image(busy)
+        old_lines, new_lines = (8, 8) if word == 0 else (12, 4)
         if low:
-            case.expect(cut, 8, INTERRUPTED)
+            case.expect(cut if old_lines == 8 else long_cut, old_lines, INTERRUPTED)
         else:
             case.step('ready 0')
-        case.stream(8)
-        case.restart(8, line, 0, low)
+        case.stream(old_lines)
+        case.restart(new_lines, line, word, low, lead)
         case.join()
         if not low:
             case.step('idle 100')
