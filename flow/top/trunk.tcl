@@ -117,6 +117,25 @@ proc nearest_lane {x} {
   }
   return $nearest
 }
+
+# The placer does not see the gated clock nets, so it leaves a gate beside
+# the register that drives its enable. A gate whose own lane holds none of
+# its registers moves to the middle of the group that it keeps: on the top
+# of b77efe6 the loop settings' gate stood 450 um east of its registers, and
+# the gate's tree brought them to 840 ps.
+proc place_gate {gate iterms} {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    set box [[$iterm getInst] getBBox]
+    incr x [$box xMin]
+    incr y [$box yMin]
+  }
+  set x [expr {$x / [llength $iterms]}]
+  $gate setLocation $x [expr {$y / [llength $iterms]}]
+  puts [format "TRUNK gate %s to its registers at x %.1f um" [$gate getName] [microns $x]]
+}
+
 set copies 0
 foreach gate [lmap iterm [$clock_net getITerms] {
     expr {[string match ICG* [[[$iterm getInst] getMaster] getName]] ? [$iterm getInst] : [continue]} }] {
@@ -127,10 +146,14 @@ foreach gate [lmap iterm [$clock_net getITerms] {
     set box [[$iterm getInst] getBBox]
     dict lappend groups [nearest_lane [microns [expr {([$box xMin] + [$box xMax]) / 2}]]] $iterm
   }
-  if {[dict size $groups] < 2} continue
+  if {![dict size $groups]} continue
   set box [$gate getBBox]
   set own [nearest_lane [microns [expr {([$box xMin] + [$box xMax]) / 2}]]]
-  if {![dict exists $groups $own]} { set own [lindex [dict keys $groups] 0] }
+  if {![dict exists $groups $own]} {
+    set own [lindex [dict keys $groups] 0]
+    place_gate $gate [dict get $groups $own]
+  }
+  if {[dict size $groups] < 2} continue
   foreach lane [dict keys $groups] {
     if {$lane == $own} continue
     set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_lane_$lane"]
