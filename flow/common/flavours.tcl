@@ -53,3 +53,17 @@ proc flavour_path {path short_script} {
   }
   return $flavoured
 }
+
+# Every path under the margin of setup takes faster flavours, endpoint by
+# endpoint from the worst.
+proc flavour_short_paths {tag margin count} {
+  set flavoured 0
+  set paths [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1 -slack_max $margin -sort_by_slack]
+  foreach path $paths {
+    set end [get_property $path endpoint]
+    set before [get_property $end slack_max]
+    incr flavoured [flavour_path $path {expr {$margin - [get_property $end slack_max]}}]
+    puts [format "%s %s: %.1f ps before, %.1f ps after" $tag [get_full_name $end] $before [get_property $end slack_max]]
+  }
+  puts "$tag: [llength $paths] endpoints under $margin ps, $flavoured cells took a faster flavour"
+}

@@ -256,15 +256,7 @@ if {[llength $unrouted]} { error "[llength $unrouted] nets unrouted: [lrange $un
 # keeps every route.
 source flow/common/flavours.tcl
 report_slacks last $lane_dir/6_eco_last.spef
-set flavoured 0
-set paths [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 5 -sort_by_slack]
-foreach path $paths {
-  set end [get_property $path endpoint]
-  set before [get_property $end slack_max]
-  incr flavoured [flavour_path $path {expr {5.0 - [get_property $end slack_max]}}]
-  puts [format "ECO last setup %s: %.1f ps before, %.1f ps after" [get_full_name $end] $before [get_property $end slack_max]]
-}
-puts "ECO last setup: [llength $paths] endpoints under 5 ps, $flavoured cells took a faster flavour"
+flavour_short_paths "ECO last setup" 5 100
 
 # DATABASE
 write_db $lane_dir/6_eco.odb

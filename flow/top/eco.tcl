@@ -458,15 +458,7 @@ puts "LAST budgets: $flavoured cells took a faster flavour"
 # sign-off, on the spine between its second and third slice. On the same
 # wires every path under 10 ps of setup at SS takes faster flavours in the
 # same way, which keeps every route.
-set flavoured 0
-set paths [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 10 -sort_by_slack]
-foreach path $paths {
-  set end [get_property $path endpoint]
-  set before [get_property $end slack_max]
-  incr flavoured [flavour_path $path {expr {10.0 - [get_property $end slack_max]}}]
-  puts [format "LAST setup %s: %.1f ps before, %.1f ps after" [get_full_name $end] $before [get_property $end slack_max]]
-}
-puts "LAST setup: [llength $paths] endpoints under 10 ps, $flavoured cells took a faster flavour"
+flavour_short_paths "LAST setup" 10 200
 
 # LAST INSERTION
 # A clock gate whose registers spread over the strip drives a deep tree of
