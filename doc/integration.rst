@@ -4,9 +4,9 @@ getafe-trc integration notes
 These notes are for the team that places getafe-trc on the image processor
 die. The ports and registers are in *getafe-trc interface*, and the plan in
 *getafe-trc specification*. Every figure below names the run that made it:
-the closing build is ``lane_v22b`` and ``top_vB4``, its flat timing is the
+the closing build is ``lane_v23`` and ``top_vD``, its flat timing is the
 run record *Flat timing and clocks of the closing build*, and its sign-off
-is the run record *Sign-off of the closing build*.
+is the run record *Rebuild for the restart and table-write repairs*.
 
 Configuration
 -------------
@@ -16,7 +16,7 @@ and the engine compares 24 pixels per channel in every core clock. Six lanes
 came nearest the planned 316,000 cells once the first synthesis had counted
 the lane and the top (run record ``synthesis_lane_count``). Lane ``i``
 takes swath columns ``512*i`` to ``512*i + 511``. The die is
-999.98 x 170.37 um.
+999.70 x 170.37 um.
 
 Clocks
 ------
@@ -35,31 +35,31 @@ with the 5% late derate and at FF:
      - FF
    * - die pin to each lane clock pin
      - 360 ps, within 20 ps
-     - 316.3 to 319.6 ps
-     - 225.0 to 233.0 ps
+     - 313.4 to 315.1 ps
+     - 221.1 to 230.5 ps
    * - lane clock pin to lane registers, mean (the lane budget)
      - 236 ps within 8 ps at SS
-     - 235.6 to 237.7 ps
-     - 159.2 to 159.8 ps
+     - 233.8 to 235.6 ps
+     - 154.2 to 154.8 ps
    * - lane clock pin to any lane sink
      -
-     - 204.8 to 249.2 ps
-     - 137.4 to 170.9 ps
+     - 212.1 to 248.6 ps
+     - 136.7 to 165.5 ps
    * - die pin to any flop or SRAM clock pin
      - 650 ps
-     - 632.2 ps
-     - 443.1 ps
+     - 613.6 ps
+     - 420.4 ps
    * - skew within each lane
      - 60 ps
-     - 42.4 ps
-     - 32.9 ps
+     - 34.6 ps
+     - 28.2 ps
    * - skew between communicating registers of different partitions
      - 120 ps
-     - 27.0 ps
-     - 21.9 ps
+     - 40.9 ps
+     - 22.7 ps
 
 The per-instance figures are in the flat timing record. ``hclk`` reaches
-its 326 registers within 197.6 ps at SS.
+its 326 registers within 190.3 ps at SS.
 
 Clock at the port registers
 ---------------------------
@@ -78,16 +78,16 @@ with these arrivals, not with the clock pins:
      - FF (ps)
    * - ``s_axis_*``
      - the lanes' input registers, 1,561
-     - 545.5 to 563.6, mean 554.9
-     - 375.6 to 398.5, mean 388.1
+     - 533.5 to 560.5, mean 547.4
+     - 368.4 to 390.1, mean 380.1
    * - ``m_axis_*``
      - the merge centre's output registers, 101
-     - 548.1 to 558.0, mean 553.1
-     - 374.3 to 386.4, mean 380.8
+     - 546.6 to 557.8, mean 551.9
+     - 373.1 to 386.2, mean 379.2
    * - AHB
      - the registers on ``hclk`` behind the AHB ports, 181
-     - 94.1 to 197.6, mean 137.2
-     - 58.2 to 116.7, mean 82.4
+     - 89.3 to 178.5, mean 128.1
+     - 53.7 to 105.5, mean 76.1
 
 Top port budgets
 ----------------
@@ -141,9 +141,9 @@ beside its pin. The stream and lane scan ports drop straight into the lane
 above them through a ``BUFx2`` in the rows under the lanes, which takes
 31 ps of the 70 ps that the lane's south budget leaves outside the top's
 320 ps. Hold at FF on these ports was checked in the flat run: the
-earliest stream bit reaches its lane 7.0 ps after the lane's reference
-register (lane 3), 32.0 ps inside the lane's -25 ps, and the latest at SS
-356.7 ps after it, 33.3 ps inside its 390 ps.
+earliest stream bit reaches its lane 6.7 ps after the lane's reference
+register (lane 3), 31.7 ps inside the lane's -25 ps, and the latest at SS
+356.1 ps after it (lane 5), 33.9 ps inside its 390 ps.
 
 Lane port budgets
 -----------------
@@ -206,7 +206,7 @@ Supply
 
 VDD and VSS bumps each stand on a 40 um pitch, the VSS array shifted by half
 a pitch in both directions, 50 columns by 8 rows in all, with the first VDD
-bump at (10.00, 19.20) um. Each 16 um pad feeds the M9 straps of its net
+bump at (9.84, 19.20) um. Each 16 um pad feeds the M9 straps of its net
 that lie under it, three points on each, 600 feed points a net; they are
 listed in the ``[power]`` table of ``signoff/trc_top.toml``. The grid is a
 mesh of M9 (3.0 um on 8 um), M8 (2.0 um on 6 um) and M7 (0.544 um on
@@ -219,23 +219,23 @@ mesh of M9 (3.0 um on 8 um), M8 (2.0 um on 6 um) and M7 (0.544 um on
      - value
      - run
    * - lane power at TT, input activity 0.2, macros at 1.5 and 2.0 mW
-     - 181 mW each (an estimate: the macros are typical-only)
-     - ``make ir-top`` on ``lane_v22b``
+     - 174 mW each (an estimate: the macros are typical-only)
+     - ``make ir-top`` on ``lane_v23``
    * - lane power in the bench's workload
-     - 164.8 mW
-     - sign-off of ``lane_v22b``
+     - 164.6 mW
+     - sign-off of ``lane_v23``
    * - static IR drop in the lane, its 1.0% share
-     - 0.72% on VDD, 0.83% on VSS
-     - sign-off of ``lane_v22b``
+     - 0.72% on VDD, 0.95% on VSS
+     - sign-off of ``lane_v23``
    * - static IR drop of the top, its 2.0% share
-     - 1.66% on VDD, 1.73% on VSS
-     - ``make ir-top`` on ``top_vB4``
+     - 1.88% on VDD, 1.74% on VSS
+     - ``make ir-top`` on ``top_vD``
    * - lane and top together, 3% per rail
-     - 2.38% on VDD, 2.56% on VSS
+     - 2.60% on VDD, 2.69% on VSS
      -
 
 The sign-off command's own IR check of the top loads each lane as one
-current source and reads 4.97% on VDD and 5.21% on VSS. We take that as a fault of the check,
+current source and reads 5.05% on VDD and 5.22% on VSS. We take that as a fault of the check,
 and the project's estimate stands in (see ``signoff/pending``).
 
 Test

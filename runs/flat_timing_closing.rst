@@ -1,15 +1,15 @@
 Flat timing and clocks of the closing build
 ===========================================
 
-``make flat-timing`` reads the routed top (``top_vB4``) and six copies of
-the routed lane (``lane_v22b``) with their own extracted parasitics, in one
+``make flat-timing`` reads the routed top (``top_vD``) and six copies of
+the routed lane (``lane_v23``) with their own extracted parasitics, in one
 session for each corner and mode, at SS with the 5% late derate and at FF.
 It judges setup and hold, skew within each lane, insertion from the die
 clock pin, the lane clock-latency budget, skew between communicating
 registers of different partitions and the lane port budget margins. The
-figures below are from the ``make checks`` of the closing build (run record
-of the closing build's sign-off); the same runs on the in-tree build gave
-the same lines. The flow's extraction is used here.
+figures below are from the ``make checks`` of the closing build on its
+clean clone (run record of the rebuild for the restart and table-write
+repairs). The flow's extraction is used here.
 
 Every lane instance
 -------------------
@@ -29,65 +29,65 @@ ending inside it.
      - setup SS (ps)
      - hold FF (ps)
    * - ``u_lane_0``
-     - 319.0 / 227.8
-     - 204.8 to 247.2
-     - 235.6 / 159.2
-     - 42.4 / 32.9
-     - 566.1 / 398.1
-     - 1.96
-     - 8.80
+     - 314.6 / 221.1
+     - 212.7 to 247.3
+     - 234.4 / 154.3
+     - 34.6 / 28.2
+     - 562.0 / 386.1
+     - 5.01
+     - 9.54
    * - ``u_lane_1``
-     - 316.4 / 225.0
-     - 206.7 to 249.1
-     - 237.6 / 159.8
-     - 42.4 / 32.9
-     - 565.6 / 395.8
-     - 1.96
-     - 8.80
+     - 315.1 / 224.4
+     - 213.8 to 248.4
+     - 235.5 / 154.8
+     - 34.6 / 28.2
+     - 563.6 / 389.9
+     - 5.01
+     - 9.54
    * - ``u_lane_2``
-     - 319.6 / 227.8
-     - 206.8 to 249.2
-     - 237.7 / 159.8
-     - 42.4 / 32.9
-     - 568.8 / 398.7
-     - 1.96
-     - 8.80
+     - 314.0 / 223.3
+     - 214.0 to 248.6
+     - 235.6 / 154.8
+     - 34.6 / 28.2
+     - 562.6 / 388.8
+     - 5.01
+     - 9.54
    * - ``u_lane_3``
-     - 317.3 / 233.0
-     - 204.8 to 247.2
-     - 235.7 / 159.2
-     - 42.4 / 32.9
-     - 564.6 / 403.3
-     - 1.96
-     - 8.80
+     - 314.2 / 230.5
+     - 212.1 to 246.7
+     - 233.8 / 154.3
+     - 34.6 / 28.2
+     - 560.9 / 395.5
+     - 5.01
+     - 9.54
    * - ``u_lane_4``
-     - 319.0 / 233.0
-     - 204.9 to 247.3
-     - 235.8 / 159.2
-     - 42.4 / 32.9
-     - 566.3 / 403.3
-     - 1.96
-     - 8.80
+     - 314.6 / 229.3
+     - 212.2 to 246.8
+     - 233.8 / 154.2
+     - 34.6 / 28.2
+     - 561.4 / 394.2
+     - 5.01
+     - 9.54
    * - ``g_lane_5.u_lane_5``
-     - 316.3 / 225.3
-     - 205.6 to 248.0
-     - 236.4 / 159.3
-     - 42.4 / 32.9
-     - 564.3 / 395.7
-     - 1.96
-     - 8.80
+     - 313.4 / 223.7
+     - 212.5 to 247.1
+     - 234.1 / 154.2
+     - 34.6 / 28.2
+     - 560.5 / 388.7
+     - 5.01
+     - 9.54
 
 Limits: skew within a lane 60 ps, insertion 650 ps, lane clock pins within
 360 ps and 20 ps of each other, lane register mean 236 ps within 8 ps at SS.
-The latency range counts the macros' clock pins, which are hung about 8 ps
+The latency range counts the macros' clock pins, which are hung about 2 ps
 ahead of the registers on average.
 
 .. code-block:: text
 
-   FLAT SS insertion_clk: 84533 sinks, latest 632.2 ps at u_loop_settings.data_out[1]$_DFF_P_/CLK (at most 650)
-   FLAT FF insertion_clk: 84533 sinks, latest 443.1 ps at u_loop_settings.data_out[1]$_DFF_P_/CLK (at most 650)
-   FLAT SS partition_skew: 3811 register pairs, worst -27.0 ps from g_spine[3].u_slice.stage[0][30]$_DFF_P_/CLK (top) to g_lane_5.u_lane_5/lut_data_q[30]$_DFF_P_/CLK (g_lane_5.u_lane_5) (at most 120)
-   FLAT FF partition_skew: 3811 register pairs, worst -21.9 ps from u_lane_0/u_diff.message[0][0]$_DFF_P_/CLK (u_lane_0) to g_hop[0].u_grad_hop.g_delay.delay_data[0][0]$_DFF_P_/CLK (top) (at most 120)
+   FLAT SS insertion_clk: 84540 sinks, latest 613.6 ps at u_merge_centre.u_fifo.g_entry[19].value[25]$_DFF_P_/CLK (at most 650)
+   FLAT FF insertion_clk: 84540 sinks, latest 420.4 ps at u_merge_centre.u_fifo.g_entry[19].value[25]$_DFF_P_/CLK (at most 650)
+   FLAT SS partition_skew: 3811 register pairs, worst -40.9 ps from g_hop[3].u_merge_hop.u_own.credit$_DFF_P_/CLK (top) to u_lane_3/flag_ready_q$_DFF_P_/CLK (u_lane_3) (at most 120)
+   FLAT FF partition_skew: 3811 register pairs, worst -22.7 ps from g_hop[3].u_merge_hop.u_own.credit$_DFF_P_/CLK (top) to u_lane_3/flag_ready_q$_DFF_P_/CLK (u_lane_3) (at most 120)
 
 Lane port budget margins
 ------------------------
@@ -95,7 +95,7 @@ Lane port budget margins
 Hold at FF, the margin of the worst pin of each group against the lane's
 budget (20 ps asked), in func mode but for the scan outputs, which the top
 gates off in func mode and which are judged in shift mode. Setup margins at
-SS are 29.0 ps or more.
+SS are 30.0 ps or more.
 
 .. list-table::
    :header-rows: 1
@@ -108,47 +108,47 @@ SS are 29.0 ps or more.
      - lane 4
      - lane 5
    * - stream and scan inputs (-25 ps)
-     - 36.6
-     - 38.6
-     - 36.2
-     - 32.2
-     - 32.2
-     - 38.6
-   * - scan outputs (-35 ps), shift mode
-     - 43.2
-     - 60.2
-     - 50.6
-     - 35.2
-     - 35.2
-     - 28.7
-   * - halo inputs (0 ps)
-     - 75.1
-     - 79.2
-     - 74.7
-     - 73.2
-     - 70.7
-     - 83.7
-   * - halo outputs (-40 ps)
-     - 47.0
-     - 47.6
-     - 27.4
-     - 40.9
-     - 52.0
-     - 42.9
-   * - north inputs (0 ps)
-     - 34.7
-     - 38.1
+     - 40.0
+     - 36.7
+     - 37.5
      - 31.7
-     - 37.2
-     - 38.3
-     - 40.3
-   * - north outputs (-60 ps)
-     - 36.7
-     - 33.9
-     - 36.7
-     - 38.6
+     - 32.7
      - 37.6
-     - 36.7
+   * - scan outputs (-35 ps), shift mode
+     - 57.8
+     - 43.1
+     - 42.3
+     - 35.7
+     - 34.7
+     - 30.0
+   * - halo inputs (0 ps)
+     - 76.5
+     - 72.2
+     - 79.0
+     - 72.1
+     - 68.3
+     - 92.4
+   * - halo outputs (-40 ps)
+     - 41.7
+     - 48.6
+     - 26.2
+     - 38.5
+     - 50.8
+     - 40.2
+   * - north inputs (0 ps)
+     - 43.5
+     - 41.3
+     - 39.6
+     - 45.7
+     - 49.0
+     - 42.1
+   * - north outputs (-60 ps)
+     - 27.9
+     - 31.9
+     - 30.6
+     - 31.1
+     - 29.7
+     - 37.6
 
 Clock at the port registers
 ---------------------------
@@ -162,16 +162,16 @@ Clock at the port registers
      - clock at FF (ps)
    * - ``s_axis_*`` (the lanes' input registers)
      - 1,561
-     - 545.5 to 563.6, mean 554.9
-     - 375.6 to 398.5, mean 388.1
+     - 533.5 to 560.5, mean 547.4
+     - 368.4 to 390.1, mean 380.1
    * - ``m_axis_*`` (the merge centre's output registers)
      - 101
-     - 548.1 to 558.0, mean 553.1
-     - 374.3 to 386.4, mean 380.8
+     - 546.6 to 557.8, mean 551.9
+     - 373.1 to 386.2, mean 379.2
    * - AHB (on ``hclk``)
      - 181
-     - 94.1 to 197.6, mean 137.2
-     - 58.2 to 116.7, mean 82.4
+     - 89.3 to 178.5, mean 128.1
+     - 53.7 to 105.5, mean 76.1
 
 Verdicts and worst paths
 ------------------------
@@ -183,10 +183,10 @@ Verdicts and worst paths
    FLAT TIMING PASS SS
    FLAT TIMING PASS FF
 
-   FLAT SS setup: WNS 1.96 ps from u_lane_2/u_front.u_interp.fraction_x[1][1][3]$_DFFE_PP_/QN to u_lane_2/u_front.u_interp.g_channel[1].g_pixel[1].u_top.y[15]$_DFF_P_/D
-   FLAT FF hold: WNS 5.70 ps from g_spine[2].u_slice.stage[0][10]$_DFF_P_/QN to g_hop[1].g_pad.u_pad.stage[0][20]$_DFF_P_/SI
-   FLAT SS hold: WNS 20.66 ps from g_spine[2].u_slice.stage[0][10]$_DFF_P_/QN to g_hop[1].g_pad.u_pad.stage[0][20]$_DFF_P_/SI
-   FLAT FF setup: WNS 177.86 ps from s_axis_tuser[6] to centre_lane_first$_DFF_P_/D
+   FLAT SS setup: WNS 5.01 ps from u_lane_2/u_front.u_interp.fraction_x[1][2][2]$_DFFE_PP_/QN to u_lane_2/u_front.u_interp.g_channel[1].g_pixel[2].u_top.y[15]$_DFF_P_/D
+   FLAT FF hold: WNS 6.24 ps from u_control.u_event_snapshot.pending_drops[18]$_DFF_P_/QN to u_control.u_event_snapshot.pending_drops[17]$_DFF_P_/SI
+   FLAT SS hold: WNS 25.75 ps from u_lane_3/u_front.west_out_data[1]$_DFFE_PP_/QN to u_lane_3/u_front.west_out_data[51]$_DFFE_PP_/SI
+   FLAT FF setup: WNS 186.71 ps from s_axis_tuser[6] to centre_lane_first$_DFF_P_/D
 
 Area shares
 -----------
@@ -195,10 +195,10 @@ Area shares
 
 .. code-block:: text
 
-   PASS hold_share_lane: 4.19% (5072 buffers, 402.6 of 9597.3 um2; under 7)
-   PASS hold_share_top: 5.13% (6032 buffers, 369.9 of 7206.0 um2; under 7)
-   PASS hold_share_all: 4.30% (6 lanes and the top, 2785.5 of 64789.6 um2; under 7)
-   PASS slvt_share_lane: 8.4% of 60267 cells (at most 28)
-   PASS slvt_share_top: 20.0% of 44387 cells (at most 28)
-   PASS slvt_share_all: 9.7% of 405989 cells in 6 lanes and the top (at most 28)
-   PASS lane_utilization: 67.2% of a 158.49 x 148.23 um core (at least 66)
+   PASS hold_share_lane: 4.45% (5248 buffers, 427.9 of 9617.4 um2; under 7)
+   PASS hold_share_top: 4.22% (4917 buffers, 298.4 of 7068.4 um2; under 7)
+   PASS hold_share_all: 4.42% (6 lanes and the top, 2865.6 of 64773.1 um2; under 7)
+   PASS slvt_share_lane: 8.8% of 60829 cells (at most 28)
+   PASS slvt_share_top: 17.6% of 42218 cells (at most 28)
+   PASS slvt_share_all: 9.7% of 407192 cells in 6 lanes and the top (at most 28)
+   PASS lane_utilization: 67.3% of a 158.44 x 148.23 um core (at least 66)

@@ -147,3 +147,10 @@ top_vB3,top,final,6.3,0.0,5.7,0,0,7204.6,,"top_vB's routed top through an ECO th
 top_vB4,top,final,7.0,0.0,5.7,0,0,7206.0,,"top_vB3 with the ECO's last useful skew round at 15 ps: 20 delay buffers on register clocks, the spine slice 3 registers among them; flat passes at SS and FF; closing top"
 clean_signoff_lane_ea411bd,lane,signoff,7.6,0.0,8.2,0,0,9415.6,67.2,"make signoff-lane SIGNOFF_FLAGS=--record on a clean clone of ea411bd: SIGNOFF PASS, 27 checks; IR 0.72% and 0.83%; mutants 28 of 30 and 20 of 20; final DEF as in-tree (lane_v22b)"
 clean_signoff_top_202700e,top,signoff,4.3,0.0,5.6,0,0,7163.6,,"the top built by make on the same clone at 202700e and signed off with --record: SIGNOFF OPEN on ir only (tool, 4.97% and 5.21%); port skew 5.4 of 35.7 ps and 66.9 of 100 ps; 1002.7 mW; final DEF as in-tree (top_vB4); make checks pass at d406359"
+lane_v23a,lane,final,5.97,0.0,8.91,0,0,9759.6,67.8,"ring withholds a read that meets a restart's write, writer acknowledges one cycle after the take (0b710dd), same flow as lane_v22b: register mean 217.2 ps in the lane's own report (lane_v22b 239.7), under the fixed budget of 236 ps within 8 ps; not used"
+lane_v23b,lane,groute,-2.88,-4.71,10.01,0,,,,"test delay empties its queue at line 1 (9eb745a): one root buffer left the tree step's estimate at 233.6 ps (aim 250); stopped after global route"
+lane_v23,lane,final,5.01,0.0,8.80,0,0,9617.4,67.3,"chain of root buffers sized to the lane budget (c225c03): estimate 249.5 ps, own report 236.6 ps; the ECO's last setup round took three hold-padded outputs from -2.00 to +5.01 ps with 58 flavour swaps (1682d03); closing lane"
+top_vD0,top,final,-26.1,,4.8,0,0,,,"first top on the repaired RTL (b77efe6): global route -93.9 ps, ECO repair -34.8 ps; the loop settings' gate stood 450 um from its registers, which reached 840 ps of insertion; not used"
+top_p2,top,eco,-103.8,,,,,,,"spine slices and other pipe stages held halfway between their drivers and farthest loads: global route -150.6 ps, overflow 5,726 before rerouting; stopped"
+top_p3,top,final,-44.7,,6.9,0,,,,"top_p2's placement with the gates moved to their registers: global route -60.1 ps, overflow 5,187 before rerouting; not kept"
+top_vD,top,final,5.4,0.0,6.2,0,0,7068.4,,"top_vD0's placement with a gate whose own lane holds none of its registers moved to them (e57f6ca): global route -70.3 ps, ECO repair -6.5 ps, latest top register 613.6 ps, hold buffers 4.20%; rebuilt by make with the same final DEF; closing top"
