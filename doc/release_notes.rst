@@ -1,6 +1,58 @@
 getafe-trc release notes
 ========================
 
+Release 1.6
+-----------
+
+Release 1.6 hands getafe-trc over from the lane ``lane_v23`` and the top
+``top_vD``, both built anew from a clean checkout with ``make`` and signed
+off there (run record of the rebuild for the restart and table-write
+repairs).
+
+- Reference ring: a read that meets a swath start's write of one address is
+  withheld and the capture keeps its words, so a swath started right after
+  beat 5 of a line, with or without a core reset, no longer trips the line
+  store's same-address assertion.
+- Test delay: the queue that holds the test words is emptied at the first
+  beat of line 1, so a swath start in mid-line no longer overflows it.
+- Table writes: the writer acknowledges one ``clk`` cycle after it takes a
+  write and never once the core reset has begun, so a table write answered
+  OKAY is always in the lanes' tables. A table write takes 6 wait states,
+  and the outcome table against a fall of ``rst_n`` moves by one ``hclk``
+  edge (*getafe-trc interface*, section "Resets").
+- Interface: the shift readback counts from beat 5 of line ``c+3``,
+  ``STATUS.BUSY`` may read 1 for up to 12 ns after ``rst_n`` falls, and
+  control writes and event counting hold from ``clk`` edge 20 after the last
+  AHB reset (run record of the interface figures).
+- Lane tree: a chain of root buffers brings the register mean to the fixed
+  lane budget, and the lane's ECO ends with a round of faster flavours on
+  paths under 5 ps of setup.
+- Top trunk: a clock gate whose own lane holds none of its registers moves
+  to them, which brought the loop settings' registers from 840 ps of clock
+  insertion back under the limit.
+
+It is still not signed off: the sign-off command's IR check of the top stays
+open under its ``tool:`` row, where the project's estimate reads 1.88% on
+VDD and 1.74% on VSS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - sign-off of the lane on a clean clone (``--record``)
+     - SIGNOFF PASS (+9.7 ps, +8.9 ps)
+   * - sign-off of the top on the same clone (``--record``)
+     - SIGNOFF OPEN on ir alone (+7.4 ps, +5.7 ps)
+   * - ``make checks`` on the same clone
+     - pass: scan shift, four-state reset run, equivalence of both levels,
+       flat timing at SS and FF in both modes, area figures
+   * - ``make handoff`` on the same clone
+     - pass
+
+Not run for this release: ``signoff run --release`` and ``.ci/run`` by
+hand.
+
 Release 1.5
 -----------
 

@@ -166,6 +166,7 @@ and lvs passed alone, and the lane was signed off again in full.
    ir drop/VSS pass 0.95057 % (at most 1), 6.65 mV at clone_1_u_front_u_ring_g_store_2__u_store_t_clock_buffer (78.948, 37.26)
    mutants all pass 90 % (at least 85), 27 of 30 caught (0 others proved equivalent, 2 set aside)
    mutants control pass 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+   SIGNOFF OPEN trc_top (not signed off): 27 passed; open: ir; not applicable: lock, frozen, antenna, rebuilt, faults, record
    OPEN  ir           0 of 2 items passed, 1746 s
            fail drop/VDD: 5.0463 % (at most 2), 35.3 mV at g_lane_5.u_lane_5 (916.362, 77.037) [open: tool: ...]
            fail drop/VSS: 5.2156 % (at most 2), 36.5 mV at u_lane_0 (83.322, 76.653) [open: tool: ...]
@@ -184,3 +185,11 @@ and lvs passed alone, and the lane was signed off again in full.
    FLAT TIMING PASS SS
    FLAT TIMING PASS FF
    FIGURES PASS
+
+Top figures of the same run: port skew 6.5 of 35.7 ps on ``clk`` and 61.3
+of 100 ps on ``hclk`` (SS), mutants 28 of 30 and 18 of 20 (survivors 17, 29,
+95 and 103), coverage 99.4% of lines and 98.0% of branches, 1,001.6 mW in
+the bench's workload at TT. ``make handoff`` on the clone passed. The lock
+was compared in the working tree, where it passes at both levels; the clone
+has no lock beside it. Not run: ``signoff run --release`` and ``.ci/run`` by
+hand.

@@ -154,3 +154,5 @@ top_vD0,top,final,-26.1,,4.8,0,0,,,"first top on the repaired RTL (b77efe6): glo
 top_p2,top,eco,-103.8,,,,,,,"spine slices and other pipe stages held halfway between their drivers and farthest loads: global route -150.6 ps, overflow 5,726 before rerouting; stopped"
 top_p3,top,final,-44.7,,6.9,0,,,,"top_p2's placement with the gates moved to their registers: global route -60.1 ps, overflow 5,187 before rerouting; not kept"
 top_vD,top,final,5.4,0.0,6.2,0,0,7068.4,,"top_vD0's placement with a gate whose own lane holds none of its registers moved to them (e57f6ca): global route -70.3 ps, ECO repair -6.5 ps, latest top register 613.6 ps, hold buffers 4.20%; rebuilt by make with the same final DEF; closing top"
+clean_signoff_lane_1682d03,lane,signoff,9.7,0.0,8.9,0,0,9435.8,67.3,"make signoff-lane SIGNOFF_FLAGS=--record on a clean clone (lane inputs of 1682d03): SIGNOFF PASS, 27 checks; IR 0.72% and 0.95%; mutants 27 of 30 and 20 of 20; 164.6 mW (lane_v23)"
+clean_signoff_top_e57f6ca,top,signoff,7.4,0.0,5.7,0,0,7026.0,,"the top built by make on the same clone at e57f6ca, signed off with --record: SIGNOFF OPEN on ir only (tool, 5.05% and 5.22%); port skew 6.5 of 35.7 ps and 61.3 of 100 ps; mutants 28 of 30 and 18 of 20; 1001.6 mW; make checks and make handoff pass (top_vD)"
