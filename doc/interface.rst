@@ -243,11 +243,19 @@ for its answer.
      - 3
      - OKAY
    * - ``TABLE`` write
-     - 6 (measured)
-     - OKAY, or ERROR after 6 when refused
+     - 6 or 7
+     - OKAY, or ERROR after 6 or 7 when refused
    * - ``TABLE`` write while the core is in reset, unmapped offset, ``TABLE`` read, size other than 32 bits
      - 1
      - ERROR
+
+A table write takes 6 wait states when an idle cycle stands before its
+address phase. Table writes issued back to back, each address phase in the
+last data cycle of the previous write, take 6 or 7, by the phase of the two
+clocks, because a new request waits until the last acknowledge has fallen
+through the synchronizers. These figures hold for ``clk`` at 714 ps and
+``hclk`` at 2.0 ns. With ``clk`` at 1.0 ns, back-to-back writes took 6 to 8
+in the runs.
 
 The engine reads the control values from shadow registers in the core
 domain. Every write of a control register (the seven of the second row) is
@@ -451,8 +459,12 @@ issued once BUSY reads 0 is served (served from an address phase 17.3 ns
 after the beat).
 
 These edge counts hold for ``clk`` at 714 ps. With ``clk`` at 1.0 ns, a
-control write that completed 1.0 ns before the ``tuser[0]`` edge was used,
-and one whose last ``hclk`` edge coincided with that ``clk`` edge was not.
+control write that completes 1.0 ns or more before the ``clk`` edge that
+samples a swath's ``tuser[0]`` beat is used by that swath, and one that
+completes at that edge or later acts from the next swath, so the bound of 4
+``clk`` edges holds there as well. The RTL used a write that completed
+0.01 ns before the edge. The bound of 1.0 ns leaves the one ``clk`` cycle
+that the control toggle's synchronizer can add in silicon.
 
 Resets
 ------
@@ -515,15 +527,15 @@ the last to run on the old values in the runs). An AHB reset alone does not
 touch the stream or ``m_axis``.
 
 Control writes reach the shadows in time, and the registers count events,
-from ``clk`` edge 20 after the ``hclk`` edge at which ``hresetn`` is last
-sampled high. A control write that completes before then is used from the
-first swath whose first beat comes after that edge, and an event before that
-edge may be lost. The bound is set by a second AHB reset that follows the
-first while the core side still follows the first, and with ``clk`` at
-1.0 ns by a single AHB reset. In the runs the core side left its AHB reset by
-``clk`` edge 12 (714 ps) and 11 (1.0 ns), counting started at edge 5 to 10,
-and a swath whose first beat came at edge 15 still ran on the reset values
-while one at edge 16 used the write.
+from ``clk`` edge 20 after the ``hclk`` edge that first samples ``hresetn``
+high after the last AHB reset. A control write that completes before then is
+used from the first swath whose first beat comes after that edge, and an
+event before that edge may be lost. The bound is set by a second AHB reset
+that follows the first while the core side still follows the first, and with
+``clk`` at 1.0 ns by a single AHB reset. In the runs the core side left its
+AHB reset by ``clk`` edge 12 (714 ps) and 11 (1.0 ns), counting started at
+edge 5 to 10, and a swath whose first beat came at edge 15 still ran on the
+reset values while one at edge 16 used the write.
 
 Whether a table write that starts shortly before ``rst_n`` falls is served
 depends on where the fall lies against both clocks. The slave raises its

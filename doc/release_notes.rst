@@ -17,9 +17,9 @@ repairs).
   beat of line 1, so a swath start in mid-line no longer overflows it.
 - Table writes: the writer acknowledges one ``clk`` cycle after it takes a
   write and never once the core reset has begun, so a table write answered
-  OKAY is always in the lanes' tables. A table write takes 6 wait states,
-  and the outcome table against a fall of ``rst_n`` moves by one ``hclk``
-  edge (*getafe-trc interface*, section "Resets").
+  OKAY is always in the lanes' tables. A table write takes 6 or 7 wait
+  states, and the outcome table against a fall of ``rst_n`` moves by one
+  ``hclk`` edge (*getafe-trc interface*, section "Resets").
 - Interface: the shift readback counts from beat 5 of line ``c+3``,
   ``STATUS.BUSY`` may read 1 for up to 12 ns after ``rst_n`` falls, and
   control writes and event counting hold from ``clk`` edge 20 after the last

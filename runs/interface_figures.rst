@@ -112,13 +112,16 @@ loop figure of the specification was run and holds.
        the ``tuser[0]`` edge, not from 2.7 (lanes and centre alike). Table
        write served when the writer decides by edge 3 after the beat,
        completing up to 15.0 edges after, refused from 17.8. With ``clk`` at
-       1.0 ns, control writes that completed 1.0 ns or more before the edge
-       were used, and those that completed at the edge (coincident edges)
-       or after it were not
+       1.0 ns, every control write that completed before the edge was
+       used, down to 0.01 ns before it, and every one that completed at
+       the edge (coincident edges) or after it was not
      - ``+test=write_swath +what=quant`` and ``gain``, 196 offsets in
        0.23 ns steps; ``+what=table``, 1,284 offsets, eleven ``hclk``
        phases; ``quant`` and ``gain`` at ``+clk_period=1.0``, ten ``clk``
-       phases, 1,950 offsets
+       phases, 1,950 offsets; ``quant`` at ``+clk_period=1.0`` with the
+       swath start moved by one ``clk`` cycle (``+swath_shift=1.0``) and
+       without, eight ``clk`` phases from 0 to 0.99 ns, 16 runs of 122
+       offsets
    * - table write after the last beat
      - refused when decided by edge 30 after the ``tuser[1]`` edge (address
        phase up to 16.0 ns), served when decided from edge 32 (17.3 ns).
@@ -126,9 +129,19 @@ loop figure of the specification was run and holds.
      - ``+test=write_swath +what=table_end``, 1,218 offsets, eleven
        ``hclk`` phases
    * - ``TABLE`` wait states
-     - 6 for every table write answered OKAY (2,060 writes), and 6 before
-       the two ERROR cycles for every refusal
-     - the ``write_swath``, ``core_table`` and ``table_fall`` runs
+     - 6 for every table write answered OKAY after an idle cycle (2,060
+       writes in the other runs, 3,000 in ``+gap=1``), and 6 before the two
+       ERROR cycles for every refusal after an idle cycle or after another
+       refusal (3,000 of each in ``+order=odd``). Back to back at 714 ps: 6 for 1,721
+       and 7 for 1,319 of 3,040 writes answered OKAY, and 6 for 621 and 7
+       for 384 of 1,005 refusals after an OKAY write. At 1.0 ns, back to
+       back: 6 for 14, 7 for 2,787 and 8 for 199 of 3,000 writes
+     - the ``write_swath``, ``core_table`` and ``table_fall`` runs, and
+       ``+test=table_burst``: a pipelined master issuing 200 table writes in
+       a row, in pairs (``+order=pairs``), odd words alone
+       (``+order=odd``), and pairs with the odd word repeated
+       (``+order=repeat``), with no idle cycle (``+gap=0``) or one
+       (``+gap=1``), fifteen ``clk`` phases from 0 to 0.7 ns
    * - table write after a core reset
      - ERROR up to an address phase 8.3 ns after ``rst_n`` rose, served from
        5.8 ns. Every served pair in all 24 copies, every ERROR in none, and
@@ -207,6 +220,18 @@ write one cycle after taking it, so a table write has 6 wait states, and a
 write whose address phase is at ``hclk`` edge -2 of a fall of ``rst_n`` is
 answered ERROR, written or not.
 
+The back-to-back table writes and the control writes at 1.0 ns in both
+positions of the swath start against ``hclk`` were run later, on the RTL of
+the closing build, with the same scratch bench and two additions to it: the
+``table_burst`` scenario and the ``+swath_shift`` option of ``write_swath``.
+A handshake trace (``+trace``) showed that a write in a row takes 7 wait
+states when the last write's acknowledge falls after the ``hclk`` edge that
+ends the new write's address phase (74.114 ns against an edge at 74.0 ns in
+one case), and no phase gave more at 714 ps. At 1.0 ns the window for a
+control write closes at the ``tuser[0]`` edge itself, so the interface gives
+1.0 ns before it as the bound, which leaves a cycle for the synchronizer.
+
 Not run: the testbench and sign-off, since only documents changed; gate-level
 runs; ``clk`` periods other than 714 ps and 1.0 ns, and 1.0 ns only for the
-AHB reset and control write rows; ``NUM_LANES`` other than 6.
+AHB reset, control write and back-to-back table write rows; ``NUM_LANES``
+other than 6.
