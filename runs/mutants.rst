@@ -650,3 +650,147 @@ it.
 
 Not run: the gate-level simulations, the other sign-off checks, the runs at
 ``hclk`` 1.43 ns in Verilator, and top 103 by hand.
+
+Back-to-back table writes (runs ``tb_bench_top``, ``tb_bench_lane``, ``tb_mut_top`` and ``tb_mut_lane``)
+---------------------------------------------------------------------------------------------------------
+
+*getafe-trc interface*, section "Registers", gives a table write 6 wait
+states after an idle cycle and 6 or 7 when it is issued back to back, with
+its address phase in the last data cycle of the write before it. Every
+transfer of the bench had an idle cycle before it, so only the first figure
+was checked. We added a pipelined master to the bench and two groups to
+``table``, after the pairs written in the gap:
+
+- A case step, ``back_to_back``, queues a table write, and consecutive steps
+  are sent as one sequence. Each address phase is driven through the data
+  phase of the write before it, ERROR responses included, so the slave takes
+  it at the edge that ends that write.
+- The whole table (``other``, 512 words in ascending order) is loaded back
+  to back, and a 15-line probe swath on it must match the model.
+- At macro words 21, 138 and 205 the even word, the odd word and the odd
+  word again are written in one sequence of nine. The repeated word carries
+  the entries of the first table. The model answers it ERROR, as section
+  "Tolerance table" gives, so it must take 6 or 7 wait states before the two
+  ERROR cycles, set ``TABLE_REFUSED`` and write nothing.
+- Every run: a back-to-back table write must take 6 or 7 wait states, and
+  one after an idle cycle exactly 6 as before. The bench prints how many took
+  6 and how many 7, and at the nominal clocks it fails a run in which
+  back-to-back writes were issued and none took 7. At a ``clk`` period other
+  than 714 ps back-to-back writes are held to no bound.
+
+The case generator checks that the probe swath's records differ on the table
+before the load and with any one of the refused words written, so a lost or
+stray write shows in the records. Of the case files only ``table`` changed.
+
+From the ``table`` run, the same at both levels:
+
+.. code-block:: text
+
+   back-to-back table writes: 519, 296 with 6 wait states, 223 with 7 and 0 with other counts
+   BENCH PASS
+
+The new checks were seen to fail on scratch copies outside the tree. With the
+bound for back-to-back writes set to exactly 6, the run stops at the sixth
+write of the load. With the case line of the second refusal set to expect
+OKAY, it stops at that write:
+
+.. code-block:: text
+
+   BENCH FAIL: write 6 of 512 back to back, to 0814, took 7 wait states, expected 6 to 6 (back-to-back table load) at 21698.900 ns
+   BENCH FAIL: write 6 of 9 back to back, 195645bd to 0c54 answered ERROR, expected OKAY (odd table words repeated back to back after their pairs) at 29322.900 ns
+
+We also applied one change by hand to a scratch copy of the RTL, in which
+the slave raises a new request without waiting for the last acknowledge to
+fall (``table_request <= state == WAIT``). The previous ``table`` passes on
+it. The new one fails on the count alone, because every back-to-back write
+took 6 wait states and the swath still matched the model:
+
+.. code-block:: text
+
+   back-to-back table writes: 519, 519 with 6 wait states, 0 with 7 and 0 with other counts
+   BENCH FAIL: no back-to-back table write took 7 wait states at 49956.438 ns
+
+The commands, on the working tree, with the two levels' mutant and coverage
+runs side by side:
+
+.. code-block:: text
+
+   signoff run signoff/trc_top.toml --only design,bench -j 4 --out build/signoff/tb_bench_top
+   signoff run signoff/trc_lane.toml --only design,bench -j 4 --out build/signoff/tb_bench_lane
+   signoff run signoff/trc_top.toml --only mutants,coverage -j 4 --out build/signoff/tb_mut_top
+   signoff run signoff/trc_lane.toml --only mutants,coverage -j 4 --out build/signoff/tb_mut_lane
+
+All four ended SIGNOFF PARTIAL with their checks passed. The top's lines
+come first:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 62 s
+           note: the runs took 58 s in all; over 40 s makes gatesim and mutants slow
+   PASS  bench        15 of 15 items passed, 54 s
+   mutants all pass 93.333 % (at least 85), 28 of 30 caught (1 others proved equivalent)
+   mutants control pass 90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+   mutants all pass 90 % (at least 85), 27 of 30 caught (0 others proved equivalent, 2 set aside)
+   mutants control pass 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - previous record
+     - ``tb_bench_top``, ``tb_bench_lane``, ``tb_mut_top``, ``tb_mut_lane``
+     - bar
+   * - bench, top and lane
+     - 16 of 16 and 15 of 15 items
+     - 16 of 16 and 15 of 15 items
+     - all
+   * - lane, all modules
+     - 27 of 30, 2 set aside (13 and 15), survivors 9, 23 and 25
+     - 27 of 30, 2 set aside (13 and 15), survivors 9, 23 and 25
+     - 26 of 30
+   * - lane, control logic
+     - 20 of 20
+     - 20 of 20
+     - 14 of 20
+   * - top, all modules
+     - 28 of 30, 1 proved equivalent, survivors 17 and 29
+     - 28 of 30, 1 proved equivalent, survivors 17 and 29
+     - 26 of 30
+   * - top, control logic
+     - 18 of 20, survivors 95 and 103
+     - 18 of 20, survivors 95 and 103
+     - 14 of 20
+   * - coverage, lines and branches
+     - lane 100% and 100%, top 99.4% and 98.0%
+     - lane 100% (699 of 699) and 100% (252 of 252), top 99.4% (1,128 of 1,135) and 98.0% (478 of 488)
+     - 90%
+
+The draws, their survivors and the coverage are those of the previous
+record, so the new writes catch no further mutant. In the top's draw
+``table`` is the run that catches mutants 5, 10, 25 and 30. None of the
+survivors lies in the table writer's handshake, and the reasons given above
+stand. Top 17 changes ``hrdata`` only during a table write, where the
+interface gives no value. Lane 9 and top 103 show only through the line
+store's assertion. Top 29 and 95 and lane 23 and 25 are as in the earlier
+draws. No test was added for them.
+
+``table`` also passes in the four-state simulator, and its 40 printed lines
+(the answers at the reset sweep, the swath outcomes and the counts above)
+match those of Verilator.
+
+Not run: the gate-level simulations, the other sign-off checks, and the
+runs at ``hclk`` 1.43 ns. At ``clk`` 1.0 ns, ``table`` passes the
+back-to-back groups in Verilator and then fails at a pair written at
+``hclk`` edge -2 of a core reset, answered OKAY where the bench expects
+ERROR:
+
+.. code-block:: text
+
+   BENCH FAIL: write 60606060 to 0994 at hclk edge -2 of a core reset answered OKAY, expected ERROR (table pair with its odd word at hclk edge -2, rst_n falling 1587 ps after edge 0 and sampled 504 ps later, for 1 cycles)
+
+The bench from before these tests fails there the same way. The outcome
+table of *getafe-trc interface*, section "Resets", rests on runs at 714 ps
+alone (run record of the interface figures) and names no ``clk`` period, so
+the pair sweep at 1.0 ns holds the design to more than the interface gives,
+as at ``hclk`` 1.43 ns above. The interface gives the table for the
+nominal clocks, with the edge -2 outcome seen at 1.0 ns and 1.43 ns.

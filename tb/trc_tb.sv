@@ -10,6 +10,7 @@ module trc_tb;
   localparam int MAX_SWATHS = 128;
   localparam int MAX_LINES = 64;
   localparam int HCLK_PS = 2000;             // nominal hclk period
+  localparam int CLK_PS = 714;               // nominal clk period
   localparam real EVENT_LAG_NS = 17.0;       // event to its register, snapshot handshake
   localparam real RESET_SEEN_NS = 8.0;       // rst_n fall to table writes answered at once
   localparam real RESET_CLEAR_NS = 20.0;     // rst_n rise to table writes served in full, our own margin
@@ -590,12 +591,19 @@ module trc_tb;
     return address <= SWATH_COUNT && address[1:0] == 2'b00;
   endfunction
 
+  function automatic bit nominal_clocks();
+    return hclk_ps == HCLK_PS && int'(period_ns * 1000.0) == CLK_PS;
+  endfunction
+
   // Fewest and most wait states of an access, -1 where the interface leaves
   // them open: table writes that meet either reset on their way, and table
   // writes at an hclk period other than the nominal one. The first cycle of
-  // an ERROR response is not a wait state.
+  // an ERROR response is not a wait state. A table write whose address phase
+  // lies in the last data cycle of the table write before it may take one
+  // more, by the phase of the two clocks, and is left open at a clk period
+  // other than the nominal one, where the interface gives no bound.
   function automatic void wait_bounds(input bit write, input logic [15:0] address, input int size,
-                                      input realtime address_time, input int hreset_start,
+                                      input realtime address_time, input int hreset_start, input bit back_to_back,
                                       output int fewest, output int most);
     fewest = 1;
     most = 1;
@@ -609,9 +617,9 @@ module trc_tb;
     end
     if (!rst_n && address_time - last_core_reset_time >= RESET_SEEN_NS) return;
     if (rst_n && last_core_rise_time > last_core_reset_time && address_time - last_core_rise_time >= RESET_CLEAR_NS
-        && hreset_start > 8 && hclk_ps == HCLK_PS) begin
+        && hreset_start > 8 && hclk_ps == HCLK_PS && (!back_to_back || nominal_clocks())) begin
       fewest = 6;
-      most = 6;
+      most = back_to_back ? 7 : 6;
       return;
     end
     fewest = -1;
@@ -666,7 +674,7 @@ module trc_tb;
     rdata = hrdata;
     response = hresp ? ERROR : OKAY;
 
-    wait_bounds(write, address, size, address_time, hreset_start, fewest, most);
+    wait_bounds(write, address, size, address_time, hreset_start, 1'b0, fewest, most);
     if (fewest >= 0 && (ahb_waits < fewest || ahb_waits > most)) begin
       fail($sformatf("%s of %h took %0d wait states, expected %0d to %0d", write ? "write" : "read", address,
                      ahb_waits, fewest, most));
@@ -705,6 +713,97 @@ module trc_tb;
       fail($sformatf("%s answered %s, expected %s", what, response_name(response), response_name(expected)));
     end
   endfunction
+
+  // BACK-TO-BACK TABLE WRITES
+  // Consecutive back_to_back steps are queued and sent as one pipelined
+  // sequence. Each address phase is driven through the whole data phase of
+  // the write before it, so the slave takes it at the edge that ends that
+  // write, ERROR responses included. The first write has an idle cycle before
+  // it.
+  logic [15:0] queued_address[$];
+  logic [31:0] queued_data[$];
+  int          queued_expected[$];
+  int          back_to_back_count;
+  int          back_to_back_six;
+  int          back_to_back_seven;
+
+  task automatic ahb_back_to_back();
+    realtime address_time;
+    int hreset_start;
+    int fewest;
+    int most;
+    int response;
+    int count;
+    bit aborted;
+    real sample_ns;
+    sample_ns = hclk_ps / 2000.0 - 0.1;
+    count = queued_address.size();
+    aborted = 1'b0;
+    ahb_acquire();
+
+    // first address phase
+    @(negedge hclk);
+    hreset_start = hreset_age;
+    hsel = 1'b1;
+    haddr = queued_address[0];
+    htrans = 2'b10;
+    hwrite = 1'b1;
+    hsize = 3'd2;
+    forever begin
+      #(sample_ns);
+      if (!hresetn) begin
+        aborted = 1'b1;
+        break;
+      end
+      if (hreadyout) break;
+      @(negedge hclk);
+    end
+    address_time = $realtime + 0.1;
+
+    // each data phase carries the next address phase
+    for (int index = 0; index < count; index++) begin
+      response = ABORTED;
+      if (!aborted) begin
+        @(negedge hclk);
+        hwdata = queued_data[index];
+        if (index + 1 < count) haddr = queued_address[index + 1];
+        else ahb_idle();
+        ahb_waits = 0;
+        forever begin
+          #(sample_ns);
+          if (!hresetn) begin
+            aborted = 1'b1;
+            break;
+          end
+          if (hreadyout) break;
+          if (!hresp) ahb_waits++;
+          @(negedge hclk);
+        end
+      end
+      if (!aborted) begin
+        response = hresp ? ERROR : OKAY;
+        wait_bounds(1'b1, queued_address[index], 2, address_time, hreset_start, index > 0, fewest, most);
+        if (fewest >= 0 && (ahb_waits < fewest || ahb_waits > most)) begin
+          fail($sformatf("write %0d of %0d back to back, to %h, took %0d wait states, expected %0d to %0d", index + 1,
+                         count, queued_address[index], ahb_waits, fewest, most));
+        end
+        if (index > 0) begin
+          back_to_back_count++;
+          if (ahb_waits == 6) back_to_back_six++;
+          if (ahb_waits == 7) back_to_back_seven++;
+        end
+        address_time = $realtime + 0.1;
+        hreset_start = hreset_age;
+      end
+      check_response($sformatf("write %0d of %0d back to back, %h to %h", index + 1, count, queued_data[index],
+                               queued_address[index]), response, queued_expected[index]);
+    end
+    if (aborted) ahb_idle();
+    ahb_lock = 1'b0;
+    queued_address = {};
+    queued_data = {};
+    queued_expected = {};
+  endtask
 
   // Two-cycle ERROR response
   logic prev_hresp;
@@ -1310,6 +1409,7 @@ module trc_tb;
       if (text.len() < 2 || text.substr(0, 1) == "//") continue;
       count = $sscanf(text, "%s", key);
       if (count < 1) continue;
+      if (key != "back_to_back" && queued_address.size() > 0) ahb_back_to_back();
 
       case (key)
         "watchdog": begin
@@ -1325,6 +1425,12 @@ module trc_tb;
           void'($sscanf(text, "%s %h %h %d %d", key, first, second, values[0], values[1]));
           ahb_write(first[15:0], second, values[0], response);
           check_response($sformatf("write %h to %h", second, first[15:0]), response, values[1]);
+        end
+        "back_to_back": begin
+          void'($sscanf(text, "%s %h %h %d", key, first, second, values[0]));
+          queued_address.push_back(first[15:0]);
+          queued_data.push_back(second);
+          queued_expected.push_back(values[0]);
         end
         "read": begin
           void'($sscanf(text, "%s %h %h %h %d", key, first, second, third, values[0]));
@@ -1568,6 +1674,7 @@ module trc_tb;
         default: fail($sformatf("unknown step '%s' in %s", key, path));
       endcase
     end
+    if (queued_address.size() > 0) ahb_back_to_back();
     $fclose(file);
   endtask
 
@@ -1612,6 +1719,9 @@ module trc_tb;
     pending_slot = -1;
     filling_other = 1'b0;
     table_answer = ABORTED;
+    back_to_back_count = 0;
+    back_to_back_six = 0;
+    back_to_back_seven = 0;
     defect_tally = 0;
     swath_tally = 0;
     drop_tally = 0;
@@ -1659,6 +1769,12 @@ module trc_tb;
     drain(4000);
     repeat (50) @(negedge clk);
     if (out_slot != slot_count) fail("swaths left without a trailer");
+    if (back_to_back_count > 0) begin
+      $display("back-to-back table writes: %0d, %0d with 6 wait states, %0d with 7 and %0d with other counts",
+               back_to_back_count, back_to_back_six, back_to_back_seven,
+               back_to_back_count - back_to_back_six - back_to_back_seven);
+      if (nominal_clocks() && back_to_back_seven == 0) fail("no back-to-back table write took 7 wait states");
+    end
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;

@@ -248,11 +248,16 @@ class Case:
 
     # registers
 
-    def write(self, offset, value, size=2, expect=None):
+    def write(self, offset, value, size=2, expect=None, back_to_back=False):
+        """A register or table write, or with back_to_back a table write pipelined behind the step before it."""
         answer = OKAY if self.eng.ahb_write(offset, value, size) == 'OKAY' else ERROR
         if expect is not None:
             assert answer == expect, f'{self.name}: model answers {answer} to write {value:#x} at {offset:#x}'
-        self.step(f'write {offset:x} {value:x} {size} {answer}')
+        if back_to_back:
+            assert size == 2 and TABLE <= offset < TABLE + 0x800
+            self.step(f'back_to_back {offset:x} {value:x} {answer}')
+        else:
+            self.step(f'write {offset:x} {value:x} {size} {answer}')
         return answer
 
     def read(self, offset, mask=M32, value=None):
@@ -274,7 +279,7 @@ class Case:
         assert answer == ERROR
         self.step(f'size {offset:x} {size} {int(write)} {answer}')
 
-    def load_table(self, entries, cells=None, descending=False):
+    def load_table(self, entries, cells=None, descending=False, back_to_back=False):
         """Table words of the macro words that hold the given cells, low word first."""
         macro_words = sorted({cell >> 2 for cell in (cells if cells is not None else range(1024))})
         words = [word for macro in macro_words for word in (2 * macro, 2 * macro + 1)]
@@ -282,7 +287,7 @@ class Case:
             words.reverse()
         for word in words:
             value = entries[2 * word] | entries[2 * word + 1] << 16
-            self.write(TABLE + 4 * word, value)
+            self.write(TABLE + 4 * word, value, back_to_back=back_to_back)
         return len(words)
 
     # swaths
@@ -662,8 +667,52 @@ def case_table():
     case.step('drain 3000')
     case.read(STATUS)
     case.step('counters 7')
+    back_to_back_load(case, entries, other)
     pairs_at_reset(case)
     return case
+
+
+def back_to_back_load(case, entries, other):
+    """A whole load by a pipelined master, then odd words repeated after their pairs, both checked by a swath.
+
+    Each write's address phase lies in the last data cycle of the write
+    before it. The load's 512 writes sweep the phase of hclk to clk, so both
+    6 and 7 wait states occur. Each repeated odd word carries the entries
+    of the first table, and is refused and writes nothing. The probe swath
+    exceeds each cell's tolerance by one on every twelfth word alone, so an
+    entry of the first table left in, or a refused word written, changes its
+    records.
+    """
+    case.step('phase back-to-back table load')
+    case.step('watchdog 30000')
+    before = copy.deepcopy(case.eng)
+    assert case.load_table(other, back_to_back=True) == 512
+    case.read(STATUS)
+
+    case.step('phase odd table words repeated back to back after their pairs')
+    trials = []
+    for macro in (21, 138, 205):
+        even = other[4 * macro] | other[4 * macro + 1] << 16
+        odd = other[4 * macro + 2] | other[4 * macro + 3] << 16
+        repeat = entries[4 * macro + 2] | entries[4 * macro + 3] << 16
+        trial = copy.deepcopy(case.eng)
+        trial.ahb_write(TABLE + 8 * macro, even)
+        trial.ahb_write(TABLE + 8 * macro + 4, repeat)
+        trials.append((trial, f'the refused word of macro word {macro} written'))
+        case.write(TABLE + 8 * macro, even, expect=OKAY, back_to_back=True)
+        case.write(TABLE + 8 * macro + 4, odd, expect=OKAY, back_to_back=True)
+        case.write(TABLE + 8 * macro + 4, repeat, expect=ERROR, back_to_back=True)
+    case.read(STATUS)
+    case.write(STATUS, TABLE_REFUSED, expect=OKAY)
+    case.read(STATUS)
+
+    case.step('phase swath on the back-to-back table')
+    image = Image(CELLS, [0, 0, 12], salt=5, probe=other)
+    result = case.swath(image, 15)
+    for engine, what in [(before, 'the table before the load')] + trials:
+        assert engine.run_swath(image.lines(15)).records != result.records, f'swath is the same with {what}'
+    case.step('drain 3000')
+    case.step('phase')
 
 
 def pair_sweep(count):
