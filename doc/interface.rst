@@ -561,6 +561,13 @@ looked for the write in the four copies of every lane.
    * - -1, and later while ``rst_n`` is low
      - ERROR, nothing done
 
+The table holds for ``clk`` at 714 ps and ``hclk`` at 2.0 ns. At other
+periods the edges move. With ``clk`` at 1.0 ns, writes at edge -2 were also
+answered OKAY and written when ``rst_n`` fell 1.59 ns or more after edge 0
+(1.46 ns gave ERROR), and with ``hclk`` at 1.43 ns writes at edge -2 were
+answered OKAY and written as well. A write answered OKAY was written at
+every period run.
+
 A table write answered OKAY is written into the four copies of every lane
 that ``LANE_MASK`` selects. A table write answered ERROR may have been
 written, so a table pair whose odd word is answered ERROR must be loaded
