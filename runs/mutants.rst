@@ -778,8 +778,20 @@ draws. No test was added for them.
 (the answers at the reset sweep, the swath outcomes and the counts above)
 match those of Verilator.
 
-Not run: the gate-level simulations, the other sign-off checks, and the
-runs at ``hclk`` 1.43 ns. At ``clk`` 1.0 ns, ``table`` passes the
+The gate-level runs of the sign-off command were then run with this bench
+on the closing build's netlists (``lane_v23`` and ``top_vD``, a clone of
+the tree with the build folder of the rebuild for the restart and
+table-write repairs), each level at four threads:
+
+.. code-block:: text
+
+   signoff run signoff/trc_top.toml --only gatesim -j 4 --out ...
+   PASS  gatesim      24 of 24 items passed, 738 s
+   signoff run signoff/trc_lane.toml --only gatesim -j 4 --out ...
+   PASS  gatesim      24 of 24 items passed, 1736 s
+
+Not run: the other sign-off checks, and the runs at ``hclk`` 1.43 ns. At
+``clk`` 1.0 ns, ``table`` passes the
 back-to-back groups in Verilator and then fails at a pair written at
 ``hclk`` edge -2 of a core reset, answered OKAY where the bench expects
 ERROR:
