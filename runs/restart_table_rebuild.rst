@@ -191,5 +191,34 @@ of 100 ps on ``hclk`` (SS), mutants 28 of 30 and 18 of 20 (survivors 17, 29,
 95 and 103), coverage 99.4% of lines and 98.0% of branches, 1,001.6 mW in
 the bench's workload at TT. ``make handoff`` on the clone passed. The lock
 was compared in the working tree, where it passes at both levels; the clone
-has no lock beside it. Not run: ``signoff run --release`` and ``.ci/run`` by
-hand.
+has no lock beside it. Not run in this pass: ``signoff run --release`` and
+``.ci/run`` by hand (see the next section).
+
+Later runs on the same build
+----------------------------
+
+Two more runs of the sign-off command were made on the closing build's
+folder from clones of the tree, each into a folder of its own. The first
+ran the power and IR checks of the top again, with the command's version
+1.6d unchanged, and read the same figures:
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed, 360 s
+         fail drop/VDD: 5.0463 % (at most 2), 35.3 mV at g_lane_5.u_lane_5 (916.362, 77.037)
+         fail drop/VSS: 5.2156 % (at most 2), 36.5 mV at u_lane_0 (83.322, 76.653)
+
+The second ran the lane with the release bars (``--release``, eight
+threads), with the testbench that adds back-to-back table writes:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 2033 s
+   PASS  gatesim      24 of 24 items passed, 2204 s
+   PASS  mutants      2 of 2 items passed, 2331 s
+   SIGNOFF PASS trc_lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Setup +9.7 ps and hold +8.9 ps, as in the sign-off run. The lock is not
+applicable in the clone, which has none beside it. The top was not run with
+the release bars, at which its open IR row fails by rule. ``.ci/run`` was
+not run by hand.
