@@ -220,5 +220,17 @@ threads), with the testbench that adds back-to-back table writes:
 
 Setup +9.7 ps and hold +8.9 ps, as in the sign-off run. The lock is not
 applicable in the clone, which has none beside it. The top was not run with
-the release bars, at which its open IR row fails by rule. ``.ci/run`` was
-not run by hand.
+the release bars, at which its open IR row fails by rule.
+
+``.ci/run`` was then run by hand from a fresh clone of the tree, with an
+empty build folder and an empty ``HOME``. It passed (exit 0) in 45.5 minutes,
+and its routed lane and top DEF files equal those of the closing build
+(MD5 ``0a6caf8b`` and ``25076c62``), so the layouts repeat exactly at eight
+threads:
+
+.. code-block:: text
+
+   EQUIV PASS: trc_lane build/trc_lane/6_final.v
+   EQUIV PASS: trc_top build/checks/equiv_top_merged.v
+   PASS slvt_share: 8.6% SLVT of 33621 cells (at most 28)
+   floorplan and scan targets met
