@@ -1,13 +1,22 @@
 # CONTINUOUS INTEGRATION
 SIGNOFF_JOBS := 8
 
-.PHONY: ci ci-model ci-function ci-flow ci-gate ci-gate-lane ci-gate-top ci-equiv ci-early ci-floorplan
+.PHONY: ci ci-layout ci-model ci-function ci-flow ci-gate ci-gate-lane ci-gate-top ci-equiv ci-early ci-floorplan
 
-ci: ci-model ci-function ci-flow ci-gate ci-equiv ci-early ci-floorplan
+# The function checks read the RTL, the testbench and the case files alone,
+# so they run beside the layout, on six cores against its eight. The layout
+# runs at the sign-off build's eight threads, at which it repeats exactly, so
+# CI routes the very layout that the sign-off runs judged.
+ci:
+	mkdir -p build
+	$(MAKE) ci-function SIGNOFF_JOBS=6 > build/ci_function.log 2>&1 & function=$$!; \
+	$(MAKE) ci-layout LAYOUT_THREADS=8; layout=$$?; \
+	wait $$function; checks=$$?; \
+	cat build/ci_function.log; \
+	echo "CI layout exit $$layout, function checks exit $$checks"; \
+	test $$layout -eq 0 && test $$checks -eq 0
 
-# The layout runs at the sign-off build's eight threads, at which it repeats
-# exactly, so CI routes the very layout that the sign-off runs judged.
-ci: LAYOUT_THREADS = 8
+ci-layout: ci-model ci-flow ci-gate ci-equiv ci-early ci-floorplan
 
 ci-model:
 	python3 -m pytest -q tests/model
