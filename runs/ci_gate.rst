@@ -50,6 +50,44 @@ folder, passed in 19.9 minutes, with both levels routed, both gates without
 a finding and both levels proved equal. Its final slacks equalled those of
 the eight-thread build.
 
+Function checks beside the layout
+---------------------------------
+
+On the closing build, ``.ci/run`` in a fresh clone with an empty home folder
+passed in 45.5 minutes with its steps in series, about 15 of them in the
+function checks (bench, mutants and coverage at both levels) before the
+layout began. Those checks read the RTL, the testbench and the case files
+alone, so ``make ci`` now starts them in the background, at six cores, and
+runs the layout at its eight threads beside them. It waits for both and
+fails when either fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run of ``.ci/run``
+     - minutes
+     - lane and top DEF (MD5)
+   * - steps in series
+     - 45.5
+     - ``0a6caf8b``, ``25076c62``
+   * - function checks beside the layout
+     - 29.5
+     - ``0a6caf8b``, ``25076c62``
+
+The routed DEF files of both runs equal those of the closing build, so the
+layout repeats exactly at eight threads with the checks beside it. The
+function checks took 11 minutes at the top and 6 at the lane. The recipe was
+seen to fail on a stub of the two sub-makes (``make ci MAKE=STUB``) that
+failed the function checks, the layout, or both, and to pass only when
+neither failed:
+
+.. code-block:: text
+
+   function 0 layout 0 -> make exit 0 : CI layout exit 0, function checks exit 0
+   function 0 layout 1 -> make exit 2 : CI layout exit 1, function checks exit 0
+   function 1 layout 0 -> make exit 2 : CI layout exit 0, function checks exit 1
+   function 1 layout 1 -> make exit 2 : CI layout exit 1, function checks exit 1
+
 Routed gate
 -----------
 
